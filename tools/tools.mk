@@ -13,6 +13,9 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 
 
 export THREADS
 
+# the ECO stage's repair on extracted parasitics, written in the router's own commands
+export ROUTED_REPAIR := tools/routed_repair.tcl
+
 # Equivalence of the routed netlist with the RTL, in two proofs: the RTL against the synthesized
 # netlist, guided by synthesis's inner stages, and that netlist against the routed one. A single proof
 # of the routed netlist against the RTL ran out of an hour's budget. The checker refuses paths through
