@@ -24,7 +24,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/platform.tcl flow/procs.tcl
 
 .PHONY: all synth floorplan scan pdn place cts route final views check_floorplan check_floorplan_test check_route \
-  check_route_test check_floorplan_routed early picture signoff signoff_run ci ci_function ci_early clean_flow FORCE
+  check_route_test check_floorplan_routed check_bumps check_bumps_test check_bumps_case early picture signoff signoff_run ci ci_function ci_early clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -99,7 +99,7 @@ $(BUILD)/7_route.odb: $(BUILD)/7_route.stamp
 	@cat $(BUILD)/reports/route/summary.rpt $(BUILD)/reports/route/clocks.rpt
 
 $(BUILD)/7_eco.stamp: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(BUILD)/7_route.odb flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
+	$(call stamp,$(BUILD)/7_route.odb flow/eco.tcl $(ROUTED_REPAIR) flow/settings/route.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp
 	$(PNR_TOOL) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -20 $(LOGS)/7_eco.log; exit 1; }
@@ -152,6 +152,23 @@ check_route_test:
 	grep -q "^FAIL setup at slow" $(LOGS)/check_route_test.log
 	grep -q "^FAIL router_violations: 3" $(LOGS)/check_route_test.log
 	grep -q "^pass hold at fast.*listed" $(LOGS)/check_route_test.log
+
+# The bump points that the sign-off configuration includes must be the ones that the final layout
+# gives, so that the static drop is fed where the grid is.
+BUMPS := signoff/bumps.toml
+
+check_bumps: $(BUILD)/8_final.odb
+	scripts/check_bumps $(BUILD)/reports/finish/bumps.toml $(BUMPS)
+
+# the check must fail on the points of a moved outline
+check_bumps_test:
+	@mkdir -p $(LOGS)
+	! scripts/check_bumps tests/cases/check_bumps/moved_outline.toml $(BUMPS) > $(LOGS)/check_bumps_test.log 2>&1
+	grep -q "^FAIL bump points" $(LOGS)/check_bumps_test.log
+
+# that test's input: the final layout's bump points with the outline moved
+check_bumps_case: $(BUILD)/8_final.odb
+	$(PNR_TOOL) tests/cases/check_bumps/moved_outline.tcl > $(LOGS)/check_bumps_case.log 2>&1 || { tail -20 $(LOGS)/check_bumps_case.log; exit 1; }
 
 equiv: $(BUILD)/7_eco.odb
 
@@ -214,6 +231,7 @@ signoff: signoff_run $(OWN_CHECKS)
 signoff_run:
 	$(MAKE) clean_flow
 	$(MAKE) final views
+	$(MAKE) check_bumps
 	@mkdir -p build/signoff
 	$(PINNED) signoff run signoff/ufs_tracer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff/$(DESIGN_TOP).log 2>&1; \
 	  echo $$? > build/signoff/$(DESIGN_TOP).status; tail -40 build/signoff/$(DESIGN_TOP).log
@@ -225,7 +243,7 @@ ci:
 	$(MAKE) ci_function
 	$(MAKE) route check_route check_route_test
 	$(MAKE) ci_early
-	$(MAKE) check_floorplan check_floorplan_routed check_floorplan_test
+	$(MAKE) check_floorplan check_floorplan_routed check_floorplan_test check_bumps_test
 	$(MAKE) equiv
 
 ci_function:

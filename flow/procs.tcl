@@ -195,6 +195,67 @@ proc write_timing_reports {folder} {
   close $summary
 }
 
+# Port paths whose hold slack at a corner is under the margin get a buffer next to their register (an
+# input) or their port (an output), in passes until none is left or a pass mends nothing. A port path
+# has the whole clock period for setup, so the delay costs nothing there.
+proc pad_port_hold {margin corner buffer report} {
+  set out [open $report w]
+  set added 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set inputs {}
+    foreach path [find_timing_paths -path_delay min -from [all_inputs] -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      lappend inputs [get_property $path endpoint]
+    }
+    set outputs {}
+    foreach path [find_timing_paths -path_delay min -to [all_outputs] -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      lappend outputs [get_property $path endpoint]
+    }
+    puts $out "pass $pass: [llength $inputs] register inputs and [llength $outputs] output ports under $margin ps"
+    if {![llength $inputs] && ![llength $outputs]} break
+    foreach pin [lsort -unique $inputs] {
+      puts $out "  [get_full_name $pin]"
+      insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name port_hold -net_name port_hold
+      incr added
+    }
+    foreach port [lsort -unique $outputs] {
+      puts $out "  [get_full_name $port]"
+      insert_buffer -buffer_cell $buffer -net [get_nets [get_full_name $port]] -buffer_name port_hold -net_name port_hold
+      incr added
+    }
+    estimate_parasitics -global_routing
+  }
+  puts $out "buffers added $added"
+  close $out
+}
+
+# Hold at a corner by kind of path, as the top will see them: paths from input ports, paths to output
+# ports, paths to SRAM inputs, and the rest between registers, each with its worst slack and the number
+# of endpoints under 10 ps.
+proc write_hold_groups {report corner} {
+  set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+  set out [open $report w]
+  puts $out [format "%-16s %10s %12s  %s" kind worst_ps under_10ps "worst endpoint"]
+  foreach {kind scope} [list input_ports [list -from [all_inputs]] output_ports [list -to [all_outputs]] \
+      sram_inputs [list -to $sram_inputs] all [list]] {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 10 {*}$scope]
+    if {![llength $paths]} {
+      set paths [find_timing_paths -path_delay min -corner $corner {*}$scope]
+    }
+    set worst [lindex [lsort -real -increasing -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0]
+    set under [llength [lmap path $paths { expr {[get_property $path slack] < 10 ? 1 : [continue]} }]]
+    if {![llength $worst]} {
+      puts $out [format "%-16s %10s %12d  %s" $kind - 0 -]
+      continue
+    }
+    lassign $worst slack path
+    puts $out [format "%-16s %10.1f %12d  %s" $kind $slack $under [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
+
 # Clock latency at register and SRAM clock pins with the constraints' derates, a line for each clock:
 # insertion delay and spread of the late arrivals (the slow corner's), and spread of the early ones
 # (the fast corner's), each sink within one analysis.
@@ -264,6 +325,81 @@ proc write_route_summary {folder violations {overflow 0}} {
   puts $out "cells $cells"
   puts $out [format "cell_area_um2 %.1f" $area]
   puts $out [format "utilization_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
+  close $out
+}
+
+# Bump feed points on the M9 straps: a column in each space between M7 bands, whose centres are
+# multiples of the band pitch, and a pad every bumps(step) along it, the rails alternating. Each pad
+# feeds every strap of its rail under it at the points of bumps(points). Writes the sign-off
+# configuration's [power] sources, a bump a line, and a voltage source file a rail for the flow's own
+# analysis.
+proc write_bump_points {toml vsrc_folder header} {
+  global m7 bumps
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set die_width [expr {[[$block getDieArea] dx] / $unit}]
+  set die_height [expr {[[$block getDieArea] dy] / $unit}]
+  set band_pitch [expr {$die_width / $m7(bands)}]
+
+  set straps {VDD {} VSS {}}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+        dict lappend straps $net_name [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $unit}]
+      }
+    }
+  }
+
+  set bump_points {VDD {} VSS {}}
+  for {set column 0} {$column <= $m7(bands)} {incr column} {
+    # the pad centred on the straps of its space, so that it covers two of each rail
+    set centre [expr {$column * $band_pitch}]
+    set near [lmap strap [concat {*}[dict values $straps]] { expr {abs($strap - $centre) < $band_pitch / 4 ? $strap : [continue]} }]
+    if {![llength $near]} {
+      puts "bump column $column at $centre um: no M9 strap near it, no bumps"
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$near] / double([llength $near])}]
+    set row 0
+    for {set y $bumps(first)} {$y < $die_height} {set y [expr {$y + $bumps(step)}]} {
+      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      set points {}
+      foreach strap [lsort -unique -real [dict get $straps $net]] {
+        if {abs($strap - $x) > $bumps(pad) / 2} continue
+        foreach offset $bumps(points) {
+          set point_y [expr {$y + $offset}]
+          if {$point_y > 0 && $point_y < $die_height} {
+            lappend points [list $strap $point_y]
+          }
+        }
+      }
+      dict lappend bump_points $net $points
+      incr row
+    }
+  }
+
+  set out [open $toml w]
+  foreach line $header {
+    puts $out "# $line"
+  }
+  puts $out "\[power\]"
+  foreach net {VDD VSS} {
+    set vsrc [open $vsrc_folder/$net.vsrc w]
+    puts $out "sources.$net = \["
+    foreach points [dict get $bump_points $net] {
+      if {![llength $points]} continue
+      set items {}
+      foreach point $points {
+        lassign $point x y
+        puts $vsrc [format "%.3f,%.3f,1.0,0.7" $x $y]
+        lappend items [format {["M9", %.3f, %.3f]} $x $y]
+      }
+      puts $out "  [join $items {, }],"
+    }
+    puts $out "\]"
+    close $vsrc
+  }
   close $out
 }
 

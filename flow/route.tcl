@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
+pad_port_hold $route(port_hold_margin) fast $route(port_hold_buffer) $reports/route/port_hold.rpt
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/route/congestion.rpt -verbose
@@ -41,8 +42,10 @@ set violations [count_markers $reports/route/drc.rpt]
 write_stage 7_route
 write_verilog $build/7_route.v
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_route.spef
+read_spef $build/7_route.spef
 write_timing_reports $reports/route
+write_hold_groups $reports/route/hold_groups.rpt fast
 write_route_summary $reports/route $violations
 write_clock_reports $reports/route

@@ -1,4 +1,4 @@
-include = "signoff/ufs_tracer.limits.toml"
+include = ["signoff/ufs_tracer.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -112,10 +112,9 @@ from = ["rst_core_n", "rst_reg_n", "rst_h0_n", "rst_h1_n", "rst_d0_n", "rst_d1_n
 modes = ["shift"]
 reason = "in shift scan_mode holds every synchronized reset inactive, and a reset port reaches only the asynchronous clear of its synchronizer flops"
 
-# Bump feed points on the M9 straps, as the final stage writes them in its bumps.toml: a 16 um pad
-# every 25 um along a column over each space between M7 bands, the rails alternating, fed on each strap
-# of its rail under the pad at three points (the specification's Power section derives the pitch)
+# The static drop is fed at the chip's bumps on M9: a 16 um pad every 25 um along a column over each
+# space between M7 bands, the rails alternating, fed on each strap of its rail under the pad at three
+# points (the specification's Power section derives the pitch). The final stage writes the points into
+# signoff/bumps.toml, and make signoff stops when the committed copy differs.
 [power]
 mode = "func"
-sources.VDD = [["M9", 7.000, 6.500], ["M9", 7.000, 12.500], ["M9", 7.000, 18.500], ["M9", 7.000, 56.500], ["M9", 7.000, 62.500], ["M9", 7.000, 68.500], ["M9", 7.000, 106.500], ["M9", 7.000, 112.500], ["M9", 7.000, 118.500], ["M9", 7.000, 156.500], ["M9", 7.000, 162.500], ["M9", 36.202, 31.500], ["M9", 36.202, 37.500], ["M9", 36.202, 43.500], ["M9", 48.202, 31.500], ["M9", 48.202, 37.500], ["M9", 48.202, 43.500], ["M9", 36.202, 81.500], ["M9", 36.202, 87.500], ["M9", 36.202, 93.500], ["M9", 48.202, 81.500], ["M9", 48.202, 87.500], ["M9", 48.202, 93.500], ["M9", 36.202, 131.500], ["M9", 36.202, 137.500], ["M9", 36.202, 143.500], ["M9", 48.202, 131.500], ["M9", 48.202, 137.500], ["M9", 48.202, 143.500], ["M9", 77.404, 6.500], ["M9", 77.404, 12.500], ["M9", 77.404, 18.500], ["M9", 89.404, 6.500], ["M9", 89.404, 12.500], ["M9", 89.404, 18.500], ["M9", 77.404, 56.500], ["M9", 77.404, 62.500], ["M9", 77.404, 68.500], ["M9", 89.404, 56.500], ["M9", 89.404, 62.500], ["M9", 89.404, 68.500], ["M9", 77.404, 106.500], ["M9", 77.404, 112.500], ["M9", 77.404, 118.500], ["M9", 89.404, 106.500], ["M9", 89.404, 112.500], ["M9", 89.404, 118.500], ["M9", 77.404, 156.500], ["M9", 77.404, 162.500], ["M9", 89.404, 156.500], ["M9", 89.404, 162.500], ["M9", 118.606, 31.500], ["M9", 118.606, 37.500], ["M9", 118.606, 43.500], ["M9", 130.606, 31.500], ["M9", 130.606, 37.500], ["M9", 130.606, 43.500], ["M9", 118.606, 81.500], ["M9", 118.606, 87.500], ["M9", 118.606, 93.500], ["M9", 130.606, 81.500], ["M9", 130.606, 87.500], ["M9", 130.606, 93.500], ["M9", 118.606, 131.500], ["M9", 118.606, 137.500], ["M9", 118.606, 143.500], ["M9", 130.606, 131.500], ["M9", 130.606, 137.500], ["M9", 130.606, 143.500], ["M9", 159.808, 6.500], ["M9", 159.808, 12.500], ["M9", 159.808, 18.500], ["M9", 171.808, 6.500], ["M9", 171.808, 12.500], ["M9", 171.808, 18.500], ["M9", 159.808, 56.500], ["M9", 159.808, 62.500], ["M9", 159.808, 68.500], ["M9", 171.808, 56.500], ["M9", 171.808, 62.500], ["M9", 171.808, 68.500], ["M9", 159.808, 106.500], ["M9", 159.808, 112.500], ["M9", 159.808, 118.500], ["M9", 171.808, 106.500], ["M9", 171.808, 112.500], ["M9", 171.808, 118.500], ["M9", 159.808, 156.500], ["M9", 159.808, 162.500], ["M9", 171.808, 156.500], ["M9", 171.808, 162.500], ["M9", 201.010, 31.500], ["M9", 201.010, 37.500], ["M9", 201.010, 43.500], ["M9", 213.010, 31.500], ["M9", 213.010, 37.500], ["M9", 213.010, 43.500], ["M9", 201.010, 81.500], ["M9", 201.010, 87.500], ["M9", 201.010, 93.500], ["M9", 213.010, 81.500], ["M9", 213.010, 87.500], ["M9", 213.010, 93.500], ["M9", 201.010, 131.500], ["M9", 201.010, 137.500], ["M9", 201.010, 143.500], ["M9", 213.010, 131.500], ["M9", 213.010, 137.500], ["M9", 213.010, 143.500], ["M9", 242.212, 6.500], ["M9", 242.212, 12.500], ["M9", 242.212, 18.500], ["M9", 242.212, 56.500], ["M9", 242.212, 62.500], ["M9", 242.212, 68.500], ["M9", 242.212, 106.500], ["M9", 242.212, 112.500], ["M9", 242.212, 118.500], ["M9", 242.212, 156.500], ["M9", 242.212, 162.500]]
-sources.VSS = [["M9", 3.400, 31.500], ["M9", 3.400, 37.500], ["M9", 3.400, 43.500], ["M9", 3.400, 81.500], ["M9", 3.400, 87.500], ["M9", 3.400, 93.500], ["M9", 3.400, 131.500], ["M9", 3.400, 137.500], ["M9", 3.400, 143.500], ["M9", 32.602, 6.500], ["M9", 32.602, 12.500], ["M9", 32.602, 18.500], ["M9", 44.602, 6.500], ["M9", 44.602, 12.500], ["M9", 44.602, 18.500], ["M9", 32.602, 56.500], ["M9", 32.602, 62.500], ["M9", 32.602, 68.500], ["M9", 44.602, 56.500], ["M9", 44.602, 62.500], ["M9", 44.602, 68.500], ["M9", 32.602, 106.500], ["M9", 32.602, 112.500], ["M9", 32.602, 118.500], ["M9", 44.602, 106.500], ["M9", 44.602, 112.500], ["M9", 44.602, 118.500], ["M9", 32.602, 156.500], ["M9", 32.602, 162.500], ["M9", 44.602, 156.500], ["M9", 44.602, 162.500], ["M9", 73.804, 31.500], ["M9", 73.804, 37.500], ["M9", 73.804, 43.500], ["M9", 85.804, 31.500], ["M9", 85.804, 37.500], ["M9", 85.804, 43.500], ["M9", 73.804, 81.500], ["M9", 73.804, 87.500], ["M9", 73.804, 93.500], ["M9", 85.804, 81.500], ["M9", 85.804, 87.500], ["M9", 85.804, 93.500], ["M9", 73.804, 131.500], ["M9", 73.804, 137.500], ["M9", 73.804, 143.500], ["M9", 85.804, 131.500], ["M9", 85.804, 137.500], ["M9", 85.804, 143.500], ["M9", 115.006, 6.500], ["M9", 115.006, 12.500], ["M9", 115.006, 18.500], ["M9", 127.006, 6.500], ["M9", 127.006, 12.500], ["M9", 127.006, 18.500], ["M9", 115.006, 56.500], ["M9", 115.006, 62.500], ["M9", 115.006, 68.500], ["M9", 127.006, 56.500], ["M9", 127.006, 62.500], ["M9", 127.006, 68.500], ["M9", 115.006, 106.500], ["M9", 115.006, 112.500], ["M9", 115.006, 118.500], ["M9", 127.006, 106.500], ["M9", 127.006, 112.500], ["M9", 127.006, 118.500], ["M9", 115.006, 156.500], ["M9", 115.006, 162.500], ["M9", 127.006, 156.500], ["M9", 127.006, 162.500], ["M9", 156.208, 31.500], ["M9", 156.208, 37.500], ["M9", 156.208, 43.500], ["M9", 168.208, 31.500], ["M9", 168.208, 37.500], ["M9", 168.208, 43.500], ["M9", 156.208, 81.500], ["M9", 156.208, 87.500], ["M9", 156.208, 93.500], ["M9", 168.208, 81.500], ["M9", 168.208, 87.500], ["M9", 168.208, 93.500], ["M9", 156.208, 131.500], ["M9", 156.208, 137.500], ["M9", 156.208, 143.500], ["M9", 168.208, 131.500], ["M9", 168.208, 137.500], ["M9", 168.208, 143.500], ["M9", 197.410, 6.500], ["M9", 197.410, 12.500], ["M9", 197.410, 18.500], ["M9", 209.410, 6.500], ["M9", 209.410, 12.500], ["M9", 209.410, 18.500], ["M9", 197.410, 56.500], ["M9", 197.410, 62.500], ["M9", 197.410, 68.500], ["M9", 209.410, 56.500], ["M9", 209.410, 62.500], ["M9", 209.410, 68.500], ["M9", 197.410, 106.500], ["M9", 197.410, 112.500], ["M9", 197.410, 118.500], ["M9", 209.410, 106.500], ["M9", 209.410, 112.500], ["M9", 209.410, 118.500], ["M9", 197.410, 156.500], ["M9", 197.410, 162.500], ["M9", 209.410, 156.500], ["M9", 209.410, 162.500], ["M9", 238.612, 31.500], ["M9", 238.612, 37.500], ["M9", 238.612, 43.500], ["M9", 238.612, 81.500], ["M9", 238.612, 87.500], ["M9", 238.612, 93.500], ["M9", 238.612, 131.500], ["M9", 238.612, 137.500], ["M9", 238.612, 143.500]]

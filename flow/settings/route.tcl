@@ -5,5 +5,11 @@ set route(adjustment) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route(setup_margin) 0
 set route(hold_margin) 5
 
+# Port paths keep 10 ps of hold at the fast corner, because the top times the block flat, where hold
+# has read up to 6 ps worse than in the block alone. The margin here is larger, since the global
+# routes' estimate and the extracted wires differ by a few ps.
+set route(port_hold_margin) 14
+set route(port_hold_buffer) BUFx2_ASAP7_75t_R
+
 # detailed routing
 set route(end_iteration) 64
