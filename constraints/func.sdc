@@ -7,9 +7,9 @@ set period(clk_reg) 8000
 
 source constraints/clocks.sdc
 
-# functional mode: scan shift disabled
+# functional mode: scan shift off, clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
-# functional mode: test controls of clock gates and reset bypass off
+# functional mode: reset synchronizers free
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/ports.sdc

@@ -4,9 +4,9 @@ foreach clock {clk_core rxclk_h0 rxclk_h1 rxclk_d0 rxclk_d1 clk_reg} {
 
 source constraints/clocks.sdc
 
-# shift mode: every scan flop loads from its chain
+# shift mode: every scan flop loads from its chain, and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# shift mode: clock gates open and reset bypass on
+# shift mode: every synchronized reset held inactive
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/ports.sdc
