@@ -1,4 +1,3 @@
-# doc/layout.png from the final DEF, drawn by OpenROAD's viewer without a display
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -8,10 +7,48 @@ foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
 
-# cells, macros and the lower wiring; the upper layers and the supply grid would hide them
-set hidden {}
-foreach control {Nets/Power Nets/Ground Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 {Instances/Physical/Fill cell} Misc/Instances/names} {
-  lappend hidden -display_option [list $control false]
+# layers of the routing blockages and signal pins
+set layers {}
+foreach obstruction [$block getObstructions] {
+  lappend layers [[[$obstruction getBBox] getTechLayer] getName]
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE)
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+}
+
+# highlights and labels need the viewer, so the drawing runs inside it without a display
+gui::show {
+  foreach control {Layers/* Nets/Power Nets/Ground {Shape Types/Routing/*} {Shape Types/Special Routing/*} Instances/StdCells/* Instances/Physical/* Misc/Instances/Names Misc/Instances/Pins Misc/Instances/Blockages} {
+    gui::set_display_controls $control visible false
+  }
+  foreach layer [lsort -unique $layers] {
+    gui::set_display_controls Layers/$layer visible true
+  }
+
+  # placement regions and their cells
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      gui::highlight_inst [$inst getName] 2
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [$box yMax]]
+    add_label -position [list $x $y] -anchor "bottom center" -color white -size 9 [$group getName]
+  }
+
+  # mirrored macros
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] ne "R0"} {
+      gui::highlight_inst [$inst getName] 7
+    }
+  }
+
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+} false
