@@ -674,11 +674,18 @@ Every crossing has a maximum delay of 600 ps, and every Gray bus also a bit-to-b
 Each clock has its own tree of LVT ``BUFx12f`` buffers, planned with the wire values of M5 rather
 than the platform's average clock wire, which is over twice as resistive. The tree is built with a
 skew bound of 40 ps, which leaves 20 ps of the 60 ps target to routing, against an insertion delay of
-at most 380 ps. The SRAM clock pins are taken off
-their net while the tree is built, so that the macros do not get a tree of their own. Each SRAM then
-gets a buffer in the row over its clock pin, driven from the net that feeds the nearest leaf buffer,
-or one level higher where that brings the SRAM nearer the latency of that leaf's registers. A clock
-with ten sinks or fewer gets one buffer at its port.
+at most 380 ps. The SRAM clock pins are taken off their net while the tree is built, so that the
+macros do not get a tree of their own. Each SRAM then gets a buffer in the row over its clock pin,
+driven from the net that feeds the nearest leaf buffer, or one level higher where that brings the
+SRAM nearer the latency of that leaf's registers. A clock with ten sinks or fewer gets one buffer at
+its port.
+
+In run signoff_full5 the clock tree stage leaves 46.5 ps of ``clk_core`` skew at SS on the
+placement's wire estimates, 6.5 ps over the builder's bound, because the SRAM buffers hung on
+level-five nets after the tree load those nets and delay the registers below them. Routing adds
+5.4 ps, to 51.9 ps in the project's clock-tree check on the extracted layout (48.8 ps in sign-off's
+own measure). Insertion falls from 336 ps to 313 ps on the extracted wires, which are faster than the
+M5 estimate. The lane clocks keep 3 to 5 ps of skew before routing and 4 to 5 ps after.
 
 Size
 ====

@@ -180,5 +180,26 @@ flow are in this folder.
      - 0 (no deck marker)
      - 14,248
      - ``signoff_full4.rst``
+   * - ``route5``
+     - 32
+     - GDS and views, 130 hold buffers on port paths, bump points written by the final stage
+     - +21.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 14,221
+     - ``signoff_full5.rst``
+   * - ``signoff_full5``
+     - 32
+     - whole sign-off of ``route5`` in a fresh clone of 9c60a45, compared with the record, with the
+       die-area goal: SIGNOFF PASS
+     - +44.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (no deck marker)
+     - 14,221
+     - ``signoff_full5.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -9,31 +9,42 @@ core clock, taken from hand-written SystemVerilog to GDS with its own Tcl flow d
 
 ![layout](doc/layout.png)
 
-The design is signed off: one whole run of the sign-off command, rebuilt from a clean checkout, gave
-SIGNOFF PASS (run `signoff_full4`), and the project's own checks pass. The table gives each target
-against the figure measured and the run that gave it.
+The picture shows the floorplan of the final layout: the 16 SRAM macros (filled where mirrored, with a
+mark in the corner of the pin edge), the four lane regions with their cells along the south edge, the
+six M7 bands kept for the top's DRAM bus, and the pins on each edge. `make picture` draws it from the
+final DEF.
+
+The design is signed off: one whole run of the sign-off command, rebuilt from a clean checkout and
+compared with the recorded figures, gave SIGNOFF PASS (run `signoff_full5`), and the project's own
+checks pass. The table gives each target against the figure measured and the run that gave it.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| setup slack, `func` and `shift`, SS, TT, FF with 5% OCV | 0 or more | +45.7 ps (`func`, SS), +86.2 ps (`shift`, SS), TNS 0 | `signoff_full4` |
-| hold slack, both modes, every corner | 0 or more | +6.1 ps (FF) | `signoff_full4` |
-| `clk_core` insertion delay and skew | 380 ps, 60 ps | 312.9 ps, 51.4 ps (own check at SS); sign-off: mean latency 255 ps, skew 48.6 ps | `signoff_full4`, own check `clock_tree` |
-| lane clock insertion delay and skew | 380 ps, 60 ps | 84.3 to 88.2 ps, at most 5.1 ps | own check `clock_tree` on `route4` |
-| Gray buses: launch to first synchronizer, bit-to-bit spread, SS and FF | 600 ps, 100 ps | 195.4 ps and 88.1 ps at SS, 97.5 ps and 41.3 ps at FF | own check `gray_bus` on `route4` |
-| static IR drop per rail, SRAMs at 2 mW | 3% | 2.46% (17.2 mV), at 118.8 mW | `signoff_full4` |
-| SLVT share of cells | 25% | 2.7% | own check `slvt_share` on `route4` |
-| starting utilization | 62% | 62.0% at the floorplan, 69.0% placed | `w32_place`, `signoff_full4` |
-| placed cells | about 80,000 | 80,316 standard cells without taps at placement (`WINDOW_ENTRIES` = 32), 84,868 after clock trees and repair | `w32_place`, `signoff_full4` |
-| line rate with +/-300 ppm and 16 symbols of skew | 100% of offered UPIUs traced and matched | 100% | bench `workload` |
-| merged words per core cycle, peak | 0.99 | 0.9973 | bench `peak` |
-| mutants caught, all and in control logic | 85%, 70% | 90%, 90% | `signoff_full4` |
-| coverage, lines and branches | 90% | 100%, 99.6% | `signoff_full4` |
-| router and deck DRC | none beyond a stock block's | router 0, deck 0 beyond the stock rules, LVS clean | `signoff_full4` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff_full4` |
+| setup slack, `func` and `shift`, SS, TT, FF with 5% OCV | 0 or more | +44.6 ps (`func`, SS), +89.7 ps (`shift`, SS), TNS 0 | `signoff_full5` |
+| hold slack, both modes, every corner | 0 or more | +5.8 ps (FF, at an SRAM input); port paths +12.3 ps | `signoff_full5` |
+| `clk_core` insertion delay and skew | 380 ps, 60 ps | 312.9 ps, 51.9 ps (own check at SS); sign-off: mean latency 255 ps, skew 48.8 ps | `signoff_full5`, own check `clock_tree` |
+| lane clock insertion delay and skew | 380 ps, 60 ps | 84.3 to 88.2 ps, at most 5.1 ps | `signoff_full5`, own check `clock_tree` |
+| Gray buses: launch to first synchronizer, bit-to-bit spread, SS and FF | 600 ps, 100 ps | 190.7 ps and 82.9 ps at SS, 95.6 ps and 39.3 ps at FF | `signoff_full5`, own check `gray_bus` |
+| static IR drop per rail, SRAMs at 2 mW | 3% | 2.46% (17.2 mV), at 118.8 mW | `signoff_full5` |
+| SLVT share of cells | 25% | 2.8% | `signoff_full5`, own check `slvt_share` |
+| starting utilization | 62% | 62.0% at the floorplan, 68.9% placed | `w32_place`, `signoff_full5` |
+| die area, outline of the RTL freeze | 40,900 um2 | 40,894 um2 (247.48 x 165.24 um) | `signoff_full5` |
+| placed cells | about 80,000 | 80,316 standard cells without taps at placement (`WINDOW_ENTRIES` = 32), 84,509 after clock trees and repair | `w32_place`, `signoff_full5` |
+| line rate with +/-300 ppm and 16 symbols of skew, no elastic-buffer overflow | 100% of offered UPIUs traced and matched | 100% | bench `workload` in `signoff_full5` |
+| merged words per core cycle, peak | 0.99 | 0.9973 | bench `peak` in `signoff_full5` |
+| mutants caught, all and in control logic | 85%, 70% | 90%, 90% | `signoff_full5` |
+| coverage, lines and branches | 90% | 100%, 99.6% | `signoff_full5` |
+| router and deck DRC | none beyond a stock block's | router 0, deck 0 beyond the stock rules, LVS clean | `signoff_full5` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff_full5` |
 
-Figures come from the runs in `runs/README.rst` at commit 42a82c1. The SRAM views are typical only, so
-paths that touch them are estimates, as sign-off notes. The design is a single level, so flat timing
-across a hierarchy does not apply.
+Figures come from the runs in `runs/README.rst` at commit 9c60a45. The SRAM views are typical only, so
+paths that touch them, power and drop are estimates, as sign-off notes. The design is a single level,
+so flat timing across a hierarchy does not apply.
+
+Margins stay thin in three places: `clk_core` skew (51.9 of 60 ps), hold at FF inside the block at
+SRAM inputs (+5.8 ps, port paths keep +12.3 ps) and the static drop (2.46 of 3%). The open rows of
+the review table (C11, AFC CRCs unchecked; C13, counts lost in runs of more than 16 control frames)
+stand as written there.
 
 ## Layout of the repository
 
@@ -47,7 +58,7 @@ across a hierarchy does not apply.
 | `tools/` | the tool set-up: the make include, the synthesis script and which tool runs each step |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | the sign-off configuration, the specification's locked limits, and the open items |
-| `doc/` | the specification, the interface, the review table and the models |
+| `doc/` | the specification, the interface, the integration notes, the review table and the models |
 | `runs/` | the table of flow runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
 
@@ -59,9 +70,11 @@ OpenROAD, Verilator, KLayout and GNU make. The test command, which CI runs throu
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, mutants), the flow at full size through
-detailed routing, the early sign-off of the placed layout, the floorplan check and the equivalence
-proof of the routed netlist. `make signoff` rebuilds every stage from a clean checkout to GDS, runs
-the sign-off command and then the project's own checks. `make model` runs the Murphi models
+It runs the function checks of sign-off (lock, design, bench, mutants, coverage), the flow at full
+size through detailed routing with its route check, the early sign-off of the placed layout, the
+floorplan checks, the bump-point check on its failing input, and the equivalence proof of the routed
+netlist. `make signoff` rebuilds every stage from a clean checkout to GDS and
+the hand-off views, stops if the bump points in `signoff/bumps.toml` differ from the ones the final
+layout gives, runs the sign-off command and then the project's own checks. `make model` runs the Murphi models
 (outside CI). Stages keep their databases in `build/`, and a stage is redone when the content of its
 inputs changes.
