@@ -1,0 +1,709 @@
+=====================================
+UFS command tracer: integration notes
+=====================================
+
+``ufs_tracer`` is the capture core of the protocol analyzer, one hardened level in ASAP7 with 16 SRAM
+macros and a 1.175 GHz core clock. It takes the four capture lanes on its south edge, writes one
+256-bit record per UPIU to the trace memory controller on its east edge, and is set up over a
+register port on its north edge. It is handed off as its layout, abstract, netlist, parasitics,
+constraints of both modes, a timing model for each corner and its pin order.
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/views/`` from the final stage's database, and rewrites a
+view when that database or the view's own script changes. The pin order is ``flow/pins.cfg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 30 18
+
+   * - file
+     - contents
+     - how it is written
+     - resting on the typical-only SRAM views
+   * - ``ufs_tracer.gds``
+     - The routed block with the layout of every standard cell. The 16 SRAM cells are empty, because
+       the kit has no layout of the fakeram macros. The top merges the macros' own layouts.
+     - The final stage's DEF is streamed by KLayout with the kit's cell layouts and copied here.
+     - nothing
+   * - ``ufs_tracer.lef``
+     - The outline of 247.482 x 165.24 um, the signal pins on M4 and M5, the VDD and VSS pins on the
+       24 M9 straps, and obstructions over the whole outline on M1 to M6, M8 and M9. On M7 the
+       obstruction covers only the spaces beside the six bands, which stay open for the top's bus.
+     - ``write_abstract_lef`` with the occupied layers bloated, from the final database, then the M7
+       obstruction cut to the spaces between the layout's M7 blockages.
+     - nothing
+   * - ``ufs_tracer.v``
+     - The final netlist with its scan flops, clock trees and repair buffers, without fillers and
+       taps.
+     - ``write_verilog`` from the final database, in the same session as the abstract.
+     - nothing
+   * - ``ufs_tracer.spef``
+     - The parasitics of every routed net. One set serves every corner.
+     - The final stage's extraction with the platform's extraction rules, copied here.
+     - nothing
+   * - ``ufs_tracer_func.sdc``
+     - The functional constraints as the routed layout reads them, with clocks, port budgets,
+       crossings, derates, drivers and loads. Clocks are propagated, and each port budget is
+       referenced to a register clock pin at the mean clock arrival.
+     - One session reads the final database and ``constraints/func.sdc`` and writes them out with
+       ``write_sdc``.
+     - nothing, but it carries the 10% derate of the SRAM delays
+   * - ``ufs_tracer_shift.sdc``
+     - The shift constraints, written in the same way.
+     - One session reads the final database and ``constraints/shift.sdc``.
+     - nothing, but it carries the 10% derate of the SRAM delays
+   * - ``ufs_tracer_SS.lib``, ``ufs_tracer_TT.lib``, ``ufs_tracer_FF.lib``
+     - The timing model of the functional mode at one corner, described below.
+     - ``write_timing_model`` in a session of its own for each corner, with only that corner's
+       libraries loaded, the final database, the final SPEF and the functional SDC without its
+       ``set_driving_cell`` lines.
+     - the minimum period of ``clk_core``, which covers the internal paths through the SRAMs
+
+Each timing model is written with one corner loaded, because with several loaded every corner's
+model takes the slow corner's clock-to-output times. The driving cells are left out of its SDC,
+because a driving cell would be counted into every arc of the model and the top's own driver would
+then be counted twice. The model holds these arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+   * - each clock port
+     - minimum period, minimum pulse width, and the shortest and longest clock tree path from the port
+       to the block's registers
+   * - lane, trace and register inputs, ``scan_in``
+     - setup and hold against the rising edge of the port's clock
+   * - ``trace_data``, ``trace_valid``, ``reg_ack``, ``reg_rdata``, ``scan_out``
+     - clock-to-output from the rising edge of the port's clock, late and early
+   * - reset ports
+     - setup against each clock that the reset reaches, from the 600 ps bound, and no hold
+   * - ``scan_en``, ``scan_mode``
+     - none, since the functional mode holds both at 0
+   * - ``reg_addr[1:0]``, ``reg_wdata[31:14]``
+     - none, since no register reads them
+
+The port arcs run between a port and a register and pass through no SRAM. The fakeram Liberty has
+one typical view, which is read at every corner and derated by 10% instead of the 5% of on-chip
+variation, so every figure of a path through an SRAM is an estimate. There is no model of the shift
+mode. A top that times shift uses the netlist, the SPEF and ``ufs_tracer_shift.sdc``.
+
+Outline and pins
+================
+
+The die is 247.482 x 165.24 um (40,894 um2), long side east-west, with the core 1.08 um inside it on
+every side. Pins are placed in the order of ``flow/pins.cfg``, evenly along each span and on a track
+of their layer. The table gives the pin centres in um from the die's south-west corner, read from the
+final layout's DEF. They follow from the pin file and the outline alone. South and north positions
+are x, west and east positions are y, and ports are listed from west to east and from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 16 40 30
+
+   * - edge
+     - layer
+     - span and pitch
+     - ports in order
+     - reason
+   * - west
+     - M4
+     - 1.788 to 28.668, 20 pins about 1.41 apart
+     - ``scan_in[0]``, ``scan_out[0]`` ... ``scan_in[3]``, ``scan_out[3]``, ``rst_core_n`` (13.116),
+       ``clk_core`` (14.508), ``scan_en`` (15.948), ``scan_mode`` (17.340), ``scan_in[4]``,
+       ``scan_out[4]`` ... ``scan_in[7]``, ``scan_out[7]``
+     - No data enters or leaves on the west edge, so the core clock, its reset, the test controls and
+       the eight core chains share it. The LUN queue columns fill the edge above 29.376 um, so the
+       pins stand below them.
+   * - south
+     - M5
+     - ``h0`` 13.836 to 52.140, ``h1`` 67.788 to 106.092, ``d0`` 141.372 to 179.676, ``d1``
+       195.372 to 233.676, 41 pins each, 0.96 apart
+     - for each lane: ``scan_in[n]``, ``rst_<lane>_n``, ``lane_<lane>_valid``,
+       ``lane_<lane>_data[0:17]``, ``rxclk_<lane>``, ``lane_<lane>_data[18:35]``, ``scan_out[n]``,
+       with n 8 to 11 for ``h0``, ``h1``, ``d0``, ``d1``
+     - The capture PHYs lie south. Each lane's front end stands in a placement region of the 22 um
+       south band under its own pins, so the wires to the PHYs stay short. Each lane chain holds only
+       the flops of that lane's clock, which lie in the region, so its ends frame the lane's pins.
+   * - east
+     - M4
+     - 23.244 to 115.068, 258 pins about 0.36 apart
+     - ``trace_data[0:127]`` (to 68.652), ``trace_valid`` (68.988), ``trace_ready`` (69.324),
+       ``trace_data[128:255]`` (from 69.708)
+     - The trace output faces the trace memory controller. The trace buffer macros and the 16 um
+       strip of the output stage lie at the east edge, and the span runs from the south band to the
+       open-task row.
+   * - north
+     - M5
+     - 123.708 to 152.748, 87 pins about 0.34 apart
+     - ``scan_in[12]``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr[0:15]``, ``clk_reg``
+       (130.476), ``reg_wdata[0:31]``, ``reg_ack``, ``reg_rdata[0:31]``, ``scan_out[12]``
+     - The control processor's port enters in the 29.4 um gap between the two open-task pairs of the
+       north macro row. The ``clk_reg`` chain holds only the register port's ``clk_reg`` flops, which
+       serve these pins, so its ends frame them.
+
+The lane clock pins are ``rxclk_h0`` at 33.948, ``rxclk_h1`` at 87.900, ``rxclk_d0`` at 161.484 and
+``rxclk_d1`` at 215.484 um, each in the middle of its lane's data pins. M4 pins are 0.084 um deep and
+0.024 um wide, and M5 pins 0.024 um wide and 0.084 um deep, at the die edge.
+
+Clocks
+======
+
+All six clocks are asynchronous to each other. Each has its own tree of LVT ``BUFx12f`` buffers from
+its port, and each SRAM has a clock buffer of its own beside its clock pin. The specification limits
+the insertion delay of the core and of each lane clock to 380 ps and their skew to 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - source
+     - period, ``func``
+     - period, ``shift``
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - west, M4
+     - chip PLL, 1.175 GHz
+     - 851 ps
+     - 5 ns
+     - 25 ps
+     - 8 ps
+   * - ``rxclk_h0``, ``rxclk_h1``, ``rxclk_d0``, ``rxclk_d1``
+     - south, M5
+     - recovered by the capture PHYs, 291.52 MHz, +/-300 ppm
+     - 3429 ps, the +300 ppm edge
+     - 5 ns
+     - 100 ps
+     - 8 ps
+   * - ``clk_reg``
+     - north, M5
+     - control processor, 125 MHz
+     - 8000 ps
+     - 5 ns
+     - 250 ps
+     - 8 ps
+
+The timing model's arcs are referenced to the clock ports, so the block's insertion delay is inside
+every arc. A clock-to-output arc of ``trace_data`` holds the ``clk_core`` tree's delay to the output
+registers, and the hold arc of ``trace_ready`` grows by the same delay. The top balances its own tree
+so that its registers that exchange data with the block are clocked at the block's mean insertion
+delay after the edge at the block's clock port. The model's clock tree path arcs give that delay to a
+tree builder at each corner. The port budgets below count from the same point, because each is
+referenced to the clock pin of a register whose arrival lies nearest the mean of its clock.
+
+The table gives the mean insertion delay of each clock in run ``signoff_full5``, measured by the
+project's clock-tree check on the final layout and parasitics. It is the mean of the late arrivals,
+with the 5% derate of on-chip variation, at every register and macro clock pin of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean insertion delay, SS
+     - mean insertion delay, FF
+   * - ``clk_core``
+     - 273.3 ps
+     - 163.3 ps
+   * - ``rxclk_h0``
+     - 83.5 ps
+     - 48.9 ps
+   * - ``rxclk_h1``
+     - 82.7 ps
+     - 48.7 ps
+   * - ``rxclk_d0``
+     - 82.4 ps
+     - 48.4 ps
+   * - ``rxclk_d1``
+     - 86.2 ps
+     - 51.0 ps
+   * - ``clk_reg``
+     - 106.4 ps
+     - 67.4 ps
+
+Constraints
+===========
+
+Functional mode
+---------------
+
+The top must meet the port budgets below. An input delay is the part of the port's clock period that
+the top may use before the port, and an output delay the part that it needs after the port, setup of
+its register included. Each budget counts from the clock edge at the block's mean insertion delay.
+With the minimum at 0, the block assumes that an input changes no earlier than that edge, and that an
+output may change right after it, so the top's wire from an output must cover the hold time of its
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - ``lane_<lane>_data``, ``lane_<lane>_valid``
+     - the lane's own ``rxclk_<lane>``
+     - 1.37 ns (40%) and 0
+     -
+   * - ``trace_ready``
+     - ``clk_core``
+     - 425 ps (50%) and 0
+     -
+   * - ``trace_data``, ``trace_valid``
+     - ``clk_core``
+     -
+     - 425 ps (50%) and 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - 3.6 ns (45%) and 0
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     -
+     - 3.6 ns (45%) and 0
+   * - ``scan_in[0:7]``, ``scan_out[0:7]``
+     - ``clk_core``
+     - 340.4 ps (40%) and 0
+     - 340.4 ps (40%) and 0
+   * - ``scan_in[8:11]``, ``scan_out[8:11]``
+     - the chain's lane clock
+     - 1371.6 ps (40%) and 0
+     - 1371.6 ps (40%) and 0
+   * - ``scan_in[12]``, ``scan_out[12]``
+     - ``clk_reg``
+     - 3.2 ns (40%) and 0
+     - 3.2 ns (40%) and 0
+   * - ``rst_core_n``, ``rst_reg_n``, ``rst_h0_n`` ... ``rst_d1_n``
+     - none
+     - a bound of 600 ps to every reset synchronizer, no hold
+     -
+
+The block was timed with a ``BUFx2`` cell driving each data input, a ``BUFx4`` cell driving each clock
+port and 4 fF on each output. A top that drives a port more weakly or loads an output more heavily
+times that port itself with the model, whose arcs are tables over input slew and load.
+
+Every crossing between two clocks has a written bound. Each has a maximum delay of 600 ps
+with ``-ignore_clock_latency``, so that the bound counts the data path from the launching clock pin
+to the first synchronizer without the two trees' latencies, which are unrelated between asynchronous
+clocks. Each also has a false path for hold, because a synchronizer takes whatever it samples and its
+second stage resolves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what crosses
+     - why the bound suffices
+   * - each lane clock
+     - ``clk_core``
+     - the Gray write pointer, the lane clock toggle, the elastic-buffer entries
+     - Each pointer and toggle bit enters its own two-flop ``sync_cell``. An entry is read only below
+       the synchronized write pointer, and the bound keeps the pointer from arriving before its
+       entry.
+   * - ``clk_core``
+     - each lane clock
+     - the Gray read pointer, the 16-bit Gray timestamp copy
+     - Each bit enters its own ``sync_cell``. Only one bit of a Gray count changes at a time, so a
+       sample taken while the bits travel reads the old or the new value, as long as the bit-to-bit
+       spread stays well inside a core period.
+   * - ``clk_reg``
+     - ``clk_core``
+     - the request, address and write data
+     - The four-phase handshake's request enters a ``sync_cell``. Address and data are held while the
+       request is raised and are read after its synchronized edge, and the bound lies below the two
+       synchronizer stages.
+   * - ``clk_core``
+     - ``clk_reg``
+     - the acknowledge and read data
+     - The acknowledge enters a ``sync_cell``, and the read data is held while it is raised.
+   * - reset ports
+     - every clock
+     - asynchronous assertion
+     - Every ``reset_sync`` sees a reset within one core period.
+
+The SDC cannot bound the bit-to-bit spread of a Gray bus. The project's Gray bus check measures the
+delay from launch to the first synchronizer (at most 600 ps) and the spread (at most 100 ps) of each
+lane's write and read pointers and timestamp copy on the final layout at SS and FF. A top that times
+the block flat keeps the crossing exceptions of the block's SDCs.
+
+Shift mode
+----------
+
+In ``shift`` every clock runs at 5 ns from its own port, so the tester drives all six clock ports.
+The functional port budgets keep their values in nanoseconds against the 5 ns clocks, and every scan
+port's budget becomes 2.0 ns (40%) and 0. The crossing bounds and the reset bound are the same as in
+the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``
+     - ``shift``
+     - effect when high
+   * - ``scan_en``
+     - held at 0 by case analysis
+     - held at 1 by case analysis
+     - Every scan flop loads from its chain, the clock gates are open and the SRAM chip enables are
+       held off. The port has its own buffer tree.
+   * - ``scan_mode``
+     - held at 0 by case analysis
+     - held at 1 by case analysis
+     - The output of every reset synchronizer is held inactive, so that no reset disturbs shift or
+       capture. A reset port then reaches only the asynchronous clear of its synchronizer's two
+       flops.
+
+In functional operation the top ties ``scan_en`` and ``scan_mode`` low.
+
+Routing and power over the block
+================================
+
+The block routes signals on M2 to M7 and clocks on M4 to M7. The top keeps one third of the M7
+tracks across the block for the trace controller's DRAM bus, as six north-south routing blockages
+on M7 that span the die's full height. No shape of the block lies inside them. The M7 tracks are
+0.064 um apart, starting at x = 0.016 um, 3,867 across the die, and the six bands hold 1,290 of them
+(33.4%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x from, um
+     - x to, um
+     - width, um
+     - M7 tracks
+   * - 1
+     - 13.744
+     - 27.504
+     - 13.76
+     - 215
+   * - 2
+     - 54.960
+     - 68.720
+     - 13.76
+     - 215
+   * - 3
+     - 96.240
+     - 110.000
+     - 13.76
+     - 215
+   * - 4
+     - 137.456
+     - 151.216
+     - 13.76
+     - 215
+   * - 5
+     - 178.736
+     - 192.496
+     - 13.76
+     - 215
+   * - 6
+     - 219.952
+     - 233.712
+     - 13.76
+     - 215
+
+The bands are one sixth of the die width (41.247 um) apart. The block's own M7 wires and the power
+grid's via stacks through M7 lie only outside them. The abstract's M7 obstruction covers only the
+spaces beside the bands, so the top's router finds the six bands open.
+
+M8 and M9 carry only power. M8 holds 15 straps of each rail, 1 um wide and 10.8 um apart, across
+the die. M9 holds 12 straps of each rail, 1.6 um wide, running north to south in pairs of one VDD
+and one VSS strap in the spaces between the M7 bands. The M9 straps are the block's supply pins.
+
+The chip feeds the block through bumps on M9, and the static drop analysis assumes them at the points
+below, which the final stage writes for the sign-off configuration. The specification's Power section
+derives the pitch. The bumps stand in seven columns over the spaces between the M7 bands, the outer
+two over the spaces at the west and east edges. Along a column a 16 um pad stands every 25 um from
+y = 12.5 to 162.5 um, and the rails alternate. Neighbouring columns start on opposite rails, so each
+rail has a bump every 50 um along a column. A pad covers the straps of its rail under it (two, or one
+at the edges), and the drop is fed on each of these straps at three points 6 um apart, at the pad's
+centre and 6 um either side. That gives 25 VDD and 24 VSS bumps with 120 feed points on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - pad centre x, um
+     - VSS straps, x in um
+     - VDD straps, x in um
+     - rail at y = 12.5 um
+   * - 0
+     - 5.200
+     - 3.400
+     - 7.000
+     - VDD
+   * - 1
+     - 40.447
+     - 32.647, 44.647
+     - 36.247, 48.247
+     - VSS
+   * - 2
+     - 81.694
+     - 73.894, 85.894
+     - 77.494, 89.494
+     - VDD
+   * - 3
+     - 122.941
+     - 115.141, 127.141
+     - 118.741, 130.741
+     - VSS
+   * - 4
+     - 164.188
+     - 156.388, 168.388
+     - 159.988, 171.988
+     - VDD
+   * - 5
+     - 205.435
+     - 197.635, 209.635
+     - 201.235, 213.235
+     - VSS
+   * - 6
+     - 240.682
+     - 238.882
+     - 242.482
+     - VDD
+
+The specification allows a static drop of 3% on each rail, which the sign-off command takes of the
+typical supply of 0.7 V (21.0 mV). Drops of the
+block and of the chip add, so the limit is shared. The block's figure is measured from ideal supplies
+at the bump points, so the package, the bumps and the chip's grid above the bump points must fit in
+what remains. In run ``signoff_full5`` the block draws 118.8 mW in the functional workload at the
+typical corner, 84.6 mW of it in the SRAMs. The SRAM power rests on the typical-only views and on the
+specification's 2 mW for each active SRAM, so power and drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the 3% per rail
+     - VDD
+     - VSS
+   * - taken by the block, from the bump points, run ``signoff_full5``
+     - 2.46% (17.2 mV)
+     - 2.43% (17.0 mV)
+   * - left for the package, the bumps and the chip's grid
+     - 0.54% (3.8 mV)
+     - 0.57% (4.0 mV)
+
+Bumps placed elsewhere, or fewer of them, change the block's figure, and the drop must then be
+analysed again with the chip's bump points.
+
+Resets
+======
+
+Each domain has its own active-low reset port, as the specification's Resets section gives.
+Assertion is asynchronous at each ``reset_sync`` and release is synchronous, so the top may assert
+and release each reset at any time against every clock. No port accepts a transfer while the logic
+behind it is in reset, and each port waits for every reset behind it, so the resets may be released
+in any order. A minimum length covers four periods of the slowest clock that the reset reaches. A
+stopped clock needs no periods, because the asynchronous clear of the elastic buffers and of the
+synchronizers acts at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - reset
+     - minimum length
+     - effect of this reset alone
+     - port ready after release
+   * - ``rst_core_n``
+     - 32 ns
+     - All core logic and both sides of every elastic buffer are cleared, and the SRAM sweep then
+       writes every word of the open-task, LUN queue and RTT macros in 256 core cycles. The trace
+       buffer is emptied and ``trace_valid`` falls within two core clock edges, so a record in
+       transfer is lost. A register request held across the reset is performed once after the
+       sweep, and a write acknowledged just before the reset can be performed twice.
+     - ``trace_valid`` and ``reg_ack`` can rise, and lane data is taken, 260 core cycles after
+       ``rst_core_n`` rises.
+   * - ``rst_h0_n``, ``rst_h1_n``, ``rst_d0_n``, ``rst_d1_n``
+     - 14 ns
+     - The lane's capture logic and both sides of its elastic buffer are cleared. In the core the
+       direction's lane FIFOs are emptied, its deskew returns to marker search, the frame in
+       progress is dropped with no record, and a lane event is counted.
+     - The first lane word taken is the one on the third rising edge of the lane clock after release,
+       and none before the sweep has ended.
+   * - ``rst_reg_n``
+     - 32 ns
+     - The ``clk_reg`` side of the register port is cleared. A request in progress is abandoned, and
+       its write may or may not have been performed. A request raised again after the reset is
+       performed once.
+     - ``reg_ack`` can rise once ``rst_reg_n`` and ``rst_core_n`` are both released and the sweep
+       has ended.
+
+The correlation SRAMs keep their contents through a reset and power up random, which the sweep after
+every core reset clears. The interface document's Lane ports, Trace port and Register port sections
+give the behaviour at each port cycle by cycle.
+
+Test
+====
+
+The flops are stitched by location into 13 chains after a first placement, and no chain mixes
+clocks. ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop, and a
+chain of odd length returns the complement of the bit shifted in. The asynchronous-clear flops of the
+elastic-buffer pointers and their synchronizers, and the flops of the reset synchronizers, stay out of
+the chains. Shift runs at 200 MHz with ``scan_en`` and ``scan_mode`` high, and every clock comes from
+its own port. The lengths and parities are those of run ``signoff_full5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ``scan_in`` and ``scan_out`` pins
+     - length
+     - inverting
+   * - 0
+     - ``clk_core``
+     - west
+     - 2,281
+     - yes
+   * - 1
+     - ``clk_core``
+     - west
+     - 2,282
+     - no
+   * - 2
+     - ``clk_core``
+     - west
+     - 2,281
+     - yes
+   * - 3
+     - ``clk_core``
+     - west
+     - 2,282
+     - no
+   * - 4
+     - ``clk_core``
+     - west
+     - 2,282
+     - no
+   * - 5
+     - ``clk_core``
+     - west
+     - 2,281
+     - yes
+   * - 6
+     - ``clk_core``
+     - west
+     - 2,282
+     - no
+   * - 7
+     - ``clk_core``
+     - west
+     - 2,282
+     - no
+   * - 8
+     - ``rxclk_h0``
+     - south, framing the ``h0`` pins
+     - 512
+     - no
+   * - 9
+     - ``rxclk_h1``
+     - south, framing the ``h1`` pins
+     - 512
+     - no
+   * - 10
+     - ``rxclk_d0``
+     - south, framing the ``d0`` pins
+     - 512
+     - no
+   * - 11
+     - ``rxclk_d1``
+     - south, framing the ``d1`` pins
+     - 512
+     - no
+   * - 12
+     - ``clk_reg``
+     - north, framing the register port
+     - 65
+     - yes
+
+The placement stage writes each chain's order and parity with the layout. The project's scan shift
+check shifts a pattern through every chain of the final netlist and compares the length and parity
+of each with this list.
+
+Margins and known limits
+========================
+
+The sign-off command times both modes at the slow, typical and fast corners with the extracted
+parasitics and 5% on-chip variation. The table gives the worst slack of each mode and corner in run
+``signoff_full5``. Each row takes in paths through the SRAMs, whose slack is an estimate. The worst
+setup path in ``func`` is the deskew's marker-age subtraction, in ``shift`` the 600 ps bound of a lane
+crossing, and the worst hold path ends at an SRAM input at FF and starts at a ``scan_in`` port at TT and SS. The run record
+gives each path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack
+     - hold slack
+   * - ``func``
+     - SS
+     - +44.6 ps
+     - +21.4 ps
+   * - ``func``
+     - TT
+     - +179.9 ps
+     - +11.5 ps
+   * - ``func``
+     - FF
+     - +228.0 ps
+     - +5.8 ps
+   * - ``shift``
+     - SS
+     - +89.7 ps
+     - +21.4 ps
+   * - ``shift``
+     - TT
+     - +245.2 ps
+     - +11.5 ps
+   * - ``shift``
+     - FF
+     - +332.5 ps
+     - +5.8 ps
+
+Port paths are padded in the route stage to keep at least 10 ps of hold at the fast corner, because
+a top that times the block flat can read hold a few ps worse than the block alone. In run
+``signoff_full5`` the worst input port path keeps +12.3 ps and the worst output port path +22.3 ps
+at FF. The worst hold inside the block, +5.8 ps, lies at an open-task SRAM input, which the top sees
+only through the model's minimum period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - limit
+     - what it means for the chip
+     - where it is recorded
+   * - An ``AFC`` control frame's CRC is not checked, so a bit error in an ``AFC`` can end a hold
+       early.
+     - The tracer only observes the link, so this affects the trace and never the link. It needs a
+       bit error in an ``AFC`` while the decoder holds after a CRC error.
+     - Design review, section Review of the specification, row C11 (open)
+   * - Counters count at most one event a cycle, and control frames wait in a queue of 8 for it.
+     - A run of more than 16 control frames at one word a cycle loses some of their counts.
+     - Design review, section Review of the specification, row C13 (open)
+   * - Equivalence of the routed netlist with the RTL is proven in two steps, from the RTL to the
+       synthesized netlist and from that to the routed netlist, because a single proof did not
+       finish.
+     - The two proofs together cover the routed netlist. The sign-off command's own comparison of the
+       RTL with the layout's netlist leaves 20 of 63,622 compare points, among them the window
+       table's group counters, to 20,000 random cycles in run ``signoff_full5``.
+     - the run record Equivalence of the routed netlist
+   * - The fakeram Liberty has one typical view, used at every corner with a 10% derate.
+     - Timing of paths through the SRAMs, the minimum period of ``clk_core`` in the model, power and
+       static drop are estimates.
+     - the derates of the clock constraints and the notes of the sign-off report
+   * - The GDS holds the SRAM cells empty.
+     - The top merges the 16 macros' own layouts before DRC and LVS of the chip.
+     - this document, Hand-off views
+   * - The timing model covers the functional mode only.
+     - Shift is timed with the netlist, the SPEF and the shift SDC.
+     - this document, Hand-off views
