@@ -195,7 +195,7 @@ delay after the edge at the block's clock port. The model's clock tree path arcs
 tree builder at each corner. The port budgets below count from the same point, because each is
 referenced to the clock pin of a register whose arrival lies nearest the mean of its clock.
 
-The table gives the mean insertion delay of each clock in run ``signoff_full5``, measured by the
+The table gives the mean insertion delay of each clock in run ``release1``, measured by the
 project's clock-tree check on the final layout and parasitics. It is the mean of the late arrivals,
 with the 5% derate of on-chip variation, at every register and macro clock pin of the clock.
 
@@ -472,7 +472,7 @@ The specification allows a static drop of 3% on each rail, which the sign-off co
 typical supply of 0.7 V (21.0 mV). Drops of the
 block and of the chip add, so the limit is shared. The block's figure is measured from ideal supplies
 at the bump points, so the package, the bumps and the chip's grid above the bump points must fit in
-what remains. In run ``signoff_full5`` the block draws 118.8 mW in the functional workload at the
+what remains. In run ``release1`` the block draws 118.8 mW in the functional workload at the
 typical corner, 84.6 mW of it in the SRAMs. The SRAM power rests on the typical-only views and on the
 specification's 2 mW for each active SRAM, so power and drop are estimates.
 
@@ -482,7 +482,7 @@ specification's 2 mW for each active SRAM, so power and drop are estimates.
    * - share of the 3% per rail
      - VDD
      - VSS
-   * - taken by the block, from the bump points, run ``signoff_full5``
+   * - taken by the block, from the bump points, run ``release1``
      - 2.46% (17.2 mV)
      - 2.43% (17.0 mV)
    * - left for the package, the bumps and the chip's grid
@@ -547,7 +547,7 @@ clocks. ASAP7's scan flop has only an inverted output, so a chain inverts once f
 chain of odd length returns the complement of the bit shifted in. The asynchronous-clear flops of the
 elastic-buffer pointers and their synchronizers, and the flops of the reset synchronizers, stay out of
 the chains. Shift runs at 200 MHz with ``scan_en`` and ``scan_mode`` high, and every clock comes from
-its own port. The lengths and parities are those of run ``signoff_full5``.
+its own port. The lengths and parities are those of run ``release1``.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +632,7 @@ Margins and known limits
 
 The sign-off command times both modes at the slow, typical and fast corners with the extracted
 parasitics and 5% on-chip variation. The table gives the worst slack of each mode and corner in run
-``signoff_full5``. Each row takes in paths through the SRAMs, whose slack is an estimate. The worst
+``release1``. Each row takes in paths through the SRAMs, whose slack is an estimate. The worst
 setup path in ``func`` is the deskew's marker-age subtraction, in ``shift`` the 600 ps bound of a lane
 crossing, and the worst hold path ends at an SRAM input at FF and starts at a ``scan_in`` port at TT and SS. The run record
 gives each path.
@@ -671,7 +671,7 @@ gives each path.
 
 Port paths are padded in the route stage to keep at least 10 ps of hold at the fast corner, because
 a top that times the block flat can read hold a few ps worse than the block alone. In run
-``signoff_full5`` the worst input port path keeps +12.3 ps and the worst output port path +22.3 ps
+``release1`` the worst input port path keeps +12.3 ps and the worst output port path +22.3 ps
 at FF. The worst hold inside the block, +5.8 ps, lies at an open-task SRAM input, which the top sees
 only through the model's minimum period.
 
@@ -695,7 +695,7 @@ only through the model's minimum period.
        finish.
      - The two proofs together cover the routed netlist. The sign-off command's own comparison of the
        RTL with the layout's netlist leaves 20 of 63,622 compare points, among them the window
-       table's group counters, to 20,000 random cycles in run ``signoff_full5``.
+       table's group counters, to 20,000 random cycles in run ``release1``.
      - the run record Equivalence of the routed netlist
    * - The fakeram Liberty has one typical view, used at every corner with a 10% derate.
      - Timing of paths through the SRAMs, the minimum period of ``clk_core`` in the model, power and

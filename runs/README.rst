@@ -201,5 +201,15 @@ flow are in this folder.
      - 0 (no deck marker)
      - 14,221
      - ``signoff_full5.rst``
+   * - ``release1``
+     - 32
+     - release sign-off of ``route5`` with ``--release`` in a fresh clone of 088aba9: SIGNOFF PASS
+     - +44.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (no deck marker)
+     - 14,221
+     - ``release1.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
