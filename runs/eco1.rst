@@ -165,6 +165,8 @@ released name. The goals in the configuration bound the figures.
 
 In ``release11`` the frozen figures of the final layout were 2,327 cells added, 853 removed, none
 moved or resized, and 5,296 nets rerouted, each within its goal.
+The commit that recorded these runs also took the ``hold_slack_ns`` goal out of the configuration, so
+neither ``eco2`` (``--only frozen,slack``) nor ``release11`` checked it. Release 1.1.1 puts it back.
 
 The clock trees keep their cells; the ``clk_core`` skew read by the project's check rose from 51.9 to
 53.5 ps (the latest sink, ``busy[1587]``, is 1.0 ps later with the new wires beside its leaf net, and

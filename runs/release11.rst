@@ -76,9 +76,13 @@ buffers.
      - -
      - 2,327, 853, 0, 0, 5,296 (goals 2,500, 900, 0, -, 6,000)
 
-The ECO's configuration met its goal of 10 ps of hold at every corner (+11.4 ps at FF, between two
-window table registers), and its ``[frozen]`` check kept the released ports, pin order, pins, outline,
-clock tree and placement, and the M8, M9, V7 and V8 shapes, but for the 116 clock-tree and 853
+This run did not check 10 ps of hold. Commit 12b0b2b, which widened the ECO's hold margins, also took
+the ``hold_slack_ns`` goal out of the ECO's configuration, so the seven goals above are the three of
+the specification's limits (peak words per cycle, line rate, die area) and the four frozen figures. The
+slack check held every path at 0 ps or more, and the worst hold at FF, +11.4 ps between two window
+table registers, stands as a measured figure only. Release 1.1.1 puts the goal back and its release run
+checks it (``release111.rst``). The ``[frozen]`` check kept the released ports, pin order, pins,
+outline, clock tree and placement, and the M8, M9, V7 and V8 shapes, but for the 116 clock-tree and 853
 placement changes that the generated list names.
 
 The mutant draws left survivors in the same places. Release 1.0's left three mutants of the counters'
