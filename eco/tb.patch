@@ -1,6 +1,6 @@
 diff -ruN a/tb/ufs_tracer_tb.sv b/tb/ufs_tracer_tb.sv
---- a/tb/ufs_tracer_tb.sv	2026-12-25 21:05:10.465373968 +0000
-+++ b/tb/ufs_tracer_tb.sv	2026-12-25 21:20:15.714851222 +0000
+--- a/tb/ufs_tracer_tb.sv	2026-12-26 03:00:30.025116934 +0000
++++ b/tb/ufs_tracer_tb.sv	2026-12-26 03:00:30.029928842 +0000
 @@ -133,6 +133,7 @@
    // counters of one direction, by index
    localparam int C_WORDS      = 0;
@@ -9,7 +9,7 @@ diff -ruN a/tb/ufs_tracer_tb.sv b/tb/ufs_tracer_tb.sv
  
    // global counter, by index
    localparam int G_FULL_DROPS = 1;
-@@ -2643,7 +2644,226 @@
+@@ -2820,7 +2821,226 @@
      check_status("lane events", 0, 0);
    endtask
  
@@ -236,7 +236,7 @@ diff -ruN a/tb/ufs_tracer_tb.sv b/tb/ufs_tracer_tb.sv
  
    // run selection
    initial begin : main
-@@ -2692,6 +2912,7 @@
+@@ -2869,6 +3089,7 @@
        "registers": watchdog_ns = 80000.0;
        "lane_events": watchdog_ns = 60000.0;
        "slots": watchdog_ns = 60000.0;
@@ -244,7 +244,7 @@ diff -ruN a/tb/ufs_tracer_tb.sv b/tb/ufs_tracer_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -2788,5 +3009,13 @@
+@@ -2965,5 +3186,13 @@
        finish_run();
      end
    end
