@@ -334,3 +334,78 @@ part in it, with cases simulated on the 1.0 and 1.1 RTL.
      - low
      - Both are now in the list, with the rule that such an ``AFC`` is still counted and passed on.
      - ``errors``
+
+Review of the release 1.1 records
+=================================
+
+The records, bench and configurations of release 1.1 were read against what its runs did, without a
+flow run. Release 1.1.1 answers the findings. It changes no RTL, constraint or flow stage, so both
+final layouts are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - F1
+     - The commit that widened the ECO's hold margins also took the 10 ps ``hold_slack_ns`` goal out
+       of the ECO's configuration, in the same change that recorded it as met. ``release11`` checked
+       seven goals (three of the limits and four frozen figures), and the README, its run record and
+       the release notes claimed the 10 ps goal.
+     - medium
+     - The goal is back with its reason, and the records say what ``release11`` checked. The
+       measured +11.4 ps at FF stands.
+     - ``eco_goal``, ``release111``
+   * - F2
+     - Six mutants survived release 1.1's draw and five release 1.0's, and none was analysed. Two
+       are in control logic and need no long count.
+     - medium
+     - Each was read on the mutated netlist. New checks catch four: the handshake's exact edges at
+       ``clk_reg`` periods of 0.93 to 2.27 ns (#95 of both draws, the core's acknowledge falling a
+       cycle late), two elastic-buffer overflows on each lane (1.1's #23) and 8,400 invalid K codes
+       (1.1's #6, the framing-error counter past 8,192). The response term of the open-task write
+       enable (1.0's #108, 1.1's #107) changes no port, as F5 says. Five carry mutants of the counters
+       need 123,392 to 2^27 events, beyond the bench's 40 s, and stay as known misses with their
+       counts in ``release111.rst``.
+     - ``registers``, ``peak``, ``errors``; mutants of both configurations in ``mut111`` and
+       ``release111``
+   * - F5
+     - A ``RESPONSE`` clears its tag's open-task entry, but whether a tag is open is held in flops,
+       and a closed tag's entry is never read before a command rewrites it. The clearing write
+       cannot be seen at any port, so a mutant that drops it survives.
+     - low
+     - None in this release, which changes no RTL. The write is one SRAM access a response, and is
+       listed for the power release.
+     - ``errors`` (a tag after its response); survivor listed
+   * - F6
+     - A run of data pairs outside a frame counted one framing error, while the specification listed
+       each such pair as one, up to one a cycle. The decoder drops pairs up to the next ``SOF`` or
+       control symbol after any framing error, which no document stated.
+     - low
+     - The specification and the interface now state the rule. No RTL change.
+     - ``peak`` (invalid K codes, one a cycle)
+   * - F7
+     - The deskew's idle counter has a branch that holds it at its top, which cannot be reached: at
+       the top either the idle flush fires or an input pair is present, and both clear it. The branch
+       holds coverage at 448 of 450 branches.
+     - low
+     - None in this release, which changes no RTL.
+     - coverage, ``release111``
+   * - F3
+     - The ECO's configuration repeated about 115 lines of release 1.0's (modes, port budgets,
+       drivers, SRAM models, inserted ports, unread inputs, crossings, power), so a change to one
+       did not reach the other.
+     - low
+     - The shared part stands once in an included file, and each configuration keeps its design,
+       files, ``[frozen]`` table and goals.
+     - ``release111``: the same checks and figures as ``release11``, and the hold goal
+   * - F4
+     - ``release11`` ran on commit b9eb08d, and a later commit changed the ECO's script. The equality
+       of its outputs was shown by ``make eco`` alone.
+     - low
+     - Release 1.1.1 is signed off by a release run of its own final commit.
+     - ``release111``

@@ -146,7 +146,29 @@ The port uses a four-phase handshake on ``clk_reg``. The processor raises ``reg_
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. The
 block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read. The processor
 then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start once ``reg_ack``
-is low. An access takes about 4 ``clk_reg`` cycles and 4 core cycles.
+is low.
+
+Each step of the handshake falls on an exact rising edge of one clock, at any ratio of the two clock
+periods. With the specified clocks, ``reg_ack`` rises four ``clk_reg`` cycles after the edge that
+takes the request. A read of a LUN queue word is acknowledged once its SRAM read is done, so its
+second step is later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - the block takes a request
+     - the first ``clk_reg`` edge at which ``reg_req`` is high, once ``reg_ack`` is low and at least two
+       ``clk_reg`` edges after the core released the previous access
+   * - the core performs the access and acknowledges it
+     - the fourth core edge after the edge that took the request
+   * - ``reg_ack`` rises, with ``reg_rdata`` valid for a read
+     - the fourth ``clk_reg`` edge after the core's acknowledge
+   * - the core releases the access
+     - the third core edge after the ``clk_reg`` edge before ``reg_ack`` rises
+   * - ``reg_ack`` falls
+     - the second ``clk_reg`` edge at which ``reg_req`` is low
 
 ``reg_ack`` comes from a flop. It falls at the first ``clk_reg`` edge after ``rst_reg_n`` or
 ``rst_core_n`` is asserted, and stays low while either is asserted and during the sweep. A request
@@ -228,13 +250,19 @@ does not apply to CRC-error records. A record that a filter removes is counted.
 Counters
 --------
 
-Counters are 32 bits and wrap. A write of any value clears a counter. Events in the same core cycle
-as the clear are counted after it, so the counter then reads the number of those events. Each counter
+Counters are 32 bits and wrap. A write of any value clears a counter. Events in the same core cycle as
+the clear are counted after it, so the counter then reads the number of those events. Each counter
 counts at most one event in a core cycle, except the control-frame counter of each direction, which
 counts the two control frames that one merged word can carry in the same cycle. That counter is exact
 for a run of control frames of any length, two to a word in every core cycle included. In release 1.0
 it counted at most one a cycle, from a queue of 8, and a run of more than 16 control frames at one word
 a cycle lost counts.
+
+A framing error is counted at most once in a core cycle. After one, the frame decoder drops data pairs
+and ``EOF`` symbols without a count up to the next ``SOF`` or control symbol, so a run of data pairs
+outside a frame counts once, while an invalid K code counts in every cycle that holds one. A write into
+a full elastic buffer is lost, and the overflow counter counts once for each run of lost writes, when
+the next entry is written.
 
 .. list-table::
    :header-rows: 1

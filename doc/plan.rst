@@ -266,9 +266,12 @@ nothing. A bad frame gives a CRC-error record with the stamp of its ``SOF`` and 
 number.
 
 Framing errors (an invalid K code, a K flag on a second symbol, a data pair outside a frame, ``SOF``
-inside a frame, a control symbol inside a frame, ``EOF`` outside a frame, a frame with no payload) abort the frame in progress and are counted, at most once in
-a core cycle. A ``SOF`` inside a frame also starts a new frame. An abort from the merge in adopt
-keeps adopt, and also sets gap pending and waits for an end of message.
+inside a frame, a control symbol inside a frame, ``EOF`` outside a frame, a frame with no payload)
+abort the frame in progress and are counted, at most once in a core cycle. After a framing error, a
+reset or an abort, the decoder drops data pairs and ``EOF`` symbols without a count up to the next
+``SOF`` or control symbol, so a run of data pairs outside a frame counts as one framing error. A
+``SOF`` inside a frame also starts a new frame. An abort from the merge in adopt keeps adopt, and also
+sets gap pending and waits for an end of message.
 
 UPIU parser
 -----------
