@@ -1,0 +1,620 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import hashlib
+import json
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+HOLD_NAME = re.compile(r"^(?:\w+_)?hold\d+$")
+ENABLE_NAME = re.compile(r"^(ce|cs|me|cen|csn|ceb|csb|ce_n|cs_n|ce_b|cs_b|me_n)(_in|_i)?$", re.I)
+ACTIVE_LOW = {"cen", "csn", "ceb", "csb", "ce_n", "cs_n", "ce_b", "cs_b", "me_n"}
+SRAM_ROLE = {
+    "fakeram7_64x256": "open task",
+    "fakeram7_256x32": "LUN queue",
+    "fakeram_256x64": "RTT history",
+    "fakeram_256x128": "trace buffer",
+}
+DOMAIN_ORDER = ["clk_core", "rxclk_h0", "rxclk_h1", "rxclk_d0", "rxclk_d1", "clk_reg"]
+
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+CELL_START = re.compile(r'\n\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{')
+PIN_START = re.compile(r'\b(pin|bus)\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{')
+STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.([\w$]+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(.+?)\s*$", re.S)
+
+
+class InputError(Exception):
+    pass
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise InputError(f"{path}: no such file")
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def unit_of(name):
+    if name.startswith("u_") and "." in name:
+        return name.split(".", 1)[0]
+    return None
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        text = text[1:]
+    return text
+
+
+# run settings
+def read_run(run):
+    power_tcl = read_text(os.path.join(run, "power", "power.tcl"))
+    match = re.search(r"set ::so::libs \[list (.*?)\]\n", power_tcl)
+    if not match:
+        raise InputError("power/power.tcl: no library list (set ::so::libs)")
+    libraries = re.findall(r'"([^"]+)"', match.group(1))
+    spef = re.search(r'set ::so::spef "([^"]*)"', power_tcl)
+    annotate = re.search(r'set ::so::annotate "([^"]*)"', power_tcl)
+    if not libraries or not spef or not annotate:
+        raise InputError("power/power.tcl: library list, parasitics or activity file not found")
+    activity = os.path.join(run, "activity", "activity.tcl")
+    if os.path.realpath(annotate.group(1)) != os.path.realpath(activity):
+        raise InputError(f"power/power.tcl annotates {annotate.group(1)}, not {activity}")
+
+    log = read_text(os.path.join(run, "power", "power.log"))
+    errors = [line for line in log.splitlines() if line.startswith("Error")]
+    if errors or "SCRIPT FINISHED" not in log:
+        raise InputError(f"power/power.log: the power run did not finish ({errors[0] if errors else 'no end line'})")
+    pins = re.search(r"^PINS (\d+)$", log, re.M)
+    if not pins:
+        raise InputError("power/power.log: no PINS line")
+    unannotated = read_text(os.path.join(run, "power", "unannotated.txt")).split()
+
+    settings = {"corner": "?", "mode": "?"}
+    clocks_tcl = os.path.join(run, "power", "clocks.tcl")
+    if os.path.isfile(clocks_tcl):
+        values = re.search(r"set ::so::vars \[list (.*?)\]\n", read_text(clocks_tcl))
+        if values:
+            words = re.findall(r'"([^"]*)"', values.group(1))
+            pairs = dict(zip(words[0::2], words[1::2]))
+            settings["corner"] = pairs.get("SIGNOFF_CORNER", "?")
+            settings["mode"] = pairs.get("SIGNOFF_MODE", "?")
+    corners = sorted({found for path in libraries for found in re.findall(r"_(TT|SS|FF)_", os.path.basename(path))})
+    settings["library corners"] = ", ".join(corners) or "not named"
+    settings["parasitics"] = os.path.basename(spef.group(1)) or "none"
+    settings["annotated pins"] = f"{int(pins.group(1)) - len(unannotated)} of {pins.group(1)}"
+
+    workload = os.path.join(run, "activity", "run.log")
+    run_log = read_text(workload)
+    run_command = read_text(os.path.join(run, "activity", "run.log.cmd"))
+    test = re.search(r"\+test=(\S+)", run_command)
+    if not test or "BENCH PASS" not in run_log:
+        raise InputError(f"{workload}: no passing workload run")
+    settings["workload"] = test.group(1)
+    window = [re.search(rf"\+so_{edge}_ns=(\S+)", run_command) for edge in ("from", "to")]
+    cycles = {name: (float(period), int(count))
+              for name, period, count in re.findall(r"^SIGNOFF clock (\S+) (\S+) (\d+)$", run_log, re.M)}
+    if "clk_core" not in cycles:
+        raise InputError(f"{workload}: no count of clk_core cycles")
+    period, count = cycles["clk_core"]
+    settings["core cycles"] = count
+    settings["window"] = (f"{window[0].group(1) if window[0] else 'start'} to {window[1].group(1) if window[1] else 'end'}"
+                          f" of the run, {count} cycles of clk_core at {period:.3f} ns ({count * period / 1e3:.2f} us)")
+    for line in run_log.splitlines():
+        if line.startswith("workload:") and "pairs" in line:
+            settings.setdefault("traffic", []).append(line.split(":", 1)[1].strip())
+    return libraries, activity, settings
+
+
+# cell kinds
+def read_libraries(libraries, used, power, instances):
+    cells = {}
+    for path in libraries:
+        text = read_text(path)
+        starts = list(CELL_START.finditer(text))
+        for index, start in enumerate(starts):
+            name = start.group(1)
+            if name not in used or name in cells:
+                continue
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            cells[name] = read_cell(text[start.end():end])
+    # taps and fill have no timing view, so each must be unconnected and draw nothing
+    missing = used - set(cells)
+    for name, (cell, connections) in instances.items():
+        if cell in missing and (connections or any(power[name][1])):
+            raise InputError(f"no library view for {cell} of {name}")
+    for cell in missing:
+        cells[cell] = {"kind": "physical", "pins": {}, "inputs": [], "outputs": []}
+    return cells
+
+
+def read_cell(block):
+    pins = {}
+    headers = list(PIN_START.finditer(block))
+    for index, header in enumerate(headers):
+        end = headers[index + 1].start() if index + 1 < len(headers) else len(block)
+        body = block[header.end():end]
+        direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", body)
+        function = re.search(r'\bfunction\s*:\s*"([^"]*)"', body)
+        pins[header.group(2)] = {
+            "direction": direction.group(1) if direction else None,
+            "function": function.group(1).replace(" ", "") if function else None,
+            "clock": bool(re.search(r"\bclock\s*:\s*true", body)),
+            "gate clock": bool(re.search(r"\bclock_gate_clock_pin\s*:\s*true", body)),
+        }
+    inputs = [name for name, pin in pins.items() if pin["direction"] == "input"]
+    outputs = [name for name, pin in pins.items() if pin["direction"] == "output"]
+    kind = "logic"
+    if re.search(r"\bmemory\s*\(", block):
+        kind = "macro"
+    elif re.search(r"\bclock_gating_integrated_cell\b", block):
+        kind = "gate"
+    elif re.search(r"\b(ff|latch|ff_bank|latch_bank)\s*\(", block):
+        kind = "register"
+    elif len(inputs) == 1 and len(outputs) == 1:
+        function = pins[outputs[0]]["function"]
+        if function in (inputs[0], f"({inputs[0]})"):
+            kind = "buffer"
+        elif function in (f"!{inputs[0]}", f"(!{inputs[0]})", f"!({inputs[0]})"):
+            kind = "inverter"
+    elif not pins:
+        kind = "physical"
+    return {"kind": kind, "pins": pins, "inputs": inputs, "outputs": outputs}
+
+
+# netlist
+def read_netlist(path):
+    text = read_text(path)
+    body = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*)\bendmodule\b", text, re.S)
+    if not body:
+        raise InputError(f"{path}: no module")
+    ports = {}
+    instances = {}
+    for statement in body.group(3).split(";"):
+        if not statement.strip():
+            continue
+        keyword = statement.split(None, 1)[0]
+        if keyword == "wire":
+            continue
+        if keyword in ("input", "output", "inout"):
+            match = DECLARATION.match(statement)
+            for name in match.group(5).split(","):
+                name = net_name(name)
+                if match.group(2):
+                    high, low = int(match.group(3)), int(match.group(4))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[f"{name}[{bit}]"] = match.group(1)
+                else:
+                    ports[name] = match.group(1)
+            continue
+        if keyword == "assign":
+            raise InputError(f"{path}: assign statements are not read ({statement.strip()[:60]})")
+        match = STATEMENT.match(statement)
+        if not match:
+            raise InputError(f"{path}: unparsed statement: {statement.strip()[:80]}")
+        connections = {}
+        for pin, value in CONNECTION.findall(match.group(3)):
+            value = value.strip()
+            if value.startswith("{"):
+                connections[pin] = [net_name(part) for part in value[1:-1].split(",")]
+            elif value:
+                connections[pin] = net_name(value)
+        instances[net_name(match.group(2))] = (match.group(1), connections)
+    if not instances:
+        raise InputError(f"{path}: no instances")
+    return body.group(1), ports, instances
+
+
+def connect(ports, instances, cells):
+    drivers = {}
+    sinks = defaultdict(list)
+    for name, direction in ports.items():
+        if direction == "input":
+            drivers[name] = ("port", name)
+        else:
+            sinks[name].append(("port", name))
+    for name, (cell, connections) in instances.items():
+        pins = cells[cell]["pins"]
+        for pin, value in connections.items():
+            if pin not in pins:
+                raise InputError(f"{name}: pin {pin} is not a pin of {cell}")
+            for net in value if isinstance(value, list) else [value]:
+                if re.match(r"^\d*'[bhd]", net):
+                    continue
+                if pins[pin]["direction"] == "output":
+                    drivers[net] = (name, pin)
+                else:
+                    sinks[net].append((name, pin))
+    return drivers, sinks
+
+
+# power table
+def read_power(path):
+    text = read_text(path).splitlines()
+    header = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    if not text or text[0] != header:
+        raise InputError(f"{path}: unexpected header")
+    power = {}
+    for number, line in enumerate(text[1:], 2):
+        fields = line.split("\t")
+        try:
+            values = [float(value) for value in fields[2:]]
+        except ValueError:
+            values = []
+        if len(fields) != 6 or len(values) != 4 or not all(math.isfinite(value) for value in values):
+            raise InputError(f"{path}:{number}: unparsed line: {line[:80]}")
+        if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
+            raise InputError(f"{path}:{number}: parts do not add up to the total")
+        power[fields[0]] = (fields[1], values)
+    return power
+
+
+def read_activity(path, wanted):
+    found = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("foreach"):
+                break
+            match = ACTIVITY_LINE.match(line.rstrip("\n"))
+            if not match or not all(re.fullmatch(r"[-+0-9.eE]+", value) for value in match.group(2, 3)):
+                raise InputError(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+            name = re.sub(r"\\(.)", r"\1", match.group(1))
+            if name in wanted:
+                found[name] = (float(match.group(2)), float(match.group(3)))
+    return found
+
+
+def table(title, header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    print(title)
+    for row in [header] + rows:
+        cells = [str(value).ljust(widths[column]) if column == 0 else str(value).rjust(widths[column])
+                 for column, value in enumerate(row)]
+        print("  ".join(cells).rstrip())
+    print()
+
+
+def mw(value):
+    return f"{value * 1e3:.3f}"
+
+
+def share(part, whole):
+    return f"{100.0 * part / whole:.1f}%" if whole else "-"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="power by class, SRAM enables, clock gating, by clock and unit")
+    parser.add_argument("run", help="sign-off run folder of the configuration")
+    parser.add_argument("netlist", help="final netlist of the same layout")
+    parser.add_argument("--registers", help="write each register's clock port and gate to this file")
+    arguments = parser.parse_args()
+
+    libraries, activity_path, settings = read_run(arguments.run)
+    power = read_power(os.path.join(arguments.run, "power", "instances.tsv"))
+    top, ports, instances = read_netlist(arguments.netlist)
+    only_power = [name for name in power if name not in instances]
+    only_netlist = [name for name in instances if name not in power]
+    if only_power or only_netlist:
+        raise InputError(f"instances differ: {len(only_power)} only in the power table "
+                         f"({', '.join(only_power[:3])}), {len(only_netlist)} only in the netlist "
+                         f"({', '.join(only_netlist[:3])})")
+    for name, (cell, _) in power.items():
+        if instances[name][0] != cell:
+            raise InputError(f"{name}: {cell} in the power table, {instances[name][0]} in the netlist")
+    cells = read_libraries(libraries, {cell for cell, _ in instances.values()}, power, instances)
+    drivers, sinks = connect(ports, instances, cells)
+
+    # same layout as the run
+    report = {}
+    report_path = os.path.join(arguments.run, "report.json")
+    if os.path.isfile(report_path):
+        with open(report_path) as handle:
+            report = json.load(handle)
+    layout = "not compared"
+    definition = os.path.join(os.path.dirname(os.path.abspath(arguments.netlist)), "final.def")
+    suffix = "/".join(definition.split(os.sep)[-2:])
+    listed = {key: value for key, value in report.get("inputs", {}).items() if key.endswith(suffix)}
+    if os.path.isfile(definition) and len(listed) == 1:
+        digest = hashlib.sha256()
+        with open(definition, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 24), b""):
+                digest.update(block)
+        key, value = next(iter(listed.items()))
+        if digest.hexdigest() != value:
+            raise InputError(f"{definition} is not the layout that the run read ({key})")
+        layout = f"{definition} equals the run's {key} (SHA-256)"
+
+    def kind(name):
+        return cells[instances[name][0]]["kind"]
+
+    def pin_of(name, test):
+        cell = cells[instances[name][0]]
+        found = [pin for pin, values in cell["pins"].items() if test(pin, values)]
+        return found[0] if found else None
+
+    # clock pins back to their ports
+    def trace(net):
+        gates = []
+        path = []
+        while True:
+            driver = drivers.get(net)
+            if driver is None:
+                return None, gates, path, f"undriven net {net}"
+            if driver[0] == "port":
+                return driver[1], gates, path, None
+            name = driver[0]
+            path.append(name)
+            if len(path) > 200:
+                return None, gates, path, f"loop at {name}"
+            if kind(name) in ("buffer", "inverter"):
+                net = instances[name][1][cells[instances[name][0]]["inputs"][0]]
+            elif kind(name) == "gate":
+                gates.append(name)
+                net = instances[name][1][pin_of(name, lambda pin, values: values["gate clock"])]
+            else:
+                return None, gates, path, f"driven by {name} ({instances[name][0]})"
+
+    clocked = {}
+    for name in instances:
+        if kind(name) in ("register", "macro", "gate"):
+            pin = pin_of(name, lambda pin, values: values["clock"] or values["gate clock"])
+            if pin is None or pin not in instances[name][1]:
+                raise InputError(f"{name}: no connected clock pin")
+            clocked[name] = trace(instances[name][1][pin])
+
+    # clock tree and its sinks
+    tree = set()
+    below = defaultdict(Counter)
+    for name, (port, gates, path, problem) in clocked.items():
+        if kind(name) == "gate":
+            continue
+        for cell in path:
+            tree.add(cell)
+            below[cell][unit_of(name) or "(no unit)"] += 1
+    tree |= {name for name in instances if kind(name) == "gate"}
+    domain_of = {name: clocked[name][0] or "(unresolved)" for name in clocked}
+    for name in tree:
+        if name not in domain_of:
+            domain_of[name] = trace(instances[name][1][cells[instances[name][0]]["inputs"][0]])[0] or "(unresolved)"
+
+    # logic cones to their endpoints
+    cone = {}
+
+    def endpoints(start):
+        stack = [(start, False)]
+        while stack:
+            name, expanded = stack.pop()
+            if name in cone:
+                continue
+            nexts = []
+            for pin in cells[instances[name][0]]["outputs"]:
+                value = instances[name][1].get(pin)
+                for net in value if isinstance(value, list) else [value]:
+                    nexts.extend(sink for sink, _ in sinks.get(net, []))
+            logic = [sink for sink in nexts if sink != "port" and kind(sink) not in ("register", "macro", "gate")
+                     and sink not in tree]
+            if not expanded:
+                stack.append((name, True))
+                stack.extend((sink, False) for sink in logic if sink not in cone)
+                continue
+            units, domains = set(), set()
+            for sink in nexts:
+                if sink == "port":
+                    units.add("(output ports)")
+                    domains.add("(output ports)")
+                elif sink in cone:
+                    units |= cone[sink][0]
+                    domains |= cone[sink][1]
+                elif sink in clocked:
+                    units.add(unit_of(sink) or "(no unit)")
+                    domains.add(domain_of[sink])
+            cone[name] = (frozenset(units), frozenset(domains))
+
+    # classes
+    classes = {}
+    for name, (cell, values) in power.items():
+        found = kind(name)
+        if name in tree:
+            classes[name] = "clock gates" if found == "gate" else "clock buffers and inverters"
+        elif found == "register":
+            classes[name] = "registers"
+        elif found == "macro":
+            classes[name] = "SRAM macros"
+        elif found == "physical":
+            classes[name] = "taps and fillers"
+        elif found in ("buffer", "inverter") and HOLD_NAME.match(name):
+            classes[name] = "hold buffers"
+        else:
+            classes[name] = "combinational logic"
+    for name, label in classes.items():
+        if label in ("hold buffers", "combinational logic"):
+            endpoints(name)
+
+    total = [sum(values[index] for _, values in power.values()) for index in range(4)]
+    if total[3] <= 0:
+        raise InputError("the power table adds up to zero")
+
+    # SRAM enables
+    macro_names = sorted(name for name in instances if kind(name) == "macro")
+    if not macro_names:
+        raise InputError("no SRAM macro in the netlist")
+    enables = {}
+    for name in macro_names:
+        cell, connections = instances[name]
+        candidates = [pin for pin in connections if ENABLE_NAME.match(pin)
+                      and cells[cell]["pins"].get(pin, {}).get("direction") == "input"]
+        if len(candidates) != 1:
+            raise InputError(f"{name}: chip enable pin not found among {', '.join(sorted(connections))}")
+        enables[name] = candidates[0]
+    activity = read_activity(activity_path, {f"{name}.{pin}" for name, pin in enables.items()} | {"clk_core"})
+    if "clk_core" not in activity:
+        raise InputError(f"{activity_path}: no activity for clk_core")
+    missing = sorted(f"{name}.{pin}" for name, pin in enables.items() if f"{name}.{pin}" not in activity)
+    if missing:
+        raise InputError(f"{activity_path}: no activity for {', '.join(missing)}")
+    core_hz = activity["clk_core"][0] / 2.0
+
+    print(f"design {top}, run {os.path.abspath(arguments.run)}")
+    print(f"netlist {os.path.abspath(arguments.netlist)}")
+    print(f"verdict: {report.get('verdict', 'no report')}{', release' if report.get('release') else ''}")
+    print(f"layout: {layout}")
+    for key in ("corner", "mode", "library corners", "parasitics", "annotated pins", "workload", "window"):
+        print(f"{key}: {settings[key]}")
+    for line in settings.get("traffic", []):
+        print(f"traffic: {line}")
+    print()
+
+    # power by class
+    order = ["clock buffers and inverters", "clock gates", "registers", "hold buffers", "combinational logic",
+             "SRAM macros", "taps and fillers"]
+    sums = {label: [0.0] * 4 for label in order}
+    counts = Counter(classes.values())
+    for name, (cell, values) in power.items():
+        for index in range(4):
+            sums[classes[name]][index] += values[index]
+    rows = []
+    for label in order:
+        if label == "SRAM macros":
+            continue
+        parts = sums[label]
+        rows.append([label, counts[label], mw(parts[0]), mw(parts[1]), mw(parts[2]), mw(parts[3]), share(parts[3], total[3])])
+    macros = sums["SRAM macros"]
+    for part, index in (("internal (clock pin)", 0), ("switching", 1), ("leakage", 2)):
+        rows.append([f"SRAM macros, {part} (estimate)", counts["SRAM macros"] if index == 0 else "",
+                     "", "", "", mw(macros[index]), share(macros[index], total[3])])
+    rows.append(["total", len(power), mw(total[0]), mw(total[1]), mw(total[2]), mw(total[3]), "100.0%"])
+    rows.append(["SRAMs at 2 mW when active (IR count, not in the total)",
+                 counts["SRAM macros"], "", "", "", f"{2.0 * counts['SRAM macros']:.3f}", ""])
+    table("power by class, mW", ["class", "cells", "internal", "switching", "leakage", "total", "share"], rows)
+    print(f"hold buffers: buffers named {HOLD_NAME.pattern}; clock tree: buffers, inverters and clock gates "
+          "between a clock port and a clock pin")
+    print("estimates: the SRAM figures come from typical-only macro views")
+    figures = report.get("figures", {})
+    if "power_mw" in figures:
+        extra = figures["power_mw"] - total[3] * 1e3
+        print(f"the run's own total: {figures['power_mw']:.3f} mW, {extra:+.3f} mW against this table"
+              f" (SRAM figure {figures.get('macro_power_mw', float('nan')):.3f} mW against {macros[3] * 1e3:.3f} mW)")
+    print()
+
+    # SRAM table
+    rows = []
+    for name in macro_names:
+        pin = enables[name]
+        rate, high = activity[f"{name}.{pin}"]
+        low = re.sub(r"_(in|i)$", "", pin.lower()) in ACTIVE_LOW
+        active = 1.0 - high if low else high
+        cell, values = power[name]
+        rows.append([name, SRAM_ROLE.get(cell, cell), f"{pin} ({'low, converted' if low else 'high'})",
+                     f"{100.0 * active:.3f}%", f"{active * settings['core cycles']:.0f}",
+                     f"{rate / 2.0 * settings['core cycles'] / core_hz:.0f}",
+                     mw(values[0]), f"{values[1] * 1e6:.3f}", mw(values[2]), mw(values[3])])
+    table("SRAMs: chip enable active share of core cycles, and power (estimates)",
+          ["instance", "role", "enable", "active", "cycles", "pulses", "internal mW", "switching uW",
+           "leakage mW", "total mW"], rows)
+    print(f"core clock from the activity: {core_hz / 1e6:.2f} MHz; active share is the enable's static probability,"
+          f" cycles are that share of the {settings['core cycles']} core cycles, pulses the enable's rising edges")
+    print()
+
+    # clock gating
+    registers = sorted(name for name in instances if kind(name) == "register")
+    if not registers:
+        raise InputError("no register in the netlist")
+    unresolved = [(name, clocked[name][3]) for name in registers if clocked[name][0] is None]
+    ports_used = [port for port in DOMAIN_ORDER if any(domain_of[name] == port for name in registers)]
+    ports_used += sorted({domain_of[name] for name in registers} - set(ports_used))
+    by_unit = defaultdict(Counter)
+    for name in registers:
+        unit = unit_of(name) or "(no unit)"
+        by_unit[unit]["registers"] += 1
+        by_unit[unit]["gated"] += bool(clocked[name][1])
+        by_unit[unit]["power"] += power[name][1][3]
+        by_unit[unit]["gated power"] += power[name][1][3] if clocked[name][1] else 0.0
+        by_unit[unit][domain_of[name]] += 1
+    rows = []
+    for unit in sorted(by_unit) + ["total"]:
+        counter = by_unit[unit] if unit != "total" else sum(by_unit.values(), Counter())
+        rows.append([unit, counter["registers"], counter["gated"], share(counter["gated"], counter["registers"]),
+                     mw(counter["power"] - counter["gated power"]), mw(counter["gated power"])]
+                    + [counter[port] or "" for port in ports_used])
+    table("clock gating: register clock pins behind a clock gate, by unit and clock port",
+          ["unit", "registers", "gated", "share", "ungated mW", "gated mW"] + ports_used, rows)
+    gates = sorted(name for name in instances if kind(name) == "gate")
+    print(f"clock gates: {len(gates)}; registers with no clock port found: {len(unresolved)}")
+    for name, problem in unresolved[:10]:
+        print(f"  {name}: {problem}")
+    print()
+    if arguments.registers:
+        with open(arguments.registers, "w") as handle:
+            handle.write("register\tunit\tclock_port\tclock_gate\n")
+            for name in registers:
+                port, found_gates, _, _ = clocked[name]
+                handle.write(f"{name}\t{unit_of(name) or '-'}\t{port or '-'}\t{found_gates[0] if found_gates else '-'}\n")
+
+    # by clock domain and unit
+    def single(labels, many):
+        if not labels:
+            return "(no endpoint)"
+        return next(iter(labels)) if len(labels) == 1 else many
+
+    domain_power = defaultdict(lambda: defaultdict(float))
+    unit_power = defaultdict(lambda: defaultdict(float))
+    for name, (cell, values) in power.items():
+        label = classes[name]
+        watts = values[3]
+        if label == "taps and fillers":
+            continue
+        if label in ("clock buffers and inverters", "clock gates"):
+            column = "clock tree"
+            domain_power[domain_of[name]][column] += watts
+            sinks_below = below.get(name) or Counter({unit_of(name) or "(no unit)": 1})
+            count = sum(sinks_below.values())
+            for unit, number in sinks_below.items():
+                unit_power[unit][column] += watts * number / count
+            continue
+        if label == "registers":
+            column = "registers"
+            domain, unit = domain_of[name], unit_of(name) or "(no unit)"
+        elif label == "SRAM macros":
+            column = "SRAM"
+            domain, unit = domain_of[name], unit_of(name) or "(no unit)"
+        else:
+            column = "logic"
+            domain = single(cone[name][1], "(several clocks)")
+            unit = single(cone[name][0], "(several units)")
+        domain_power[domain][column] += watts
+        unit_power[unit][column] += watts
+
+    columns = ["clock tree", "registers", "SRAM", "logic"]
+
+    def rows_of(groups, first):
+        listed = [key for key in first if key in groups] + sorted(key for key in groups if key not in first)
+        rows = []
+        for key in listed:
+            whole = sum(groups[key].values())
+            rows.append([key] + [mw(groups[key][column]) for column in columns] + [mw(whole), share(whole, total[3])])
+        return rows
+
+    table("power by clock domain, mW (logic by the clocks of the registers that it feeds)",
+          ["clock"] + columns + ["total", "share"], rows_of(domain_power, DOMAIN_ORDER))
+    table("power by unit, mW (clock tree shared by the clock pins below each cell, logic by the units that it feeds)",
+          ["unit"] + columns + ["total", "share"], rows_of(unit_power, []))
+
+    if unresolved:
+        print(f"power_figures: {len(unresolved)} registers have no clock port", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except InputError as error:
+        print(f"power_figures: error: {error}", file=sys.stderr)
+        sys.exit(2)
