@@ -8,6 +8,22 @@ macros and a 1.175 GHz core clock. It takes the four capture lanes on its south 
 register port on its north edge. It is handed off as its layout, abstract, netlist, parasitics,
 constraints of both modes, a timing model for each corner and its pin order.
 
+Release 1.1.1
+=============
+
+Release 1.1.1 changes no RTL, constraint or flow stage, so both final layouts and every hand-off view
+are those of release 1.1 (the DEF, netlist and SPEF of both are equal by SHA-256). It changes the
+bench, the sign-off configurations and the records:
+
+- The bench checks the register handshake at its exact clock edges, makes two elastic-buffer
+  overflows on each lane and 8,400 framing errors in one run, and sends traffic to a tag after its
+  response. The interface now states the handshake's edges and how framing errors and overflows
+  are counted (review rows F2 and F6).
+- The ECO's sign-off configuration holds every hold path to 10 ps again. Release 1.1's run did not
+  check that goal, although its records said so (review row F1). The measured figure is unchanged.
+- Both configurations share one included file, so a change of a mode, budget, crossing or power
+  setting reaches both (review row F3).
+
 Release 1.1
 ===========
 
@@ -705,7 +721,8 @@ Every hold path keeps at least 10 ps at the fast corner, because a top that time
 read hold a few ps worse than the block alone. Release 1.0 padded its port paths in the route stage
 (input port paths +12.3 ps, output port paths +22.3 ps at FF) and left five SRAM inputs under 10 ps
 (the worst +5.8 ps). The ECO of release 1.1 padded every endpoint under its margin at FF, and the
-sign-off configuration of the ECO holds the whole block to 10 ps by a goal.
+sign-off configuration of the ECO holds the whole block to 10 ps by a goal, checked from release
+1.1.1 on.
 
 .. list-table::
    :header-rows: 1

@@ -244,5 +244,39 @@ flow are in this folder.
      - 0 (no deck marker)
      - 14,292
      - ``release11.rst``
+   * - ``eco_goal``
+     - 32
+     - the ECO configuration with its hold goal restored, ``--only lock,slack,frozen,goals`` on
+       ``release11``'s layout: slack and frozen passed, the hold goal passed at +11.4 ps, and the three
+       goals of the limits had no figure in so short a run
+     - +28.8
+     - 0
+     - +11.4
+     - -
+     - -
+     - 14,292
+     - ``release111.rst``
+   * - ``mut111``
+     - 32
+     - the bench with checks for the survivors, ``--only lock,design,bench,coverage,mutants`` of both
+       configurations: mutants 90% and 95% (release 1.0), 93.3% and 95% (release 1.1)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release111.rst``
+   * - ``release111``
+     - 32
+     - release sign-off with ``--release`` in a fresh clone of 626424b: both final layouts equal
+       ``release11``'s, the ECO's hold goal checked, mutants 90% and 93.3%: SIGNOFF PASS for both
+     - +28.8
+     - 0
+     - +11.4
+     - 0
+     - 0 (no deck marker)
+     - 14,292
+     - ``release111.rst``, ``power_figures.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
