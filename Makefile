@@ -24,8 +24,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/platform.tcl flow/procs.tcl
 
 .PHONY: all synth floorplan scan pdn place cts route final views check_floorplan check_floorplan_test check_route \
-  check_route_test check_floorplan_routed check_bumps check_bumps_test check_bumps_case early picture signoff signoff_run ci ci_function ci_function_eco ci_early \
-  check_frozen_eco clean_flow FORCE
+  check_route_test check_floorplan_routed check_bumps check_bumps_test check_bumps_case early picture signoff signoff_run ci ci_function ci_early \
+  release clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -213,10 +213,11 @@ picture: $(BUILD)/8_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# Release 1.1, a functional ECO on the released layout. The patches in eco/ go onto a copy of rtl/ and
-# tb/, the copy is synthesized, its cones are compared with the released netlist's, and the changed
-# ones are patched into the released final database, which is then repaired, routed, filled and
-# streamed. Its files are named apart from the flow's stages, so that no stage rule reaches them.
+# A functional ECO on the released layout. The patches in eco/ go onto a copy of rtl/ and tb/, the copy
+# is synthesized, its cones are compared with the released netlist's, and the changed ones are patched
+# into the released final database, which is then repaired, routed, filled and streamed. Its files are
+# named apart from the flow's stages, so that no stage rule reaches them. The ECO's sign-off
+# configuration is signoff/$(DESIGN_TOP)_eco.toml with its [frozen] list in ECO_FROZEN.
 ECO := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FILES := $(addprefix $(ECO)/src/,$(DESIGN_FILES))
@@ -228,7 +229,14 @@ ECO_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
 ECO_VIEWS := build/views_eco
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN_TOP),.lef .v .spef .gds _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
 
-.PHONY: eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco
+.PHONY: eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco check_frozen_eco
+ECO_TARGETS := eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco check_frozen_eco
+ECO_FROZEN := signoff/$(DESIGN_TOP)_eco.frozen.toml
+
+ifeq ($(ECO_PATCHES),)
+$(ECO_TARGETS):
+	@echo "$@: eco/ holds no patch, so there is no functional ECO to apply"
+else
 
 eco_sources: $(ECO)/src.applied
 eco_synth: $(ECO)/synth.v
@@ -328,70 +336,51 @@ eco_checks: $(ECO)/final.odb $(ECO)/synth.v
 	  FINAL_SPEF=$(ECO)/final.spef CHECK_SCAN_ORDER=$(ECO)/reports/eco_function/scan_order.txt \
 	  CHECK_SCAN_CHAINS=$(ECO)/reports/eco_function/scan_chains.rpt XPROP_NETLIST=$(ECO)/synth.v
 
-# Sign-off: every stage from the checkout to the GDS and views, the ECO on the released layout and its
-# views, both sign-off configurations side by side on their own CPUs, then the project's own checks on
-# the released and the ECO's final layouts. A failed sign-off is remembered and fails the target once
-# the own checks have run.
+# the ECO configuration's list of changed cells must be the one that the ECO gives
+check_frozen_eco: $(ECO)/final.odb
+	@cmp -s $(ECO)/reports/eco_function/frozen.toml $(ECO_FROZEN) || { \
+	  echo "FAIL frozen list: $(ECO_FROZEN) differs from $(ECO)/reports/eco_function/frozen.toml"; exit 1; }
+	@echo "pass frozen list: the committed copy is the ECO's"
+endif
+
+# Sign-off: every stage from the checkout to the GDS and views, the sign-off run, then the project's own
+# checks on the final layout. A failed sign-off is remembered and fails the target once the own checks
+# have run.
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
-SIGNOFF_ECO_OUT := build/signoff/$(DESIGN_TOP)_eco
-SIGNOFF_JOBS ?= 4
-SIGNOFF_CPUS ?= 0-6
-SIGNOFF_ECO_CPUS ?= 7-13
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CPUS ?= 0-13
 SIGNOFF_ARGS ?=
 
 -include scripts/checks.mk
 include model/model.mk
 ifneq ($(wildcard scripts/checks.mk),)
-OWN_CHECKS := own_checks eco_checks
+OWN_CHECKS := own_checks
 own_checks: | signoff_run
-eco_checks: | signoff_run
 endif
 
 signoff: signoff_run $(OWN_CHECKS)
-	@test "$$(cat build/signoff/$(DESIGN_TOP).status)" = 0 || { echo "signoff: the sign-off run of release 1.0 failed"; exit 1; }
-	@test "$$(cat build/signoff/$(DESIGN_TOP)_eco.status)" = 0 || { echo "signoff: the sign-off run of the ECO failed"; exit 1; }
+	@test "$$(cat build/signoff/$(DESIGN_TOP).status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
 
 signoff_run:
 	$(MAKE) clean_flow
 	$(MAKE) final views
 	$(MAKE) check_bumps
-	$(MAKE) eco eco_views
-	$(MAKE) check_bumps_eco check_frozen_eco
 	@mkdir -p build/signoff
-	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/ufs_tracer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	  > build/signoff/$(DESIGN_TOP).log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP).status ) & \
-	( taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/ufs_tracer_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_OUT) \
-	  > build/signoff/$(DESIGN_TOP)_eco.log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP)_eco.status ) & \
-	wait
+	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  > build/signoff/$(DESIGN_TOP).log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP).status )
 	tail -40 build/signoff/$(DESIGN_TOP).log
-	tail -40 build/signoff/$(DESIGN_TOP)_eco.log
-
-# the ECO configuration's list of changed cells must be the one that the ECO gives
-check_frozen_eco: $(ECO)/final.odb
-	@cmp -s $(ECO)/reports/eco_function/frozen.toml signoff/ufs_tracer_eco.frozen.toml || { \
-	  echo "FAIL frozen list: signoff/ufs_tracer_eco.frozen.toml differs from $(ECO)/reports/eco_function/frozen.toml"; exit 1; }
-	@echo "pass frozen list: the committed copy is the ECO's"
 
 # CI, in this order: the function checks, the flow at full size through detailed routing with its
 # gate, the early sign-off of the placed design, the floorplan checks, and equivalence of the routed
-# netlist; then the ECO: its stage on the released final layout through detailed routing with its gate
-# and its list of changed cells, the function checks of its configuration, and equivalence of its
-# routed netlist with the patched RTL
+# netlist
 ci:
 	$(MAKE) ci_function
 	$(MAKE) route check_route check_route_test
 	$(MAKE) ci_early
 	$(MAKE) check_floorplan check_floorplan_routed check_floorplan_test check_bumps_test
 	$(MAKE) equiv
-	$(MAKE) eco_route check_route_eco check_frozen_eco
-	$(MAKE) ci_function_eco
-	$(MAKE) equiv_eco
 
 CI_JOBS ?= 8
-
-ci_function_eco: $(ECO)/src.applied
-	@mkdir -p build/signoff
-	$(PINNED) signoff run signoff/ufs_tracer_eco.toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_function_eco
 
 ci_function:
 	@mkdir -p build/signoff
@@ -399,6 +388,29 @@ ci_function:
 
 ci_early: $(BUILD)/5_place.odb
 	$(PINNED) signoff run signoff/ufs_tracer.toml --early $(BUILD)/5_place.def -j $(CI_JOBS) --out build/signoff/ci_early
+
+# An earlier release, rebuilt from its commit, since the tree no longer holds it: the commit's files by
+# git archive in build/release/NAME/src, its own make there, and the SHA-256 of each final DEF, netlist
+# and SPEF, compared with those that the release's sign-off run gave. Release 1.0 is the released
+# layout alone; release 1.1.1 is that layout and the functional ECO on it.
+RELEASE ?= 1.1.1
+RELEASE_COMMIT_1.0 := 088aba9
+RELEASE_TARGETS_1.0 := final
+RELEASE_FILES_1.0 := flow/8_final.def flow/8_final.v flow/8_final.spef
+RELEASE_COMMIT_1.1.1 := 626424b
+RELEASE_TARGETS_1.1.1 := final eco
+RELEASE_FILES_1.1.1 := $(RELEASE_FILES_1.0) eco/final.def eco/final.v eco/final.spef
+RELEASE_DIR := build/release/$(RELEASE)
+
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no release $(RELEASE)"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/src
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)/src
+	$(MAKE) -C $(RELEASE_DIR)/src $(RELEASE_TARGETS_$(RELEASE)) > $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }
+	cd $(RELEASE_DIR)/src/build && sha256sum $(RELEASE_FILES_$(RELEASE)) > ../../final.sha256
+	diff runs/release_$(RELEASE).sha256 $(RELEASE_DIR)/final.sha256
+	@echo "release $(RELEASE): every final DEF, netlist and SPEF equals its sign-off run's"
 
 clean_flow:
 	rm -rf $(BUILD) $(VIEWS) $(ECO) $(ECO_VIEWS)

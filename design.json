@@ -116,7 +116,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=lane_events",
-      "+test=slots"
+      "+test=slots",
+      "+test=control_burst"
     ]
   },
   "spec": "doc/plan.rst",

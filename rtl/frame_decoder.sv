@@ -18,7 +18,8 @@ module frame_decoder (
   output logic         crc_valid,
   output logic [15:0]  crc_stamp,
   output logic [4:0]   crc_expected,
-  output logic [8:0]   ev_frames
+  output logic [8:0]   ev_frames,
+  output logic         ev_control_pair
 );
 
   // framing states, one-hot
@@ -513,61 +514,39 @@ module frame_decoder (
     s3_stamp <= check_stamp;
   end
 
-  // control frames: at most two per word, counted and forwarded one per cycle through a queue of eight
-  localparam int CONTROL_DEPTH = 8;
-
-  logic [CONTROL_DEPTH-1:0][5:0] control_entry;
-  logic [3:0]                    control_write;
-  logic [3:0]                    control_read;
-  logic [3:0]                    control_used;
-  logic                          control_pop;
-  logic [3:0]                    control_space;
-  logic [1:0]                    control_new;
-  logic [5:0]                    control_first;
-  logic [5:0]                    control_second;
-  logic                          push_first;
-  logic                          push_second;
-  logic                          control_event;
+  // control frames: up to two per word, both counted in the next cycle, and the word's last AFC passed on
+  logic [1:0] control_new;
+  logic       afc_new;
+  logic [4:0] afc_new_sequence;
+  logic       control_event;
 
   always_comb begin
     control_new = '0;
-    control_first = '0;
-    control_second = '0;
-    for (int p = 3; p >= 0; p--) begin
-      if (s2_control[p]) begin
-        control_second = control_first;
-        control_first = {second_byte[p][7:5] == 3'b011, second_byte[p][4:0]};
-      end
+    afc_new = 1'b0;
+    afc_new_sequence = '0;
+    for (int p = 0; p < 4; p++) begin
       control_new = control_new + 2'(s2_control[p]);
+      if (s2_control[p] && (second_byte[p][7:5] == 3'b011)) begin
+        afc_new = 1'b1;
+        afc_new_sequence = second_byte[p][4:0];
+      end
     end
-
-    control_used = control_write - control_read;
-    control_pop = control_used != 4'd0;
-    control_space = 4'(CONTROL_DEPTH) - control_used + 4'(control_pop);
-    push_first = (control_new != 2'd0) && (control_space != 4'd0);
-    push_second = (control_new == 2'd2) && (control_space >= 4'd2);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      control_write <= '0;
-      control_read <= '0;
       afc_out_valid <= 1'b0;
       control_event <= 1'b0;
+      ev_control_pair <= 1'b0;
     end else begin
-      control_write <= control_write + 4'(push_first) + 4'(push_second);
-      control_read <= control_read + 4'(control_pop);
-      afc_out_valid <= control_pop && control_entry[control_read[2:0]][5];
-      control_event <= control_pop;
+      afc_out_valid <= afc_new;
+      control_event <= control_new != 2'd0;
+      ev_control_pair <= control_new == 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_first)
-      control_entry[control_write[2:0]] <= control_first;
-    if (push_second)
-      control_entry[3'(control_write[2:0] + 3'd1)] <= control_second;
-    afc_out_sequence <= control_entry[control_read[2:0]][4:0];
+    afc_out_sequence <= afc_new_sequence;
   end
 
   // stage 4: sequence rule and message state

@@ -1,4 +1,6 @@
-module reg_bank #(
+module reg_bank
+  import ufs_pkg::*;
+#(
   parameter int WINDOW_ENTRIES = 64
 ) (
   input  logic        clk,
@@ -21,7 +23,8 @@ module reg_bank #(
   input  logic [31:0] lunq_rd_data,
   input  logic [15:0] ev_h2d,
   input  logic [15:0] ev_d2h,
-  input  logic [8:0]  ev_global
+  input  logic [8:0]  ev_global,
+  input  logic [1:0]  ev_control_pairs
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h55465452;
@@ -158,21 +161,41 @@ module reg_bank #(
     return value ^ (carry & {32{enable}});
   endfunction
 
+  // two control frames in one word step the counter by two
+  function automatic logic [31:0] step(logic [31:0] value, logic enable, logic pair);
+    logic [31:0] upper;
+    upper = increment({1'b0, value[31:1]}, 1'b1);
+    return pair ? {upper[30:0], value[0]} : increment(value, enable);
+  endfunction
+
   // events come from units across the block, so they are registered before the adders
   logic [15:0] h2d_event;
   logic [15:0] d2h_event;
   logic [8:0]  global_event;
+  logic [1:0]  pair_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h2d_event <= '0;
       d2h_event <= '0;
       global_event <= '0;
+      pair_event <= '0;
     end else begin
       h2d_event <= ev_h2d;
       d2h_event <= ev_d2h;
       global_event <= ev_global;
+      pair_event <= ev_control_pairs;
     end
+  end
+
+  logic [15:0] h2d_pair;
+  logic [15:0] d2h_pair;
+
+  always_comb begin
+    h2d_pair = '0;
+    d2h_pair = '0;
+    h2d_pair[EV_CONTROL] = pair_event[0];
+    d2h_pair[EV_CONTROL] = pair_event[1];
   end
 
   logic [15:0][31:0] h2d_count;
@@ -187,13 +210,13 @@ module reg_bank #(
     end else begin
       for (int i = 0; i < 16; i++) begin
         if (access_write && select_h2d && (counter_index == 4'(i)))
-          h2d_count[i] <= 32'(h2d_event[i]);
+          h2d_count[i] <= {30'd0, h2d_pair[i], h2d_event[i] && !h2d_pair[i]};
         else
-          h2d_count[i] <= increment(h2d_count[i], h2d_event[i]);
+          h2d_count[i] <= step(h2d_count[i], h2d_event[i], h2d_pair[i]);
         if (access_write && select_d2h && (counter_index == 4'(i)))
-          d2h_count[i] <= 32'(d2h_event[i]);
+          d2h_count[i] <= {30'd0, d2h_pair[i], d2h_event[i] && !d2h_pair[i]};
         else
-          d2h_count[i] <= increment(d2h_count[i], d2h_event[i]);
+          d2h_count[i] <= step(d2h_count[i], d2h_event[i], d2h_pair[i]);
       end
       for (int i = 0; i < 9; i++) begin
         if (access_write && select_global && (counter_index == 4'(i)))

@@ -244,6 +244,7 @@ module ufs_tracer #(
   logic [15:0]  h2d_crc_stamp, d2h_crc_stamp;
   logic [4:0]   h2d_crc_expected, d2h_crc_expected;
   logic [8:0]   h2d_frame_events, d2h_frame_events;
+  logic [1:0]   control_pairs;
 
   frame_decoder u_frame_h2d (
     .clk            (clk_core),
@@ -265,7 +266,8 @@ module ufs_tracer #(
     .crc_valid      (h2d_crc_valid),
     .crc_stamp      (h2d_crc_stamp),
     .crc_expected   (h2d_crc_expected),
-    .ev_frames      (h2d_frame_events)
+    .ev_frames      (h2d_frame_events),
+    .ev_control_pair(control_pairs[0])
   );
 
   frame_decoder u_frame_d2h (
@@ -288,7 +290,8 @@ module ufs_tracer #(
     .crc_valid      (d2h_crc_valid),
     .crc_stamp      (d2h_crc_stamp),
     .crc_expected   (d2h_crc_expected),
-    .ev_frames      (d2h_frame_events)
+    .ev_frames      (d2h_frame_events),
+    .ev_control_pair(control_pairs[1])
   );
 
   logic          h2d_event_valid, d2h_event_valid;
@@ -457,7 +460,8 @@ module ufs_tracer #(
     .lunq_rd_data   (lunq_rd_data),
     .ev_h2d         (h2d_events),
     .ev_d2h         (d2h_events),
-    .ev_global      (global_events)
+    .ev_global      (global_events),
+    .ev_control_pairs(control_pairs)
   );
 
   // chains are stitched in the layout
