@@ -21,8 +21,7 @@ foreach macro $::env(MACROS) {
 }
 read_liberty {*}$libs
 
-# the platform's bars, flops without a scan twin, and flops and clock gates off LVT; the RTL instantiates
-# its clock gates, and none is inferred
+# the platform's bars, flops without a scan twin, and flops and clock gates off LVT
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_R ICG*_SL DFFHQx4* DFFLQx4* DFFLQN*_R DFFLQN*_SL DFFHQN*_R DFFHQN*_SL DFFASRHQN*_R DFFASRHQN*_SL DHL* DLL*}
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
@@ -51,6 +50,15 @@ foreach {name value} $::env(DESIGN_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(DESIGN_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Clock gates from the load enables of groups of 8 to 32 registers, each group small enough for one
+# gate to drive at leaf level. Registers behind the RTL's own gates, the lane and clk_reg domains, the
+# timestamp copies and the trace port's output registers stay on the free clock, the last so that every
+# register of the port reaches its pins through the same tree. The layout ties each gate's test enable
+# to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 32 -not_behind_gates \
+  -except {u_lane_* u_reg_port.* u_timestamp.* u_core_reset.* u_trace_buffer.trace_data* u_trace_buffer.trace_valid
+    u_trace_buffer.ready_seen u_trace_buffer.valid_seen}
 
 # inner stages of the build, which guide the equivalence check
 synthesize -stages $::env(SYNTH_STAGES)
