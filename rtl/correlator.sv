@@ -252,19 +252,42 @@ module correlator
     end
   end
 
+  // a row of 32 open flags reads as closed until it is first written after reset, so that the flags need no
+  // reset of their own; synthesis gives no clock gate to an enabled register with a synchronous reset
+  logic [7:0] open_row_written;
+
   always_ff @(posedge clk) begin
     if (stage_valid[1])
-      lookup_open <= tag_open[lookup_event.tag];
+      lookup_open <= tag_open[lookup_event.tag] && open_row_written[lookup_event.tag[7:5]];
   end
 
   // open flags in flops, so that an RTT knows in the search's cycle two whether it may open a window
+  logic        open_write;
+  logic [7:0]  open_row_write;
+  logic [31:0] open_mask;
+  logic [31:0] open_row_value;
+
+  assign open_write = stage_valid[2] && (lookup_kind.command || lookup_kind.response);
+  assign open_mask = 32'd1 << lookup_event.tag[4:0];
+  assign open_row_value = tag_open[32 * lookup_event.tag[7:5] +: 32] & {32{open_row_written[lookup_event.tag[7:5]]}};
+
+  always_comb begin
+    for (int r = 0; r < 8; r++)
+      open_row_write[r] = open_write && (lookup_event.tag[7:5] == 3'(r));
+  end
+
+  // rows of 32 flags load only for the tag of a command or a response
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 8; r++)
+      if (open_row_write[r])
+        tag_open[32 * r +: 32] <= (open_row_value & ~open_mask) | ({32{lookup_kind.command}} & open_mask);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      tag_open <= 256'd0;
-    else if (stage_valid[2] && lookup_kind.command)
-      tag_open[lookup_event.tag] <= 1'b1;
-    else if (stage_valid[2] && lookup_kind.response)
-      tag_open[lookup_event.tag] <= 1'b0;
+      open_row_written <= 8'd0;
+    else
+      open_row_written <= open_row_written | open_row_write;
   end
 
   // window table

@@ -301,11 +301,25 @@ module deskew_merge (
     end
   end
 
-  // queue update
+  // queue update; only occupied entries are read, so an entry loads when it may shift or take an appended
+  // pair, and that is judged from registered state to stay off the take path
+  logic             head_move;
+  logic [DEPTH-1:0] entry_load [2];
+
+  assign head_move = full_word | (|eob_seen) | (|mk0_seen) | quiet_cycles[5];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      entry_load[l] = (occupied[l] & {DEPTH{~aligned | head_move}}) | ({DEPTH{in_valid[l]}} & below_two[l]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        queue[l][i] <= joined[l][i + int'(take[l])];
+        if (entry_load[l][i]) begin
+          queue[l][i] <= joined[l][i + int'(take[l])];
+        end
       end
     end
   end
@@ -346,7 +360,9 @@ module deskew_merge (
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      waited[l] <= now - queue[l][0][33:18];
+      if (!aligned && head_mk0[l]) begin
+        waited[l] <= now - queue[l][0][33:18];
+      end
       waited_long[l] <= waited[l] > 16'(MARKER_WAIT - 2);
     end
   end
@@ -402,18 +418,21 @@ module deskew_merge (
   assign position_valid[2] = full_word | (both_one & lead_ahead);
   assign position_valid[3] = full_word;
 
+  // the word is read only with word_valid, which needs an aligned merge and a moving head
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      word_data[16*p +: 8] <= position[p][7:0] & {8{position_valid[p]}};
-      word_data[16*p+8 +: 8] <= position[p][16:9] & {8{position_valid[p]}};
-      word_k[2*p] <= position[p][8] & position_valid[p];
-      word_k[2*p+1] <= position[p][17] & position_valid[p];
-    end
-    word_stamp <= queue[next_lane][0][33:18];
-    if (full_word) begin
-      word_count <= 3'd4;
-    end else begin
-      word_count <= {1'b0, partial_count};
+    if (aligned && head_move) begin
+      for (int p = 0; p < 4; p++) begin
+        word_data[16*p +: 8] <= position[p][7:0] & {8{position_valid[p]}};
+        word_data[16*p+8 +: 8] <= position[p][16:9] & {8{position_valid[p]}};
+        word_k[2*p] <= position[p][8] & position_valid[p];
+        word_k[2*p+1] <= position[p][17] & position_valid[p];
+      end
+      word_stamp <= queue[next_lane][0][33:18];
+      if (full_word) begin
+        word_count <= 3'd4;
+      end else begin
+        word_count <= {1'b0, partial_count};
+      end
     end
   end
 

@@ -159,9 +159,12 @@ module frame_decoder (
     end
   end
 
+  // the pair bytes and stamps of each stage are read only beside present pairs
   always_ff @(posedge clk) begin
-    s1_bytes <= word_data;
-    s1_stamp <= word_stamp;
+    if (word_valid) begin
+      s1_bytes <= word_data;
+      s1_stamp <= word_stamp;
+    end
   end
 
   // stage 2: framing scan over the four pairs
@@ -263,8 +266,10 @@ module frame_decoder (
   end
 
   always_ff @(posedge clk) begin
-    s2_bytes <= s1_bytes;
-    s2_stamp <= s1_stamp;
+    if (s1_present[0]) begin
+      s2_bytes <= s1_bytes;
+      s2_stamp <= s1_stamp;
+    end
   end
 
   // stage 3: crc, frame bookkeeping, header capture
@@ -505,13 +510,16 @@ module frame_decoder (
     end
   end
 
+  // the verdict reads these only beside s3_check
   always_ff @(posedge clk) begin
-    s3_crc <= prefix_value;
-    s3_received <= received;
-    s3_sequence <= check_sequence;
-    s3_eom <= check_eom;
-    s3_long <= check_long;
-    s3_stamp <= check_stamp;
+    if (any_check) begin
+      s3_crc <= prefix_value;
+      s3_received <= received;
+      s3_sequence <= check_sequence;
+      s3_eom <= check_eom;
+      s3_long <= check_long;
+      s3_stamp <= check_stamp;
+    end
   end
 
   // control frames: up to two per word, both counted in the next cycle, and the word's last AFC passed on
@@ -709,10 +717,13 @@ module frame_decoder (
     end
   end
 
+  // read only with hdr_valid or crc_valid, which follow a cycle with s3_check
   always_ff @(posedge clk) begin
-    verdict_stamp <= s3_stamp;
-    hdr_gap <= gap_pending;
-    crc_expected <= (mode == ADOPT) ? 5'd0 : expected;
+    if (s3_check) begin
+      verdict_stamp <= s3_stamp;
+      hdr_gap <= gap_pending;
+      crc_expected <= (mode == ADOPT) ? 5'd0 : expected;
+    end
   end
 
   assign hdr_stamp = verdict_stamp;

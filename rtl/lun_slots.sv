@@ -28,9 +28,19 @@ module lun_slots (
       mask[mask_slot] = 1'b1;
   end
 
+  // a row reads as free until it is first written after reset, so that the busy bits need no reset of their
+  // own; synthesis gives no clock gate to an enabled register with a synchronous reset
+  logic [31:0]       row_written;
+  logic [31:0][63:0] row_value;
+
+  always_comb begin
+    for (int l = 0; l < 32; l++)
+      row_value[l] = busy[l] & {64{row_written[l]}};
+  end
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      row <= busy[read_lun] & ~mask;
+      row <= row_value[read_lun] & ~mask;
       row_lun <= read_lun;
     end
   end
@@ -51,20 +61,38 @@ module lun_slots (
   assign free_found = |free;
 
   // release before allocation, so a slot released and taken again stays busy
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int l = 0; l < 32; l++)
-        busy[l] <= 64'd0;
-    end else begin
-      for (int l = 0; l < 32; l++) begin
-        for (int s = 0; s < 64; s++) begin
-          if (allocate && (5'(l) == row_lun) && free_first[s])
-            busy[l][s] <= 1'b1;
-          else if (release_valid && (5'(l) == release_lun) && (6'(s) == release_slot))
-            busy[l][s] <= 1'b0;
-        end
-      end
+  logic [31:0]       allocate_row;
+  logic [31:0]       release_row;
+  logic [31:0]       row_write;
+  logic [63:0]       release_mask;
+  logic [31:0][63:0] row_next;
+
+  always_comb begin
+    release_mask = 64'd1 << release_slot;
+    for (int l = 0; l < 32; l++) begin
+      allocate_row[l] = allocate && (5'(l) == row_lun);
+      release_row[l] = release_valid && (5'(l) == release_lun);
+      row_write[l] = allocate_row[l] || release_row[l];
+      row_next[l] = row_value[l];
+      if (release_row[l])
+        row_next[l] = row_next[l] & ~release_mask;
+      if (allocate_row[l])
+        row_next[l] = row_next[l] | free_first;
     end
+  end
+
+  // a row loads only when an allocation or a release names its LUN
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 32; l++)
+      if (row_write[l])
+        busy[l] <= row_next[l];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      row_written <= 32'd0;
+    else
+      row_written <= row_written | row_write;
   end
 
 endmodule
