@@ -25,7 +25,7 @@ FLOW_COMMON := flow/settings/platform.tcl flow/procs.tcl
 
 .PHONY: all synth floorplan scan pdn place cts route final views check_floorplan check_floorplan_test check_route \
   check_route_test check_floorplan_routed check_bumps check_bumps_test check_bumps_case early picture signoff signoff_run ci ci_function ci_early \
-  release clean_flow FORCE
+  release check_abstract clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -100,7 +100,7 @@ $(BUILD)/7_route.odb: $(BUILD)/7_route.stamp
 	@cat $(BUILD)/reports/route/summary.rpt $(BUILD)/reports/route/clocks.rpt
 
 $(BUILD)/7_eco.stamp: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(BUILD)/7_route.odb flow/eco.tcl $(ROUTED_REPAIR) flow/settings/route.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
+	$(call stamp,$(BUILD)/7_route.odb flow/eco.tcl $(ROUTED_REPAIR) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp
 	$(PNR_TOOL) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -20 $(LOGS)/7_eco.log; exit 1; }
@@ -343,8 +343,8 @@ check_frozen_eco: $(ECO)/final.odb
 	@echo "pass frozen list: the committed copy is the ECO's"
 endif
 
-# Sign-off: every stage from the checkout to the GDS and views, the sign-off run, then the project's own
-# checks on the final layout. A failed sign-off is remembered and fails the target once the own checks
+# Sign-off: every stage from the checkout to the GDS and views, release 1.1.1 rebuilt from its commit
+# with its abstract compared, the sign-off run, then the project's own checks on the final layout. A failed sign-off is remembered and fails the target once the own checks
 # have run.
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 SIGNOFF_JOBS ?= 8
@@ -365,6 +365,8 @@ signoff_run:
 	$(MAKE) clean_flow
 	$(MAKE) final views
 	$(MAKE) check_bumps
+	$(MAKE) release RELEASE=1.1.1
+	$(MAKE) check_abstract
 	@mkdir -p build/signoff
 	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  > build/signoff/$(DESIGN_TOP).log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP).status )
@@ -411,6 +413,15 @@ release:
 	cd $(RELEASE_DIR)/src/build && sha256sum $(RELEASE_FILES_$(RELEASE)) > ../../final.sha256
 	diff runs/release_$(RELEASE).sha256 $(RELEASE_DIR)/final.sha256
 	@echo "release $(RELEASE): every final DEF, netlist and SPEF equals its sign-off run's"
+
+# This release's abstract must be release 1.1.1's, byte for byte, so that the chip's floorplan, pins and
+# M7 bands stay: the rebuild above gives release 1.1.1's.
+RELEASE_ABSTRACT := build/release/1.1.1/src/build/views_eco/$(DESIGN_TOP).lef
+
+check_abstract: $(VIEWS)/$(DESIGN_TOP).lef
+	@test -f $(RELEASE_ABSTRACT) || { echo "FAIL abstract: $(RELEASE_ABSTRACT) is missing, run make release RELEASE=1.1.1"; exit 1; }
+	@cmp -s $< $(RELEASE_ABSTRACT) || { echo "FAIL abstract: $< differs from release 1.1.1's $(RELEASE_ABSTRACT)"; exit 1; }
+	@echo "pass abstract: $< equals release 1.1.1's"
 
 clean_flow:
 	rm -rf $(BUILD) $(VIEWS) $(ECO) $(ECO_VIEWS)

@@ -1,4 +1,5 @@
 source flow/settings/platform.tcl
+source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/procs.tcl
@@ -9,7 +10,9 @@ load_stage $build/7_route.odb $corners
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 
 # last setup, hold and limit misses on extracted parasitics; each round routes and extracts again
+sram_hold_extra [expr {$eco(sram_hold_margin) - $eco(hold_margin)}]
 source $::env(ROUTED_REPAIR)
+sram_hold_extra 0
 check_placement -verbose
 
 drt::check_drc -output_file $reports/eco/drc.rpt

@@ -23,7 +23,7 @@ proc fit {value grid low high} {
   return $value
 }
 
-# core size: cells and macros of the synthesized netlist at the planned utilization, 3:2
+# cells and macros of the synthesized netlist, for the utilization report
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,12 +42,10 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_height [expr {sqrt($core_area / $floorplan(aspect))}]
-set rows [expr {2 * round($core_height / $row_height / 2.0)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+
+# core of the frozen outline in rows and sites
+set core_height [expr {$floorplan(rows) * $row_height}]
+set core_width [expr {$floorplan(sites) * $site_width}]
 set space $floorplan(core_space)
 set die_width [expr {$core_width + 2 * $space}]
 set die_height [expr {$core_height + 2 * $space}]

@@ -233,6 +233,19 @@ proc pad_port_hold {margin corner buffer report} {
 # Hold at a corner by kind of path, as the top will see them: paths from input ports, paths to output
 # ports, paths to SRAM inputs, and the rest between registers, each with its worst slack and the number
 # of endpoints under 10 ps.
+# Hold repair asks more of the SRAMs' inputs than of other endpoints: their clock pins get the clocks'
+# hold uncertainty plus the extra while repair runs, and the clocks' own value again for the reports.
+proc sram_hold_extra {extra} {
+  global sram_masters cts repair
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+      lappend pins [get_pins [$inst getName]/$cts(sram_clock_pin)]
+    }
+  }
+  set_clock_uncertainty -hold [expr {$repair(hold_uncertainty) + $extra}] $pins
+}
+
 proc write_hold_groups {report corner} {
   set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
   set out [open $report w]

@@ -20,7 +20,9 @@ global_route -congestion_report_file $reports/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
+sram_hold_extra [expr {$route(sram_hold_margin) - $route(hold_margin)}]
 repair_timing -hold -hold_margin $route(hold_margin)
+sram_hold_extra 0
 pad_port_hold $route(port_hold_margin) fast $route(port_hold_buffer) $reports/route/port_hold.rpt
 detailed_placement
 check_placement -verbose

@@ -47,7 +47,41 @@ foreach inst [$block getInsts] {
   dict lappend swapped [dict get $domains $name] $name
 }
 
+# clock gates that synthesis inferred open in shift, as the RTL's own do, so that every chain shifts;
+# the tie cells that held their test enables low go with their last load
+set tied {}
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test [$inst findITerm SE]
+  set net [$test getNet]
+  if {$net eq $enable} continue
+  $test disconnect
+  $test connect $enable
+  incr opened
+  if {$net ne "NULL"} {
+    dict set tied [$net getName] $net
+  }
+}
+set ties_removed 0
+dict for {name net} $tied {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads} continue
+  foreach iterm [$net getITerms] {
+    if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr ties_removed
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 set out [open $reports/scan/swap.rpt w]
+puts $out "clock_gate_test_enables $opened"
+puts $out "tie_cells_removed $ties_removed"
 dict for {clock names} $swapped {
   puts $out "swapped $clock [llength $names]"
 }

@@ -1,6 +1,8 @@
-# floorplan: core from the synthesized cells and macros
-set floorplan(utilization) 0.62
-set floorplan(aspect) 1.5
+# Floorplan: the outline frozen at RTL freeze, 62% of release 1.0's first synthesized cells and macros
+# at 3:2, in rows and sites of the core. Later releases keep it, so that the chip's floorplan and bump
+# points stay.
+set floorplan(rows) 604
+set floorplan(sites) 4543
 set floorplan(core_space) 1.08
 set floorplan(pins) flow/pins.cfg
 

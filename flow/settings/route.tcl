@@ -1,9 +1,10 @@
 # global routing capacity kept back on each signal layer for detailed routing's vias and pin access
 set route(adjustment) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# repair on global routes: hold at both corners with the clock tree's margin
+# repair on global routes: hold at both corners with the clock tree's margins
 set route(setup_margin) 0
-set route(hold_margin) 5
+set route(hold_margin) 14
+set route(sram_hold_margin) 19
 
 # Port paths keep 10 ps of hold at the fast corner, because the top times the block flat, where hold
 # has read up to 6 ps worse than in the block alone. The margin here is larger, since the global
