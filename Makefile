@@ -394,13 +394,14 @@ ci_early: $(BUILD)/5_place.odb
 # An earlier release, rebuilt from its commit, since the tree no longer holds it: the commit's files by
 # git archive in build/release/NAME/src, its own make there, and the SHA-256 of each final DEF, netlist
 # and SPEF, compared with those that the release's sign-off run gave. Release 1.0 is the released
-# layout alone; release 1.1.1 is that layout and the functional ECO on it.
+# layout alone; release 1.1.1 is that layout and the functional ECO on it. The hand-off views are built
+# too.
 RELEASE ?= 1.1.1
 RELEASE_COMMIT_1.0 := 088aba9
-RELEASE_TARGETS_1.0 := final
+RELEASE_TARGETS_1.0 := final views
 RELEASE_FILES_1.0 := flow/8_final.def flow/8_final.v flow/8_final.spef
 RELEASE_COMMIT_1.1.1 := 626424b
-RELEASE_TARGETS_1.1.1 := final eco
+RELEASE_TARGETS_1.1.1 := final views eco eco_views
 RELEASE_FILES_1.1.1 := $(RELEASE_FILES_1.0) eco/final.def eco/final.v eco/final.spef
 RELEASE_DIR := build/release/$(RELEASE)
 
