@@ -1,0 +1,69 @@
+# the counter bench of tests/mutants, with the options of the sign-off bench, on the RTL and on the
+# mutated netlist of a sign-off run
+
+MUTANT_VERILATE ?= poppy verilate
+MUTANT_CPUS ?= 12-13
+MUTANT_THREADS ?= 2
+MUTANT_PINNED := taskset -c $(MUTANT_CPUS)
+
+MUTANT_DIR ?= build/signoff/ufs_tracer/mutants
+MUTANTS_BUILD ?= build/mutants_tb
+SURVIVORS ?= 27 34
+
+RTL_FILES := $(addprefix rtl/,ufs_pkg.sv sync_cell.sv reset_sync.sv clock_gate.sv sram_task.sv \
+  sram_lun_queue.sv sram_rtt.sv sram_trace.sv timestamp.sv lane_rx.sv deskew_merge.sv frame_decoder.sv \
+  upiu_parser.sv header_queue.sv lun_slots.sv window_table.sv correlator.sv trace_buffer.sv reg_port.sv \
+  reg_bank.sv ufs_tracer.sv)
+MUTATED_FILES := $(MUTANT_DIR)/nets.v $(MUTANT_DIR)/mutated.v
+MODEL_FILES := $(addprefix tb/models/,ICGx1_ASAP7_75t_L.sv fakeram7_64x256.sv fakeram7_256x32.sv \
+  fakeram_256x64.sv fakeram_256x128.sv)
+BENCH_FILES := tb/ufs_tb_pkg.sv tb/ufs_lane_port.sv tb/ufs_reg_driver.sv tests/mutants/counter_tb.sv
+
+VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
+  --top-module counter_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+  --output-split-cfuncs 1000 -Itb/models -Itb -Irtl
+
+# $(call verilate,FOLDER,DESIGN_FILES)
+define verilate
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(MUTANT_PINNED) $(MUTANT_VERILATE) $(VERILATOR_FLAGS) --Mdir $(1)/obj $(2) $(MODEL_FILES) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	$(MUTANT_PINNED) $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(MUTANT_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
+endef
+
+$(MUTANTS_BUILD)/rtl/obj/bench: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	$(call verilate,$(MUTANTS_BUILD)/rtl,$(RTL_FILES))
+
+$(MUTANTS_BUILD)/mutated/obj/bench: $(MUTATED_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	$(call verilate,$(MUTANTS_BUILD)/mutated,$(MUTATED_FILES))
+
+# the test that reaches each survivor's first wrong count
+test_of_27 := headers
+test_of_34 := resyncs
+TESTS := headers resyncs
+
+# $(call run_bench,BENCH,LOG,ARGUMENTS)
+run_bench = $(MUTANT_PINNED) $(1) +verilator+seed+1 $(3) > $(2) 2>&1
+
+.PHONY: mutants_rtl mutants_survivors mutants_check
+mutants_rtl: $(MUTANTS_BUILD)/rtl/obj/bench
+	@for test in $(TESTS); do \
+	  $(call run_bench,$<,$(MUTANTS_BUILD)/rtl/$$test.log,+test=$$test); \
+	  grep -h 'ERROR\|BENCH\|walltime' $(MUTANTS_BUILD)/rtl/$$test.log | sed "s/^/rtl $$test: /"; \
+	  grep -q '^BENCH PASS' $(MUTANTS_BUILD)/rtl/$$test.log || exit 1; \
+	done
+
+# each survivor must fail its test with an ERROR line
+mutants_survivors: $(MUTANTS_BUILD)/mutated/obj/bench
+	@for number in $(SURVIVORS); do \
+	  case $$number in 27) test=$(test_of_27);; 34) test=$(test_of_34);; *) echo "no test for $$number"; exit 1;; esac; \
+	  log=$(MUTANTS_BUILD)/mutated/$$number.$$test.log; \
+	  $(call run_bench,$<,$$log,+test=$$test +signoff_mutant=$$number); \
+	  grep -h 'ERROR\|BENCH\|walltime' $$log | sed "s/^/mutant $$number $$test: /"; \
+	  grep -q '^BENCH FAIL' $$log && grep -q ' ERROR ' $$log || { echo "mutant $$number survives $$test"; exit 1; }; \
+	done
+
+mutants_check: mutants_rtl mutants_survivors
