@@ -426,3 +426,6 @@ check_abstract: $(VIEWS)/$(DESIGN_TOP).lef
 
 clean_flow:
 	rm -rf $(BUILD) $(VIEWS) $(ECO) $(ECO_VIEWS)
+
+# the extra bench that reaches the counters' surviving carry mutants (tests/mutants)
+include tools/mutants.mk

@@ -139,6 +139,37 @@ if {$mode eq "func"} {
   }
 }
 
+# Slew at the clock gates' pins and the macros' clock pins, reported in every mode. Sign-off's
+# electrical check holds them to their libraries' limits (320 ps for the kit's cells, 227 ps for the
+# SRAM clock pins).
+foreach name $clocks {
+  lassign [dict get $trees $name] tree sinks
+  set gates {0.0 none 0}
+  set macros {0.0 none 0}
+  foreach pin [concat $tree $sinks] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set kind gates
+    } elseif {[string match fakeram* $master]} {
+      set kind macros
+    } else {
+      continue
+    }
+    set value [slew $pin]
+    lassign [set $kind] worst where count
+    incr count
+    if {$value > $worst} { set $kind [list $value [get_full_name $pin] $count] } else { lset $kind 2 $count }
+  }
+  foreach kind {gates macros} {
+    lassign [set $kind] worst where count
+    if {$count} {
+      puts [format "%s: clock slew at %d pins of %s, worst %.1f ps at %s" $name $count \
+        [expr {$kind eq "gates" ? "clock gates" : "macros"}] $worst $where]
+    }
+  }
+}
+
 # slew at every pin of each tree, where the SDC limits it
 if {$slew_limit eq ""} {
   puts "clock-path slew: the mode's SDC sets no limit, not measured"

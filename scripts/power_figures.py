@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 
 HOLD_NAME = re.compile(r"^(?:\w+_)?hold\d+$")
 ENABLE_NAME = re.compile(r"^(ce|cs|me|cen|csn|ceb|csb|ce_n|cs_n|ce_b|cs_b|me_n)(_in|_i)?$", re.I)
+CLOCK_NAME = re.compile(r"^(clk|clock|ck)$", re.I)
 ACTIVE_LOW = {"cen", "csn", "ceb", "csb", "ce_n", "cs_n", "ce_b", "cs_b", "me_n"}
 SRAM_ROLE = {
     "fakeram7_64x256": "open task",
@@ -453,10 +454,19 @@ def main():
         if len(candidates) != 1:
             raise InputError(f"{name}: chip enable pin not found among {', '.join(sorted(connections))}")
         enables[name] = candidates[0]
-    activity = read_activity(activity_path, {f"{name}.{pin}" for name, pin in enables.items()} | {"clk_core"})
+    clocks = {}
+    for name in macro_names:
+        cell, connections = instances[name]
+        candidates = [pin for pin in connections if CLOCK_NAME.match(pin)]
+        if len(candidates) != 1:
+            raise InputError(f"{name}: clock pin not found among {', '.join(sorted(connections))}")
+        clocks[name] = candidates[0]
+    activity = read_activity(activity_path, {f"{name}.{pin}" for name, pin in enables.items()}
+                             | {f"{name}.{pin}" for name, pin in clocks.items()} | {"clk_core"})
     if "clk_core" not in activity:
         raise InputError(f"{activity_path}: no activity for clk_core")
-    missing = sorted(f"{name}.{pin}" for name, pin in enables.items() if f"{name}.{pin}" not in activity)
+    missing = sorted(f"{name}.{pin}" for name, pin in list(enables.items()) + list(clocks.items())
+                     if f"{name}.{pin}" not in activity)
     if missing:
         raise InputError(f"{activity_path}: no activity for {', '.join(missing)}")
     core_hz = activity["clk_core"][0] / 2.0
@@ -511,15 +521,18 @@ def main():
         low = re.sub(r"_(in|i)$", "", pin.lower()) in ACTIVE_LOW
         active = 1.0 - high if low else high
         cell, values = power[name]
+        clock_rate = activity[f"{name}.{clocks[name]}"][0]
         rows.append([name, SRAM_ROLE.get(cell, cell), f"{pin} ({'low, converted' if low else 'high'})",
                      f"{100.0 * active:.3f}%", f"{active * settings['core cycles']:.0f}",
                      f"{rate / 2.0 * settings['core cycles'] / core_hz:.0f}",
+                     f"{100.0 * clock_rate / 2.0 / core_hz:.3f}%",
                      mw(values[0]), f"{values[1] * 1e6:.3f}", mw(values[2]), mw(values[3])])
-    table("SRAMs: chip enable active share of core cycles, and power (estimates)",
-          ["instance", "role", "enable", "active", "cycles", "pulses", "internal mW", "switching uW",
-           "leakage mW", "total mW"], rows)
+    table("SRAMs: chip enable active share of core cycles, clock edges at the macro, and power (estimates)",
+          ["instance", "role", "enable", "active", "cycles", "pulses", "clock edges", "internal mW",
+           "switching uW", "leakage mW", "total mW"], rows)
     print(f"core clock from the activity: {core_hz / 1e6:.2f} MHz; active share is the enable's static probability,"
-          f" cycles are that share of the {settings['core cycles']} core cycles, pulses the enable's rising edges")
+          f" cycles are that share of the {settings['core cycles']} core cycles, pulses the enable's rising edges,"
+          " clock edges the macro clock pin's rising edges as a share of the core clock's")
     print()
 
     # clock gating
