@@ -6,8 +6,8 @@ set cts(wire_layer) M5
 # of the specification's 60 ps of skew, 20 are kept for routing
 set cts(max_skew) 40
 
-# SRAM clock gates join the register tree after it is built, beside the nearest leaf buffer of their
-# clock; an 8x gate drives the 25 fF clock pin with about 25 ps of transition at TT
+# each SRAM's clock gate, over its clock pin; an 8x gate drives the 25 fF pin with about 25 ps of
+# transition at TT
 set cts(sram_clock_pin) clk
 set cts(sram_gate) ICGx8DC_ASAP7_75t_L
 
@@ -25,10 +25,3 @@ set repair(hold_uncertainty) 8
 
 # height of an SRAM's clock gate over the macro's top edge, in the row above its keep-out, in um
 set cts(sram_gate_offset) 1.15
-
-# An SRAM is aimed 10 ps before its leaf's registers on the placement's wire estimates, and moves one
-# level up the tree while it is more than 5 ps later than that. Routed and extracted, the register
-# leaves came out 20 to 40 ps faster than that estimate and the SRAM branches, one long wire into a
-# gate, within 10 ps of it (runs t2 and t4).
-set cts(sram_aim) -10
-set cts(sram_late) 5
