@@ -409,3 +409,103 @@ final layouts are those of release 1.1.
      - low
      - Release 1.1.1 is signed off by a release run of its own final commit.
      - ``release111``
+
+Review of release 1.2
+=====================
+
+Release 1.2 gates the SRAM clocks and most register clocks. Its plan was reviewed by one reader who
+had no part in it and saw only the requirements and the plan (rows R14 to R18). The changes made on
+the way, the tree that balances the gates, the load enables and the row flags that replace the LUN
+and open-tag rows' reset, were reviewed the same way on the specification's section Release 1.2 and
+the RTL that it names (rows G1 to G4). Figures are from run ``release12`` unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R14
+     - The clock-tree stage took each SRAM's clock pin off its net and hung it on the nearest leaf. With
+       a gate in the wrapper that net is the gate's output, which has no leaf buffer, and hanging the
+       macro on a ``clk_core`` leaf instead would bypass the gate. An ``ICGx1`` alone gives about
+       187 ps of transition into the 25 fF pin.
+     - high
+     - The gate is the SRAM's clock driver: the stage sizes it to an ``ICGx8DC``, fixes it in the row
+       over the macro's pin and reports gate and macro arrivals. Hanging it from the nearest leaf after
+       the tree, as the plan had it, left up to 207 ps of transition at a gate's input and 55.2 ps of
+       skew (``flow12``), so the gate is fixed before the tree and the tree balances the macro behind
+       it (``t7``: 39.6 ps, at most 58 ps at any gate pin). Each macro's clock pin sees exactly its
+       enable's share of core edges.
+     - ``release12``: the SRAM clock report, the power figures (clock edges equal to the enable
+       share), bench on the final netlist (gatesim)
+   * - R15
+     - A gate stage above the leaf buffers adds 30 to 44 ps to more than half the sinks, against
+       6.4 ps of skew margin.
+     - high
+     - The plan's leaf-level gates failed in the placed trial (543 ps of insertion, 276 ps of skew, run
+       ``t1``). The tree builder balances the branches behind the gates, each gate moved to its
+       registers first and not copied (346 ps and 48 ps on the same placement, run ``t1c``).
+     - own check ``clock_tree`` at SS in ``release12``; ``gating_trials.rst``
+   * - R16
+     - The flow's repair steps held 5 ps of hold margin, and a gate in the SRAM clock path adds about
+       15 ps at FF, so the 10 ps goal fails on a new build.
+     - medium
+     - 14 ps of margin in every repair step and 19 ps at the SRAM inputs, from the clock tree to the
+       repair on extracted parasitics. ``t2``, with the 19 ps only before detailed routing, read
+       +9.0 ps into an SRAM in sign-off.
+     - goal ``hold_slack_ns`` in ``release12``
+   * - R17
+     - Inference would gate the 256 ``trace_data`` registers, which load whenever ``trace_valid`` is
+       low, while ``trace_valid`` and ``ready_seen`` stay ungated, so the port's registers reach the
+       pins through different clock structures.
+     - medium
+     - The trace port's output registers are on the ``-except`` list of the synthesis script.
+     - sign-off ``clocks`` (port-register arrival) and port budgets in ``release12``
+   * - R18
+     - About 5,600 registers loaded every cycle with no enable, which no inferred gate can reach.
+     - medium
+     - Enables for the deskew queues, merged word and marker wait, the frame decoder stages, the LUN
+       slot rows and the open-tag rows: 10,911 gated bits against 5,583, registers from 14.1 mW to
+       6.5 mW in the trials (``t2``, ``t4``). The register bank's counters stay ungated (1,414 bits,
+       2.1 mW).
+     - power figures by unit, ``gating_trials.rst`` and ``power_figures.rst``
+   * - G1
+     - The SRAM gates were aimed 10 ps ahead of their leaf's registers on the estimate, and a gate
+       stayed where it was if moving it a level up (44 to 65 ps) did not bring it nearer. Routed
+       register leaves come out 20 to 40 ps faster than the estimate, so a macro could end up to about
+       70 ps after the earliest registers, beyond the skew limit, and hold into the SRAMs at FF would
+       shrink by the same amount.
+     - high
+     - The case was seen: ``flow12`` had its latest clock pin at ``g_task[3]``'s macro, at 55.2 ps of
+       skew. The SRAM gates now stand on the tree, fixed over their pins, and the aim is gone. The
+       hold margin of 19 ps at the SRAM inputs is kept in the repair on extracted parasitics after
+       detailed routing too, which the reader's text of the plan did not name.
+     - own check ``clock_tree``; goal ``hold_slack_ns``
+   * - G2
+     - If the leaf buffer nearest a macro were behind a clock gate (the read-capture gates' buffers
+       stand along the macro's pin edge), the macro would be clocked only with that gate's enable and
+       the clear sweep would write nothing.
+     - high
+     - None needed: the stage walked from the SRAM gate's own clock net through buffers only, so no net
+       behind a gate or of another clock was a candidate. The gates now stand on the tree of their own
+       clock net, which the tree builder builds from the port.
+     - the SRAM clock report (every gate's clock net is a ``clk_core`` net); bench on the final
+       netlist (gatesim) and the four-state reset run
+   * - G3
+     - The RTL's ``clock_gate`` holds an ``ICGx1``, so the plan's ``ICGx8DC`` at each SRAM is not the
+       RTL's cell and no step named the change.
+     - medium
+     - The clock-tree stage sizes each SRAM gate to ``ICGx8DC``, and the plan now says so.
+     - final netlist, SRAM clock report
+   * - G4
+     - Two budget figures were off: the SRAM clock pins take 0.8 mW at the 1.6% bound, not 0.5 mW, and
+       the gates' own clock power (about 1.6 uW each) had no row. The reader also put an ``ICGx1``
+       into 25 fF at about 96 ps of transition at TT.
+     - low
+     - The budget now has both rows (54 to 59 mW). The kit's TT table gives the ``ICGx1`` 173 ps into
+       23 fF, so the plan keeps about 190 ps at 25 fF.
+     - power figures: SRAM clock pins 0.43 mW, gates 0.68 mW in ``t4``

@@ -687,18 +687,16 @@ Every crossing has a maximum delay of 600 ps, and every Gray bus also a bit-to-b
 Each clock has its own tree of LVT ``BUFx12f`` buffers, planned with the wire values of M5 rather
 than the platform's average clock wire, which is over twice as resistive. The tree is built with a
 skew bound of 40 ps, which leaves 20 ps of the 60 ps target to routing, against an insertion delay of
-at most 380 ps. The SRAM clock pins are taken off their net while the tree is built, so that the
-macros do not get a tree of their own. Each SRAM then gets a buffer in the row over its clock pin,
-driven from the net that feeds the nearest leaf buffer, or one level higher where that brings the
-SRAM nearer the latency of that leaf's registers. A clock with ten sinks or fewer gets one buffer at
-its port.
+at most 380 ps. A clock with ten sinks or fewer gets one buffer at its port.
 
-In run signoff_full5 the clock tree stage leaves 46.5 ps of ``clk_core`` skew at SS on the
-placement's wire estimates, 6.5 ps over the builder's bound, because the SRAM buffers hung on
-level-five nets after the tree load those nets and delay the registers below them. Routing adds
-5.4 ps, to 51.9 ps in the project's clock-tree check on the extracted layout (48.8 ps in sign-off's
-own measure). Insertion falls from 336 ps to 313 ps on the extracted wires, which are faster than the
-M5 estimate. The lane clocks keep 3 to 5 ps of skew before routing and 4 to 5 ps after.
+Every SRAM is clocked through a clock gate of its own, in its wrapper, and the register clock gates
+(see Release 1.2) stand on the tree. The tree builder balances the branch behind each gate against
+the rest of the tree, so a gate stands as high in the tree as its own delay and the buffers below it
+need. Before the tree is built, each register gate is moved to the centre of its registers, so that
+the branch behind it is short, and each SRAM gate is sized for the macro's 25 fF clock pin and fixed
+in the row over that pin, so that the tree drives the gate and the gate drives the macro over a few
+microns. The macros thus get no tree of their own, and each is clocked at about the registers'
+latency.
 
 Size
 ====
@@ -719,9 +717,10 @@ untracked, so a trace never loses a record to a full table, only the window's bo
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long side east-west, sized at 62% utilization of the cells and
-macros of synthesis: 11,614 um2 of cells and 13,247 um2 of macros in a core of 245.05 x 163.62 um,
-with a die 1.08 um larger on each side. The data flow runs from the lane pins on the south edge up
+The outline is a 3:2 rectangle, long side east-west, sized at RTL freeze at 62% utilization of the
+cells and macros of synthesis (see RTL freeze): a core of 604 rows and 4,543 sites (245.322 x
+163.08 um), with a die 1.08 um larger on each side. Later releases keep it, so that the chip's
+floorplan and bump points stay. The data flow runs from the lane pins on the south edge up
 through each direction's front end to the correlator, and east to the trace pins.
 
 .. list-table::
@@ -801,16 +800,20 @@ The RTL is frozen at the commit that made the reset synchronizer hold its reset 
 ``WINDOW_ENTRIES`` is 32, synthesis gives 71,838 cells with 20,504 registers and 11,557 um2 of cells
 beside 13,247 um2 of macros, and 62% utilization gives a core of 245.32 x 163.08 um and a die of
 247.48 x 165.24 um, long side east-west. A later RTL change needs a reason from a report, a review or
-a failing test.
+a failing test: release 1.1's control-frame counts and release 1.2's clock gating are the two so far.
+The outline stays that of the freeze.
 
 Release 1.1
 ===========
 
-Release 1.1 changes one function after the layout was frozen: the control-frame counts of the frame
-decoder (see Frame decoder). The RTL, bench and constraints of release 1.0 stay as they are, so that
-``make`` rebuilds the 1.0 layout to the cell, and the change is an ECO on the released final
-database. The RTL and bench changes stand as patches in ``eco/``, which ``make`` applies to a copy of
-``rtl/`` and ``tb/`` in the build folder.
+Release 1.1 changed one function after the layout was frozen: the control-frame counts of the frame
+decoder (see Frame decoder). The RTL, bench and constraints of release 1.0 stayed as they were, and
+the change was an ECO on the released final database, with the RTL and bench changes as patches in
+``eco/`` that ``make`` applied to a copy of ``rtl/`` and ``tb/`` in the build folder. Release 1.2
+folds the patches into ``rtl/`` and ``tb/``, and release 1.1's function is the RTL of record. The ECO
+stage stays as the block's method for its next functional ECO, which this section describes:
+``make eco`` applies the patches that ``eco/`` holds, and says so when it holds none. Releases 1.0
+and 1.1.1 are rebuilt from their commits by ``make release RELEASE=1.0`` or ``RELEASE=1.1.1``.
 
 The patched copy is synthesized with the release's synthesis script. Synthesis is flat, so a small
 change of the source draws most gates anew, and the patch is found by cone, not by gate name.
@@ -837,8 +840,132 @@ held, and pads hold at the fast corner with a buffer before each endpoint under 
 that each legalize, route and extract again. The 14 ps leave room for sign-off's own extraction and
 for the few picoseconds that flat timing at the top reads worse than the block alone, so that every
 hold path keeps 10 ps. The clock tree, the pins, the outline, the supply grid and the M7 bands are not
-touched. The sign-off configuration ``signoff/ufs_tracer_eco.toml`` holds the result to the released
-layout with a ``[frozen]`` table, whose list of removed and added cells the stage writes.
+touched. An ECO's sign-off configuration (``signoff/ufs_tracer_eco.toml``) holds the result to the
+released layout with a ``[frozen]`` table, whose list of removed and added cells the stage writes.
+
+Release 1.2
+===========
+
+Release 1.2 is a new implementation of release 1.1's function that gates the clocks of the SRAMs and
+of most registers, for power. It keeps release 1.1.1's outline, pin order and pin shapes, M7 bands,
+supply grid and bump points, so that the chip can take it in place of release 1.1.1.
+
+Release 1.1.1 drew 86.7 mW of its own at TT in the bench's ``workload`` run, 118.7 mW with the
+specification's 2 mW for each of the 16 SRAMs. The SRAM views charge 1.345 pJ on every clock edge
+whatever the chip enable, so the SRAM clock pins took 50.6 mW while each enable was active in at most
+1.6% of core cycles. The clock pins of the 16,163 registers that no gate covered took most of the
+registers' 22.0 mW, and the clock tree 9.6 mW. Release 1.2's goal is sign-off power of at most
+60 mW, which leaves 28 mW for the block's own power beside the 32 mW that the SRAMs count at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1.1, mW
+     - budget, mW
+     - how
+   * - SRAM clock pins
+     - 50.6
+     - 0.8
+     - a clock gate driving each SRAM clock pin, enabled by the registered chip enable (1.6% of 50.6 mW)
+   * - clock gates
+     - 0.05
+     - 0.7 to 2.7
+     - 420 to 1,700 gates at about 1.6 uW each
+   * - registers
+     - 22.0
+     - 9 to 12
+     - gates inferred from load enables, and enables added where registers loaded every cycle
+   * - clock tree
+     - 9.6
+     - 7
+     - the buffers behind a closed gate stop too
+   * - logic, leakage and hold buffers
+     - 4.5
+     - 4.5
+     - unchanged
+   * - SRAMs at 2 mW, added by sign-off
+     - 32.0
+     - 32.0
+     - unchanged
+   * - sign-off power
+     - 118.7
+     - 54 to 59
+     - goal at most 60
+
+SRAM gates
+----------
+
+Each SRAM wrapper holds a ``clock_gate`` between its clock input and the macro. Its enable is the
+unit's registered chip enable (``task_ce``, ``lunq_ce``, ``rtt_ce`` and the trace buffer's
+``sram_ce``), so the macro sees a clock edge exactly in the cycles in which ``ce_in`` is high, and its
+read data holds between accesses as before. The gate's test enable is ``scan_en``: in ``shift`` the
+gate is open and ``ce_in`` is held off. The reset-time clear sweep raises every enable, so every word
+is still written. The gate is the SRAM's clock driver. The RTL's ``clock_gate`` wrapper holds an
+``ICGx1``, and the clock-tree stage sizes each SRAM's gate to an ``ICGx8DC`` and fixes it in the row
+over the macro's clock pin before the tree is built. Into the 25 fF pin at TT the kit's tables give
+about 25 ps of transition for the ``ICGx8DC`` and about 190 ps for the ``ICGx1``. The enable path runs
+from a flop of the unit to the gate and loses only the gate's clock lead. The gate's clock comes from
+the ungated ``clk_core`` tree, which the builder balances for it like any other gate.
+
+Register gates
+--------------
+
+Synthesis turns the load enables of groups of 8 to 32 register bits into clock gates of the kit
+(``ICGx2`` LVT), beside the 79 gates that the RTL places itself, and puts no gate behind these. These
+stay on the free clock: the lane and ``clk_reg`` domains (1.3 mW together), the synchronizer chains,
+the reset synchronizers, the Gray-coded pointer and timestamp registers that launch a crossing, and
+the trace port's output registers, since ``trace_data`` loads whenever ``trace_valid`` is low, so a
+gate would save nothing and would split the port's registers between two clock structures. The
+layout ties every inferred gate's test enable to ``scan_en``, so that every chain shifts in
+``shift``.
+
+About 5,600 registers loaded every cycle with no enable. Release 1.2 gives these enables:
+
+- Each deskew queue entry loads only when it is occupied and the head can move, or when it can take
+  an appended pair; the merged word loads only with an aligned merge and a moving head; the marker
+  wait loads only while a marker heads an unaligned lane. These are all judged from registered state.
+- The frame decoder's stage registers load only beside the pairs or checks that read them.
+- Each LUN slot row of 64 busy bits loads only when an allocation or a release names its LUN, and
+  each row of 32 open-tag flags only for the tag of a command or a response.
+
+Synthesis puts no gate on an enabled register with a synchronous reset, so the LUN slot rows and the
+open-tag rows have no reset of their own. Each row has a flag, cleared by the core reset and set when
+the row is first written, and a row whose flag is clear reads as all free or all closed. A reset
+therefore frees every slot and closes every tag as before. The register bank's counters keep their
+reset and stay ungated (1,414 bits).
+
+Clock tree
+----------
+
+The plan first stood each register gate at leaf level in place of a leaf buffer: its registers were
+taken onto the free clock while the tree was built, and each gate, copied once for each leaf buffer
+that its registers got, was then hung on that leaf buffer's input net. In the placed trial (run t1)
+this gave 543 ps of insertion and 276 ps of skew: the 753 copies loaded nets that the tree had been
+built without, 30 to 70 ps later than the tree's own estimate. The tree builder's own balance of the
+branches behind the gates, with the gates moved to their registers and not copied, gave 346 ps and
+48 ps on the same placement (run t1c, against 336 ps and 46.5 ps for release 1.1.1). With the gates
+copied by the builder it gave 364 ps and 61 ps (run t1b).
+
+The SRAM gates were at first taken off the tree and hung on the input net of the leaf buffer
+nearest each macro's clock pin, as release 1.1.1 hung its SRAM buffers, aimed a little ahead of that
+leaf's registers. Routed and extracted, that left 329 ps of insertion and 55 ps of skew, the latest
+clock pin an open-task macro, and up to 207 ps of transition at an SRAM gate's clock input at SS,
+since the leaves nearest the LUN columns and the north row stand far from them (run flow12). With the
+gates sized and fixed over the pins before the tree is built, and left on the tree, the same
+placement routed at 294 ps and 39 ps, with at most 55 ps at the gates' inputs (run t6). The run
+record Clock gating trials of release 1.2 has the figures.
+
+Hold
+----
+
+Every hold repair step keeps 14 ps of margin, and 19 ps at the SRAMs' inputs, from the first build:
+at the clock tree on the placement's estimate, at global route, and in the repair on extracted
+parasitics after detailed routing. While repair runs the SRAM clock pins carry 5 ps more hold
+uncertainty than the clocks. The 14 ps
+leave room for sign-off's own extraction and for the few picoseconds that flat timing at the top
+reads worse than the block alone, so that every hold path keeps the 10 ps of the goal. The SRAM
+gate adds its own delay to each SRAM's clock, which makes hold into the SRAMs harder at FF.
 
 Verification
 ============

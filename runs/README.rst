@@ -278,5 +278,105 @@ flow are in this folder.
      - 0 (no deck marker)
      - 14,292
      - ``release111.rst``, ``power_figures.rst``
+   * - ``rebuild111``
+     - 32
+     - ``make release RELEASE=1.1.1``: commit 626424b from ``git archive``, built through both final
+       layouts; every final DEF, netlist and SPEF equal to ``release111``'s by SHA-256
+       (``release_1.1.1.sha256``); ``RELEASE=1.0`` from 088aba9 equal to ``release111``'s release 1.0
+       layout (``release_1.0.sha256``)
+     - +28.8
+     - 0
+     - +11.4
+     - 0
+     - -
+     - 14,292
+     - this table
+   * - ``gsyn1``
+     - 32
+     - synthesis of release 1.1's RTL with inferred clock gates: 200 gates for 5,583 bits, 67,404
+       cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``gating_trials.rst``
+   * - ``t1``
+     - 32
+     - clock tree with each register gate at leaf level, 753 copies: insertion 543 ps, skew 276 ps
+     - -22.1
+     - -24.4
+     - +14.9 (SS)
+     - -
+     - -
+     - -
+     - ``gating_trials.rst``
+   * - ``t1b``, ``t1c``
+     - 32
+     - clock tree balanced by the builder across the gates, with copies (364 ps, 61 ps) and without
+       (346 ps, 48 ps); ``t1b`` routed at 333 ps and 59 ps
+     - +3.7, +11.8
+     - 0
+     - +30.4, +24.6 (SS)
+     - 0
+     - 0
+     - -
+     - ``gating_trials.rst``
+   * - ``t2``
+     - 32
+     - the gated flow to the final stage: routed skew 66 ps (two open-task macros late), sign-off power
+       59.0 mW, sign-off hold +9.0 ps into an SRAM
+     - +12.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - -
+     - ``gating_trials.rst``
+   * - ``t3`` to ``t5``
+     - 32
+     - SRAM gates aimed ahead of their leaf, load enables (``t4``: sign-off power 49.8 mW), gates moved
+       to their registers (``t5``: routed skew 54.4 ps)
+     - +26.6, +27.8, +18.1
+     - 0
+     - +13.3, +14.1, +14.0
+     - 0
+     - 0
+     - -
+     - ``gating_trials.rst``
+   * - ``flow12``
+     - 32
+     - the flow at commit 7422a9c: own clock-tree check 329.0 ps and 55.2 ps at SS, 207 ps of
+       transition at an SRAM gate's clock input; every own check and both equivalence proofs passed
+     - +15.1
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 14,794
+     - ``gating_trials.rst``
+   * - ``t6``
+     - 32
+     - ``flow12``'s placement with the SRAM gates fixed over their pins and left on the tree, to
+       detailed routing: 294.2 ps and 38.9 ps, 28 to 55 ps at the SRAM gates' inputs
+     - +14.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - -
+     - ``gating_trials.rst``
+   * - ``t7``
+     - 32
+     - that change at commit b3b862f to the final stage: own clock-tree check 304.0 ps and 39.6 ps at
+       SS
+     - +20.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 14,750
+     - ``gating_trials.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -125,9 +125,9 @@ mode = "func"
 figure = "hold_slack_ns"
 min = 0.010
 
-# Release 1.2's clock gates take the SRAM clock pins and most register clock pins off the running clock,
-# so that the block's own power in the workload comes to about 22 mW beside the 32 mW that the 16 SRAMs
-# count at 2 mW each. The integration notes derive the figure.
+# Release 1.2's clock gates take the SRAM clock pins and most register clock pins off the running
+# clock, and its budget puts the block's own power in the workload at 22 to 27 mW beside the 32 mW
+# that the 16 SRAMs count at 2 mW each (the specification's section Release 1.2).
 [[goal]]
 figure = "power_mw"
 max = 60
