@@ -159,6 +159,7 @@ scan_shift_test: $(CHECKS)/models/cells.f
 xprop_reset_test: $(CHECKS)/models/cells.f
 	! ( $(call xprop_reset_run,$(CHECKS)/tests/xprop_reset,tests/cases/xprop_reset/unreset_valid.v) )
 	grep -q "FAIL trace_valid unknown" $(CHECKS)/tests/xprop_reset/sim.log
+	grep -q "FAIL sweep: 2816 words unknown" $(CHECKS)/tests/xprop_reset/sim.log
 	! grep -q "FAIL reg_ack\|FAIL scan_out" $(CHECKS)/tests/xprop_reset/sim.log
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -108,6 +108,34 @@ module xprop_reset_tb;
     end
   end
 
+  // Every word of the macros that the clear sweep writes: the SRAM models start unknown, so a word
+  // that the sweep missed, or a macro whose clock gate stayed shut, stays unknown.
+  localparam int SWEPT_WORDS = 4 * 64 + 8 * 256 + 2 * 256;
+  int swept_unknown;
+
+  function automatic int unknown_swept_words();
+    int count = 0;
+    for (int word = 0; word < 64; word++) begin
+      count += $isunknown(dut.\u_correlator.g_task[0].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_task[1].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_task[2].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_task[3].u_sram.u_macro .memory[word]);
+    end
+    for (int word = 0; word < 256; word++) begin
+      count += $isunknown(dut.\u_correlator.g_lun_queue[0].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_lun_queue[1].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_lun_queue[2].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_lun_queue[3].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_lun_queue[4].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_lun_queue[5].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_lun_queue[6].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.g_lun_queue[7].u_sram.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.u_rtt_time.u_macro .memory[word]);
+      count += $isunknown(dut.\u_correlator.u_rtt_window.u_macro .memory[word]);
+    end
+    return count;
+  endfunction
+
   // the run starts from unknown registers, or it proves nothing
   logic unknown_at_start;
   initial begin
@@ -168,6 +196,8 @@ module xprop_reset_tb;
     end
     repeat (8) @(posedge clk_reg);
 
+    swept_unknown = unknown_swept_words();
+
     $display("output       core cycles unknown after the resets");
     $display("start        %0s", unknown_at_start ? "unknown before the first clock edge" : "known before any clock edge");
     $display("trace_valid  %0d", unknown_trace_valid);
@@ -191,7 +221,13 @@ module xprop_reset_tb;
       $error("FAIL scan_out unknown in %0d core cycles after the resets", unknown_scan_out);
       failures++;
     end
-    $display("xprop_reset: %0s", failures ? $sformatf("%0d outputs unknown", failures) : "no control output unknown");
+    $display("sweep: %0d of %0d words of the open-task, LUN queue and RTT macros unknown after the sweep",
+             swept_unknown, SWEPT_WORDS);
+    if (swept_unknown != 0) begin
+      $error("FAIL sweep: %0d words unknown after the sweep", swept_unknown);
+      failures++;
+    end
+    $display("xprop_reset: %0s", failures ? $sformatf("%0d checks failed", failures) : "no control output unknown, every swept word known");
     $finish;
   end
 

@@ -51,6 +51,22 @@ module ufs_tracer (clk_core, rst_core_n, scan_en, scan_mode, rxclk_h0, rxclk_h1,
   INVx1_ASAP7_75t_L u_ack_out (.A(ack_n), .Y(reg_ack));
 
   TIELOx1_ASAP7_75t_L u_tie (.L(zero));
+
+  // the SRAMs that the clear sweep writes, never enabled, so every word stays unknown
+  fakeram7_64x256 \u_correlator.g_task[0].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({6{zero}}), .wd_in({256{zero}}));
+  fakeram7_64x256 \u_correlator.g_task[1].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({6{zero}}), .wd_in({256{zero}}));
+  fakeram7_64x256 \u_correlator.g_task[2].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({6{zero}}), .wd_in({256{zero}}));
+  fakeram7_64x256 \u_correlator.g_task[3].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({6{zero}}), .wd_in({256{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[0].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[1].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[2].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[3].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[4].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[5].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[6].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram7_256x32 \u_correlator.g_lun_queue[7].u_sram.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({32{zero}}));
+  fakeram_256x64 \u_correlator.u_rtt_time.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({64{zero}}));
+  fakeram_256x64 \u_correlator.u_rtt_window.u_macro  (.clk(clk_core), .ce_in(zero), .we_in(zero), .addr_in({8{zero}}), .wd_in({64{zero}}));
   assign trace_data = {256{zero}};
   assign reg_rdata = {32{zero}};
   assign scan_out = {13{zero}};
