@@ -1,31 +1,16 @@
 name,figure,value
 ufs_tracer,bench_line_rate_pct,100
 ufs_tracer,bench_words_per_cycle,0.9973
-ufs_tracer,cell_area_um2,14248.4
+ufs_tracer,cell_area_um2,14750.4
 ufs_tracer,core_area_um2,40007.1
 ufs_tracer,die_area_um2,40893.9
 ufs_tracer,excepted_endpoints,1636
 ufs_tracer,exceptions,14
-ufs_tracer,hold_slack_ns,0.006099
+ufs_tracer,hold_slack_ns,0.008811
 ufs_tracer,max_delays_ns,0.6
 ufs_tracer,period_ns,0.851
-ufs_tracer,power_mw,118.806
-ufs_tracer,setup_slack_ns,0.045687
-ufs_tracer,synth_cells,71822
-ufs_tracer,timed_endpoints,86204
-ufs_tracer,wire_length_um,711635
-ufs_tracer_eco,bench_line_rate_pct,100
-ufs_tracer_eco,bench_words_per_cycle,0.9973
-ufs_tracer_eco,cell_area_um2,14279.6
-ufs_tracer_eco,core_area_um2,40007.1
-ufs_tracer_eco,die_area_um2,40893.9
-ufs_tracer_eco,excepted_endpoints,1636
-ufs_tracer_eco,exceptions,14
-ufs_tracer_eco,hold_slack_ns,0.011375
-ufs_tracer_eco,max_delays_ns,0.6
-ufs_tracer_eco,period_ns,0.851
-ufs_tracer_eco,power_mw,118.685
-ufs_tracer_eco,setup_slack_ns,0.028843
-ufs_tracer_eco,synth_cells,74548
-ufs_tracer_eco,timed_endpoints,85772
-ufs_tracer_eco,wire_length_um,718405
+ufs_tracer,power_mw,49.9553
+ufs_tracer,setup_slack_ns,0.042664
+ufs_tracer,synth_cells,67505
+ufs_tracer,timed_endpoints,86810
+ufs_tracer,wire_length_um,705563
