@@ -449,22 +449,24 @@ the RTL that it names (rows G1 to G4). Figures are from run ``release12`` unless
      - The plan's leaf-level gates failed in the placed trial (543 ps of insertion, 276 ps of skew, run
        ``t1``). The tree builder balances the branches behind the gates, each gate moved to its
        registers first and not copied (346 ps and 48 ps on the same placement, run ``t1c``).
-     - own check ``clock_tree`` at SS in ``release12``; ``gating_trials.rst``
+     - own check ``clock_tree`` at SS in ``release12``: 305.9 ps and 39.9 ps; ``gating_trials.rst``
    * - R16
      - The flow's repair steps held 5 ps of hold margin, and a gate in the SRAM clock path adds about
        15 ps at FF, so the 10 ps goal fails on a new build.
      - medium
      - 14 ps of margin in every repair step and 19 ps at the SRAM inputs, from the clock tree to the
        repair on extracted parasitics. ``t2``, with the 19 ps only before detailed routing, read
-       +9.0 ps into an SRAM in sign-off.
-     - goal ``hold_slack_ns`` in ``release12``
+       +9.0 ps into an SRAM in sign-off, and ``record12`` +8.8 ps at a scan input port, so port paths
+       keep 21 ps in the route stage.
+     - goal ``hold_slack_ns`` in ``release12``: +11.8 ps at FF
    * - R17
      - Inference would gate the 256 ``trace_data`` registers, which load whenever ``trace_valid`` is
        low, while ``trace_valid`` and ``ready_seen`` stay ungated, so the port's registers reach the
        pins through different clock structures.
      - medium
      - The trace port's output registers are on the ``-except`` list of the synthesis script.
-     - sign-off ``clocks`` (port-register arrival) and port budgets in ``release12``
+     - sign-off ``clocks`` (40 of 40 items, port-register skew 9.2 ps) and port budgets in
+       ``release12``
    * - R18
      - About 5,600 registers loaded every cycle with no enable, which no inferred gate can reach.
      - medium
@@ -472,7 +474,8 @@ the RTL that it names (rows G1 to G4). Figures are from run ``release12`` unless
        slot rows and the open-tag rows: 10,911 gated bits against 5,583, registers from 14.1 mW to
        6.5 mW in the trials (``t2``, ``t4``). The register bank's counters stay ungated (1,414 bits,
        2.1 mW).
-     - power figures by unit, ``gating_trials.rst`` and ``power_figures.rst``
+     - power figures by unit in ``release12``: registers 6.6 mW, ``gating_trials.rst`` and
+       ``power_figures.rst``
    * - G1
      - The SRAM gates were aimed 10 ps ahead of their leaf's registers on the estimate, and a gate
        stayed where it was if moving it a level up (44 to 65 ps) did not bring it nearer. Routed
@@ -500,7 +503,7 @@ the RTL that it names (rows G1 to G4). Figures are from run ``release12`` unless
        RTL's cell and no step named the change.
      - medium
      - The clock-tree stage sizes each SRAM gate to ``ICGx8DC``, and the plan now says so.
-     - final netlist, SRAM clock report
+     - final netlist of ``release12`` (16 ``ICGx8DC``), SRAM clock report
    * - G4
      - Two budget figures were off: the SRAM clock pins take 0.8 mW at the 1.6% bound, not 0.5 mW, and
        the gates' own clock power (about 1.6 uW each) had no row. The reader also put an ``ICGx1``
@@ -508,4 +511,4 @@ the RTL that it names (rows G1 to G4). Figures are from run ``release12`` unless
      - low
      - The budget now has both rows (54 to 59 mW). The kit's TT table gives the ``ICGx1`` 173 ps into
        23 fF, so the plan keeps about 190 ps at 25 fF.
-     - power figures: SRAM clock pins 0.43 mW, gates 0.68 mW in ``t4``
+     - power figures in ``release12``: SRAM clock pins 0.44 mW, gates 0.69 mW

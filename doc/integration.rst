@@ -8,47 +8,37 @@ macros and a 1.175 GHz core clock. It takes the four capture lanes on its south 
 register port on its north edge. It is handed off as its layout, abstract, netlist, parasitics,
 constraints of both modes, a timing model for each corner and its pin order.
 
-Release 1.1.1
-=============
-
-Release 1.1.1 changes no RTL, constraint or flow stage, so both final layouts and every hand-off view
-are those of release 1.1 (the DEF, netlist and SPEF of both are equal by SHA-256). It changes the
-bench, the sign-off configurations and the records:
-
-- The bench checks the register handshake at its exact clock edges, makes two elastic-buffer
-  overflows on each lane and 8,400 framing errors in one run, and sends traffic to a tag after its
-  response. The interface now states the handshake's edges and how framing errors and overflows
-  are counted (review rows F2 and F6).
-- The ECO's sign-off configuration holds every hold path to 10 ps again. Release 1.1's run did not
-  check that goal, although its records said so (review row F1). The measured figure is unchanged.
-- Both configurations share one included file, so a change of a mode, budget, crossing or power
-  setting reaches both (review row F3).
-
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 changes one function: each direction's control-frame counter now counts both control
-frames that a merged word can carry in the same cycle, so it is exact for a run of any length, and
-the last ``AFC`` of a word reaches the other direction's decoder without a queue (review row C13,
-closed; the interface's Counters section). Release 1.0 lost counts, and could lose the ``AFC`` that
-ends a hold, in a run of more than 16 control frames at one word a cycle.
+Release 1.2 is a new implementation of release 1.1's function that gates the clocks of the SRAMs and
+of most registers. The chip can take it in place of release 1.1.1:
 
-The change is an ECO on the released layout. The pins, the pin order, the outline, the abstract LEF,
-the constraints of both modes, the clock trees, the M8 and M9 grid, the six M7 bands and the bump
-points are those of release 1.0: the abstract and both SDC files that ``make eco_views`` writes equal
-release 1.0's, and the ECO's bump points equal ``signoff/bumps.toml``. The GDS, netlist, SPEF and
-timing models are new, and ``make eco_views`` writes them into ``build/views_eco/``, with the same
-scripts as ``make views``.
+- The abstract is release 1.1.1's byte for byte: outline, pins and pin shapes, pin order,
+  obstructions and the six open M7 bands (``make check_abstract`` compares it with the abstract of
+  release 1.1.1 rebuilt from its commit). The bump points are ``signoff/bumps.toml`` unchanged.
+- The function at the ports and registers is release 1.1's, and the interface document is unchanged.
+- The netlist, SPEF, GDS, both SDC files and the three timing models are new. The SDC files differ
+  from release 1.1.1's only in the register clock pins to which the port budgets are referenced.
+  Every timing model has new arcs, since the clock trees and the register placement are new.
+- Sign-off power in the bench's ``workload`` run is 49.96 mW, against 118.7 mW for release 1.1.1
+  (both with the specification's 2 mW for each SRAM). The static drop and the power figures below
+  are at that power.
+- ``clk_core``'s mean insertion delay is 285.5 ps at SS and 171.3 ps at FF (release 1.1.1: 273.7 ps
+  and 163.5 ps), so the top's balance point for the block moves by about 12 ps at SS and 8 ps at FF.
+- Hold is at least +11.8 ps on every path at FF in sign-off, by the flow's own repair (release 1.1.1:
+  +11.4 ps, by the ECO's repair). Setup in ``func`` at SS is +43.5 ps (release 1.1.1: +28.8 ps).
+- The scan chains have new lengths and parities (see Test). Every clock gate is open while
+  ``scan_en`` is high, so every chain shifts as before.
 
-Three things change for the chip team besides the function:
-
-- Hold at the fast corner is at least +11.4 ps on every path, port paths and SRAM inputs included
-  (release 1.0: +5.8 ps at an SRAM input). The ECO added 1,608 hold buffers for it.
-- Setup in ``func`` at SS is +28.8 ps (release 1.0: +44.6 ps), on the register bank's new
-  control-frame counter logic. ``shift`` is unchanged.
-- Three ``clk_core`` chains are shorter, since the ECO removed the 112 registers of the two control
-  queues and added 4. Chain 0 holds 2,225 flops and inverts, chain 2 holds 2,240 and does not invert,
-  and chain 3 holds 2,271 and inverts. The other ten chains keep their lengths and parity.
+Earlier releases are rebuilt from their commits, since the tree now holds release 1.2 alone:
+``make release RELEASE=1.1.1`` builds commit 626424b through both final layouts and their views in
+``build/release/1.1.1`` and compares every final DEF, netlist and SPEF with those of its sign-off run
+by SHA-256 (``runs/release_1.1.1.sha256``), and ``RELEASE=1.0`` does the same for commit 088aba9.
+Release 1.1 changed one function of release 1.0, the control-frame counts, as an ECO on the released
+layout, and release 1.1.1 changed only its records, bench and sign-off configurations. The functional
+ECO scripts stay as the block's method for its next functional ECO, which the specification's
+section Release 1.1 describes. ``make eco`` says so when ``eco/`` holds no patch, as now.
 
 Hand-off views
 ==============
@@ -194,7 +184,8 @@ Clocks
 ======
 
 All six clocks are asynchronous to each other. Each has its own tree of LVT ``BUFx12f`` buffers from
-its port, and each SRAM has a clock buffer of its own beside its clock pin. The specification limits
+its port, and each SRAM has a clock gate of its own over its clock pin, which runs the macro's clock
+only in the cycles of its chip enable. The specification limits
 the insertion delay of the core and of each lane clock to 380 ps and their skew to 60 ps.
 
 .. list-table::
@@ -237,11 +228,9 @@ delay after the edge at the block's clock port. The model's clock tree path arcs
 tree builder at each corner. The port budgets below count from the same point, because each is
 referenced to the clock pin of a register whose arrival lies nearest the mean of its clock.
 
-The table gives the mean insertion delay of each clock in run ``release1``, measured by the
+The table gives the mean insertion delay of each clock in run ``release12``, measured by the
 project's clock-tree check on the final layout and parasitics. It is the mean of the late arrivals,
-with the 5% derate of on-chip variation, at every register and macro clock pin of the clock. The ECO
-of release 1.1 moved ``clk_core``'s means by 0.4 ps and 0.2 ps (273.7 ps and 163.5 ps) and left the
-other clocks' as they were.
+with the 5% derate of on-chip variation, at every register and macro clock pin of the clock.
 
 .. list-table::
    :header-rows: 1
@@ -250,23 +239,23 @@ other clocks' as they were.
      - mean insertion delay, SS
      - mean insertion delay, FF
    * - ``clk_core``
-     - 273.3 ps
-     - 163.3 ps
+     - 285.5 ps
+     - 171.3 ps
    * - ``rxclk_h0``
-     - 83.5 ps
-     - 48.9 ps
-   * - ``rxclk_h1``
-     - 82.7 ps
+     - 82.9 ps
      - 48.7 ps
+   * - ``rxclk_h1``
+     - 83.9 ps
+     - 49.3 ps
    * - ``rxclk_d0``
-     - 82.4 ps
-     - 48.4 ps
+     - 82.7 ps
+     - 48.6 ps
    * - ``rxclk_d1``
-     - 86.2 ps
-     - 51.0 ps
+     - 84.4 ps
+     - 49.6 ps
    * - ``clk_reg``
-     - 106.4 ps
-     - 67.4 ps
+     - 101.5 ps
+     - 61.2 ps
 
 Constraints
 ===========
@@ -516,10 +505,10 @@ The specification allows a static drop of 3% on each rail, which the sign-off co
 typical supply of 0.7 V (21.0 mV). Drops of the
 block and of the chip add, so the limit is shared. The block's figure is measured from ideal supplies
 at the bump points, so the package, the bumps and the chip's grid above the bump points must fit in
-what remains. In run ``release1`` the block draws 118.8 mW in the functional workload at the
-typical corner, 84.6 mW of it in the SRAMs, and release 1.1 draws 118.7 mW with the same worst drop
-of 2.46%. The SRAM power rests on the typical-only views and on the
-specification's 2 mW for each active SRAM, so power and drop are estimates.
+what remains. In run ``release12`` the block draws 49.96 mW in the functional workload at the
+typical corner, 34.5 mW of it in the SRAMs, most of that the specification's 2 mW for each SRAM
+(release 1.1.1: 118.7 mW with a worst drop of 2.46%). The SRAM power rests on the typical-only views
+and on the specification's 2 mW for each active SRAM, so power and drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -527,12 +516,12 @@ specification's 2 mW for each active SRAM, so power and drop are estimates.
    * - share of the 3% per rail
      - VDD
      - VSS
-   * - taken by the block, from the bump points, run ``release1``
-     - 2.46% (17.2 mV)
-     - 2.43% (17.0 mV)
+   * - taken by the block, from the bump points, run ``release12``
+     - 1.00% (7.0 mV), the worse rail
+     - at most 1.00% (7.0 mV)
    * - left for the package, the bumps and the chip's grid
-     - 0.54% (3.8 mV)
-     - 0.57% (4.0 mV)
+     - 2.00% (14.0 mV)
+     - at least 2.00% (14.0 mV)
 
 Bumps placed elsewhere, or fewer of them, change the block's figure, and the drop must then be
 analysed again with the chip's bump points.
@@ -592,8 +581,8 @@ clocks. ASAP7's scan flop has only an inverted output, so a chain inverts once f
 chain of odd length returns the complement of the bit shifted in. The asynchronous-clear flops of the
 elastic-buffer pointers and their synchronizers, and the flops of the reset synchronizers, stay out of
 the chains. Shift runs at 200 MHz with ``scan_en`` and ``scan_mode`` high, and every clock comes from
-its own port. The lengths and parities are those of release 1.1 (run ``release11``), with release
-1.0's in parentheses where the ECO changed them.
+its own port. Every clock gate, those of the SRAMs and those that synthesis inferred included, takes
+``scan_en`` as its test enable and is open in shift. The lengths and parities are those of release 1.2 (run ``release12``).
 
 .. list-table::
    :header-rows: 1
@@ -606,42 +595,42 @@ its own port. The lengths and parities are those of release 1.1 (run ``release11
    * - 0
      - ``clk_core``
      - west
-     - 2,225 (2,281)
+     - 2,273
      - yes
    * - 1
      - ``clk_core``
      - west
-     - 2,282
-     - no
+     - 2,273
+     - yes
    * - 2
      - ``clk_core``
      - west
-     - 2,240 (2,281)
-     - no (yes)
+     - 2,273
+     - yes
    * - 3
      - ``clk_core``
      - west
-     - 2,271 (2,282)
-     - yes (no)
+     - 2,273
+     - yes
    * - 4
      - ``clk_core``
      - west
-     - 2,282
-     - no
+     - 2,273
+     - yes
    * - 5
      - ``clk_core``
      - west
-     - 2,281
+     - 2,273
      - yes
    * - 6
      - ``clk_core``
      - west
-     - 2,282
-     - no
+     - 2,273
+     - yes
    * - 7
      - ``clk_core``
      - west
-     - 2,282
+     - 2,274
      - no
    * - 8
      - ``rxclk_h0``
@@ -669,8 +658,7 @@ its own port. The lengths and parities are those of release 1.1 (run ``release11
      - 65
      - yes
 
-The placement stage writes each chain's order and parity with the layout, and the ECO stage traces
-the chains of its layout and writes them again. The project's scan shift
+The placement stage writes each chain's order and parity with the layout. The project's scan shift
 check shifts a pattern through every chain of the final netlist and compares the length and parity
 of each with this list.
 
@@ -679,11 +667,11 @@ Margins and known limits
 
 The sign-off command times both modes at the slow, typical and fast corners with the extracted
 parasitics and 5% on-chip variation. The table gives the worst slack of each mode and corner of
-release 1.1 in run ``release11``, with release 1.0's (run ``release1``) in parentheses. Each row takes
-in paths through the SRAMs, whose slack is an estimate. The worst setup path in ``func`` is the
-register bank's new control-frame counter logic (in 1.0 the deskew's marker-age subtraction), in
-``shift`` the 600 ps bound of a lane crossing, and the worst hold path at FF lies between two window
-table registers. The run records give each path.
+release 1.2 in run ``release12``, with release 1.1.1's (run ``release111``) in parentheses. Each row
+takes in paths through the SRAMs, whose slack is an estimate. The worst setup path in ``func`` runs
+from the correlator's RTT window register into its record assembly, in ``shift`` it is the 600 ps
+bound of a lane crossing, and the worst hold path at FF runs from ``scan_in[5]`` into the scan input of a
+LUN queue read register.
 
 .. list-table::
    :header-rows: 1
@@ -694,35 +682,34 @@ table registers. The run records give each path.
      - hold slack
    * - ``func``
      - SS
-     - +28.8 ps (+44.6 ps)
-     - +25.9 ps (+21.4 ps)
+     - +43.5 ps (+28.8 ps)
+     - +32.0 ps (+25.9 ps)
    * - ``func``
      - TT
-     - +180.2 ps (+179.9 ps)
-     - +19.0 ps (+11.5 ps)
+     - +173.6 ps (+180.2 ps)
+     - +20.4 ps (+19.0 ps)
    * - ``func``
      - FF
-     - +228.1 ps (+228.0 ps)
-     - +11.4 ps (+5.8 ps)
+     - +225.9 ps (+228.1 ps)
+     - +11.8 ps (+11.4 ps)
    * - ``shift``
      - SS
-     - +89.7 ps (+89.7 ps)
-     - +25.9 ps (+21.4 ps)
+     - +96.3 ps (+89.7 ps)
+     - +32.0 ps (+25.9 ps)
    * - ``shift``
      - TT
-     - +245.3 ps (+245.2 ps)
-     - +19.0 ps (+11.5 ps)
+     - +249.7 ps (+245.3 ps)
+     - +20.4 ps (+19.0 ps)
    * - ``shift``
      - FF
-     - +332.5 ps (+332.5 ps)
-     - +11.4 ps (+5.8 ps)
+     - +333.3 ps (+332.5 ps)
+     - +11.8 ps (+11.4 ps)
 
 Every hold path keeps at least 10 ps at the fast corner, because a top that times the block flat can
-read hold a few ps worse than the block alone. Release 1.0 padded its port paths in the route stage
-(input port paths +12.3 ps, output port paths +22.3 ps at FF) and left five SRAM inputs under 10 ps
-(the worst +5.8 ps). The ECO of release 1.1 padded every endpoint under its margin at FF, and the
-sign-off configuration of the ECO holds the whole block to 10 ps by a goal, checked from release
-1.1.1 on.
+read hold a few ps worse than the block alone. The flow's own repair gives it in release 1.2: 14 ps
+of margin in every repair step, 19 ps at the SRAM inputs and 21 ps at the port paths, and the
+sign-off configuration holds the whole block to 10 ps by a goal. Sign-off's own extraction reads port
+paths up to 6 ps worse than the flow's, so the worst path, at a scan input, keeps 1.8 ps over the goal.
 
 .. list-table::
    :header-rows: 1
@@ -743,11 +730,9 @@ sign-off configuration of the ECO holds the whole block to 10 ps by a goal, chec
    * - Equivalence of the routed netlist with the RTL is proven in two steps, from the RTL to the
        synthesized netlist and from that to the routed netlist, because a single proof did not
        finish.
-     - The two proofs together cover the routed netlist, and ``make equiv_eco`` proves the ECO's
-       netlist against the patched RTL in the same two steps. The sign-off command's own comparison
-       of the RTL with the layout's netlist leaves 20 of 63,622 compare points, among them the window
-       table's group counters, to 20,000 random cycles in run ``release1``, and 23 of 63,298 for the
-       ECO.
+     - The two proofs together cover the routed netlist, its clock gates included. The sign-off
+       command's own comparison of the RTL with the layout's netlist leaves 15 of 63,434 compare
+       points, the window table's group counters, to 20,000 random cycles in run ``release12``.
      - the run record Equivalence of the routed netlist
    * - The fakeram Liberty has one typical view, used at every corner with a 10% derate.
      - Timing of paths through the SRAMs, the minimum period of ``clk_core`` in the model, power and

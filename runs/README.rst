@@ -378,5 +378,38 @@ flow are in this folder.
      - 0
      - 14,750
      - ``gating_trials.rst``
+   * - ``record12``
+     - 32
+     - whole sign-off with ``--record`` on commit 5cdb337's layout: every check passed but the hold
+       goal, +8.8 ps at FF from ``scan_in[5]``; the figures became the record
+     - +42.7
+     - 0
+     - +8.8
+     - 0
+     - 0 (no deck marker)
+     - 14,750
+     - ``release12.rst``
+   * - ``t8``
+     - 32
+     - ``t7``'s tree with 21 ps of hold margin at port paths, to the final stage: sign-off's slack
+       check +11.8 ps at FF
+     - +43.5 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 14,760
+     - ``release12.rst``
+   * - ``release12``
+     - 32
+     - release sign-off with ``--release`` in a fresh clone of 15ee0f8: power 49.96 mW, drop 1.00%,
+       release 1.1.1 rebuilt and its abstract equal; SIGNOFF PASS
+     - +43.5
+     - 0
+     - +11.8
+     - 0
+     - 0 (no deck marker)
+     - 14,760
+     - ``release12.rst``, ``power_figures.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
