@@ -22,7 +22,9 @@ PASS with the release bars, and every own check passed.
    sweep: 0 of 2816 words of the open-task, LUN queue and RTT macros unknown after the sweep
    xprop_reset: no control output unknown, every swept word known
 
-The final DEF equals, by SHA-256, that of run ``t8``, which took the same scripts through the final
+The 16 macros stand at the places and in the orientations of release 1.1.1's final DEF, and the
+supply grid (the DEF's special nets) is the same text in both, as the rebuilt release 1.1.1 in the
+same checkout shows. The final DEF equals, by SHA-256, that of run ``t8``, which took the same scripts through the final
 stage from ``t7``'s clock tree.
 
 .. list-table::
@@ -61,6 +63,11 @@ stage from ``t7``'s clock tree.
    * - bench, all runs on the RTL
      - 31.9 s
      - 22.9 s
+
+Sign-off's setup and hold checks time every clock gate's enable, and none is among the 40 worst paths
+of either report. A timing session of its own on the final layout and SPEF, with 5% on-chip variation
+and the constraints' uncertainties, read the worst of the 523 enables at +66.3 ps of setup at SS
+(``u_window_table.g_entry[24].u_next_gate``) and +55.5 ps of hold at FF (an inferred gate).
 
 The three surviving mutants are carries of the register bank's counters. ``make mutants_check``
 runs the extra bench of ``tests/mutants`` on the RTL and on the mutants of the sign-off run's draw,
