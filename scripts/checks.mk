@@ -29,15 +29,15 @@ check_openroad = $(CHECK_RUN_ENV) $(1) openroad -no_init -no_splash -exit $(2)
 # a check's own lines from its log, without the tools' messages
 check_show = sed -n '/^$(1)/,$$p' $(2) | grep -v '^\[' || tail -20 $(2)
 
-.PHONY: own_checks own_checks_test gray_bus clock_tree slvt_share layers scan_shift xprop_reset \
-  gray_bus_test clock_tree_test slvt_share_test layers_test scan_shift_test xprop_reset_test
+.PHONY: own_checks own_checks_test gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_classes timing_851 \
+  gray_bus_test clock_tree_test slvt_share_test layers_test scan_shift_test xprop_reset_test timing_classes_test
 
 # one check at a time, each within its own thread limit
 .NOTPARALLEL: own_checks own_checks_test
 
-own_checks: gray_bus clock_tree slvt_share layers scan_shift xprop_reset
+own_checks: gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_851
 
-own_checks_test: gray_bus_test clock_tree_test slvt_share_test layers_test scan_shift_test xprop_reset_test
+own_checks_test: gray_bus_test clock_tree_test slvt_share_test layers_test scan_shift_test xprop_reset_test timing_classes_test
 
 # parasitics of a routed layout, when the flow gives none
 $(CHECKS)/parasitics/%.spef: $(BUILD)/%.def scripts/extract.tcl scripts/checks_common.tcl
@@ -82,6 +82,29 @@ clock_tree: $(CHECK_SPEF)
 
 slvt_share: $(CHECK_NETLIST)
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+
+# Setup and hold in both modes at both corners, with the failing endpoints sorted into classes.
+# CORE_PERIOD_PS times clk_core at another period: 851 is the chip's 1.175 GHz.
+CORE_PERIOD_PS ?=
+TIMING_CLASSES := $(CHECKS)/timing_classes$(if $(CORE_PERIOD_PS),_$(CORE_PERIOD_PS))
+timing_session_threads = $(shell echo $$(( $(CHECK_THREADS) / 4 > 0 ? $(CHECK_THREADS) / 4 : 1 )))
+
+timing_classes: $(CHECK_SPEF)
+	@mkdir -p $(TIMING_CLASSES)
+	@for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  ( $(call check_openroad,THREADS=$(timing_session_threads) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	    CHECK_CORNER=$$corner CHECK_MODE=$${mode%%:*} CHECK_SDC=$${mode#*:} CHECK_CORE_PERIOD=$(CORE_PERIOD_PS) \
+	    CHECK_OUT=$(TIMING_CLASSES),scripts/timing_classes.tcl) > $(TIMING_CLASSES)/$$corner.$${mode%%:*}.log 2>&1; \
+	    echo $$? > $(TIMING_CLASSES)/$$corner.$${mode%%:*}.status ) & \
+	done; done; wait; \
+	status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(call check_show,timing_classes at,$(TIMING_CLASSES)/$$corner.$${mode%%:*}.log); \
+	  test "$$(cat $(TIMING_CLASSES)/$$corner.$${mode%%:*}.status)" = 0 || status=1; \
+	done; done; exit $$status
+
+# the final layout at the chip's 1.175 GHz
+timing_851:
+	$(MAKE) timing_classes CORE_PERIOD_PS=851
 
 layers:
 	@mkdir -p $(CHECKS)/layers
@@ -136,6 +159,15 @@ clock_tree_test:
 	grep -q "^FAIL clk_core: clock-path slew at 12 pins" $(CHECKS)/tests/clock_tree.log
 	grep -q "^FAIL rxclk_d1: no tree measured" $(CHECKS)/tests/clock_tree.log
 	grep -q "^pass rxclk_h0: skew" $(CHECKS)/tests/clock_tree.log
+
+timing_classes_test:
+	@mkdir -p $(CHECKS)/tests
+	! $(call check_openroad,CHECK_DEF=tests/cases/gray_bus/torn_buses.def CHECK_SPEF=tests/cases/gray_bus/torn_buses.spef \
+	  CHECK_SDC=tests/cases/timing_classes/tight_core.sdc CHECK_CORNER=SS CHECK_OUT=$(CHECKS)/tests/timing_classes,scripts/timing_classes.tcl) \
+	  > $(CHECKS)/tests/timing_classes.log 2>&1
+	grep -q "^FAIL setup at SS in func, clk_core 20 ps" $(CHECKS)/tests/timing_classes.log
+	grep -q "^setup: [1-9][0-9]* failing endpoints" $(CHECKS)/tests/timing_classes.log
+	grep -q "^pass hold at SS in func" $(CHECKS)/tests/timing_classes.log
 
 slvt_share_test:
 	@mkdir -p $(CHECKS)/tests
