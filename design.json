@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.851,
-      "target_ns": 0.851
+      "period_ns": 0.769,
+      "target_ns": 0.769
     },
     {
       "port": "rxclk_h0",

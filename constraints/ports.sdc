@@ -12,7 +12,7 @@ foreach lane {h0 h1 d0 d1} {
   set_input_delay {*}$outside -min 0 [get_ports "lane_${lane}_data* lane_${lane}_valid"]
 }
 
-# trace port
+# trace port, 425 ps each way, 55% of the 769 ps period
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 425 [get_ports trace_ready]
 set_input_delay {*}$outside -min 0 [get_ports trace_ready]

@@ -131,3 +131,9 @@ min = 0.010
 [[goal]]
 figure = "power_mw"
 max = 60
+
+# Release 1.3 is the 1.3 GHz speed grade of the same function: clk_core at 769 ps in the functional
+# constraints and in every bench run (the specification's section Release 1.3).
+[[goal]]
+figure = "period_clk_core_ns"
+max = 0.769
