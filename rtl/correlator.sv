@@ -340,7 +340,7 @@ module correlator
   // update, stage 5; the record register holds the event's fields from stage 4 on
   logic [255:0] record;
   task_entry_t  update_entry;
-  rtt_window_t  update_rtt_window;
+  logic [31:0]  update_rtt_end;
   logic         update_rtt_seen;
   logic [7:0]   update_rtt_count;
   logic [31:0]  update_since_command;
@@ -618,7 +618,7 @@ module correlator
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
       update_entry <= task_second;
-      update_rtt_window <= rtt_second_window;
+      update_rtt_end <= rtt_second_window.offset + rtt_second_window.count;
       update_rtt_seen <= rtt_second_time.seen;
       update_rtt_count <= rtt_second_time.count;
       update_since_command <= merge_event.timestamp - task_second.command_time;
@@ -849,7 +849,8 @@ module correlator
   logic [7:0]  slot_byte;
   logic        passes;
 
-  assign previous_end = update_rtt_window.offset + update_rtt_window.count;
+  // the window's end is summed in stage 4, a cycle ahead of the record fields that it feeds
+  assign previous_end = update_rtt_end;
   assign slot_byte = update_entry.slot_valid ? {2'd0, update_entry.slot} : 8'hFF;
 
   always_comb begin

@@ -272,6 +272,32 @@ module frame_decoder (
     end
   end
 
+  // The data terms of the crc networks are taken one stage early from the same word, so that stage 3
+  // keeps only the running value's term in its loop.
+  logic [4:1][15:0]      s2_prefix_data;
+  logic [3:1][3:0][15:0] s2_suffix_data;
+
+  for (genvar n = 1; n <= 4; n++) begin : g_prefix_data
+    localparam data_matrix_t DATA = data_matrix(0, 2 * n - 1);
+    always_ff @(posedge clk)
+      if (s1_present[0])
+        s2_prefix_data[n] <= data_product(DATA, s1_bytes);
+  end
+
+  for (genvar q = 1; q < 4; q++) begin : g_suffix_data_from
+    for (genvar e = 0; e < 4; e++) begin : g_suffix_data_to
+      if (e < q) begin : g_none
+        assign s2_suffix_data[q][e] = '0;
+      end else begin : g_network
+        localparam data_matrix_t DATA = data_matrix(2 * q, 2 * e + 1);
+        localparam logic [15:0] INITIAL = crc_serial(16'hffff, 64'd0, 2 * q, 2 * e + 1);
+        always_ff @(posedge clk)
+          if (s1_present[0])
+            s2_suffix_data[q][e] <= INITIAL ^ data_product(DATA, s1_bytes);
+      end
+    end
+  end
+
   // stage 3: crc, frame bookkeeping, header capture
 
   logic [3:0][15:0] pair_value;
@@ -337,20 +363,13 @@ module frame_decoder (
   assign suffix_crc[0] = '0;
 
   for (genvar n = 1; n <= 4; n++) begin : g_prefix
-    localparam data_matrix_t DATA = data_matrix(0, 2 * n - 1);
     localparam state_matrix_t STATE = state_matrix(2 * n);
-    assign prefix_crc[n] = state_product(STATE, crc_start) ^ data_product(DATA, s2_bytes);
+    assign prefix_crc[n] = state_product(STATE, crc_start) ^ s2_prefix_data[n];
   end
 
   for (genvar q = 1; q < 4; q++) begin : g_suffix_from
     for (genvar e = 0; e < 4; e++) begin : g_suffix_to
-      if (e < q) begin : g_none
-        assign suffix_crc[q][e] = '0;
-      end else begin : g_network
-        localparam data_matrix_t DATA = data_matrix(2 * q, 2 * e + 1);
-        localparam logic [15:0] INITIAL = crc_serial(16'hffff, 64'd0, 2 * q, 2 * e + 1);
-        assign suffix_crc[q][e] = INITIAL ^ data_product(DATA, s2_bytes);
-      end
+      assign suffix_crc[q][e] = s2_suffix_data[q][e];
     end
   end
 

@@ -123,6 +123,7 @@ module window_table #(
   logic [WINDOW_ENTRIES-1:0] end_match;
   logic [WINDOW_ENTRIES-1:0] done_vector;
   logic [WINDOW_ENTRIES-1:0] available;
+  logic [WINDOW_ENTRIES-1:0] open_candidate;
   logic [WINDOW_ENTRIES-1:0] open_first;
   logic                      open_granted;
   logic                      table_full;
@@ -139,7 +140,8 @@ module window_table #(
   assign done_vector = hit_first & end_match;
   assign available = ~entry_valid | free_vector;
   assign open_granted = two_open && open_enable;
-  assign open_first = open_granted ? lowest(available) : '0;
+  assign open_candidate = open_granted ? available : '0;
+  assign open_first = lowest(open_candidate);
   assign table_full = open_granted && !(|available);
 
   always_ff @(posedge clk) begin
@@ -158,27 +160,33 @@ module window_table #(
     logic [31:0] next;
     logic [31:0] limit;
 
+    // The gates open on the registered hit and allocation terms, a superset of the entry that is
+    // written, and the priority select stays the registers' load condition. The select's depth thus
+    // stays off the gate enables and the update stays in cycle two.
     clock_gate u_next_gate (
       .clk         (clk),
-      .enable      (hit_first[i] || open_first[i]),
+      .enable      (hit_vector[i] || open_candidate[i]),
       .test_enable (scan_en),
       .gclk        (next_clock)
     );
 
     clock_gate u_body_gate (
       .clk         (clk),
-      .enable      (open_first[i]),
+      .enable      (open_candidate[i]),
       .test_enable (scan_en),
       .gclk        (body_clock)
     );
 
     always_ff @(posedge next_clock)
-      next <= next_value[i / 16];
+      if (hit_first[i] || open_first[i])
+        next <= next_value[i / 16];
 
     always_ff @(posedge body_clock) begin
-      direction <= key_direction[i / 16];
-      tag <= key_tag[i / 16];
-      limit <= sum[i / 16];
+      if (open_first[i]) begin
+        direction <= key_direction[i / 16];
+        tag <= key_tag[i / 16];
+        limit <= sum[i / 16];
+      end
     end
 
     assign entry_direction[i] = direction;
