@@ -31,6 +31,19 @@ all four lanes, and every pin is annotated, clock pins included, so the gated cl
 toggle. Nothing was read at SS or FF, in ``shift`` or from other bench runs. The SRAM views are
 typical only, so every SRAM figure is an estimate.
 
+A second run is compared by naming its folder and final netlist after ``--before``:
+
+.. code-block:: text
+
+   python3 scripts/power_figures.py build/signoff/ufs_tracer build/flow/8_final.v \
+       --before RUN NETLIST
+
+The script then also prints, for both runs and their difference, the power by class, the leakage
+and cell count of each threshold voltage flavour (LVT, RVT and SLVT by the cell suffixes ``_L``,
+``_R`` and ``_SL``), the ``clk_core`` period that the workload ran at, and the worst static drop of
+each rail. It stops with an error when a file, section or figure that these tables need is missing
+or unreadable.
+
 Power by class
 --------------
 

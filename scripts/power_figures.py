@@ -8,6 +8,7 @@ import os
 import re
 import sys
 from collections import Counter, defaultdict
+from types import SimpleNamespace
 
 HOLD_NAME = re.compile(r"^(?:\w+_)?hold\d+$")
 ENABLE_NAME = re.compile(r"^(ce|cs|me|cen|csn|ceb|csb|ce_n|cs_n|ce_b|cs_b|me_n)(_in|_i)?$", re.I)
@@ -20,6 +21,17 @@ SRAM_ROLE = {
     "fakeram_256x128": "trace buffer",
 }
 DOMAIN_ORDER = ["clk_core", "rxclk_h0", "rxclk_h1", "rxclk_d0", "rxclk_d1", "clk_reg"]
+CLASS_ORDER = ["clock buffers and inverters", "clock gates", "registers", "hold buffers", "combinational logic",
+               "SRAM macros", "taps and fillers"]
+FLAVOURS = [("LVT", "_L"), ("RVT", "_R"), ("SLVT", "_SL")]
+IR_FIELDS = {
+    "net": r"^Net\s*:\s*(\S+)$",
+    "supply": r"^Supply voltage\s*:\s*(\S+) V$",
+    "worst voltage": r"^Worstcase voltage\s*:\s*(\S+) V$",
+    "drop": r"^Worstcase IR drop\s*:\s*(\S+) V$",
+    "percent": r"^Percentage drop\s*:\s*(\S+) %$",
+}
+DROP_TEXT = re.compile(r"^([-+0-9.eE]+) % \(at most ([0-9.]+)\), ([-+0-9.eE]+) mV at (.+)$")
 
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 CELL_START = re.compile(r'\n\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{')
@@ -105,6 +117,7 @@ def read_run(run):
     if "clk_core" not in cycles:
         raise InputError(f"{workload}: no count of clk_core cycles")
     period, count = cycles["clk_core"]
+    settings["core period"] = period
     settings["core cycles"] = count
     settings["window"] = (f"{window[0].group(1) if window[0] else 'start'} to {window[1].group(1) if window[1] else 'end'}"
                           f" of the run, {count} cycles of clk_core at {period:.3f} ns ({count * period / 1e3:.2f} us)")
@@ -241,7 +254,10 @@ def read_power(path):
     text = read_text(path).splitlines()
     header = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
     if not text or text[0] != header:
-        raise InputError(f"{path}: unexpected header")
+        found = text[0].split("\t") if text else []
+        missing = [column for column in header.split("\t") if column not in found]
+        raise InputError(f"{path}: unexpected header"
+                         + (f", no column {', '.join(missing)}" if missing else f" {text[0][:80] if text else ''}"))
     power = {}
     for number, line in enumerate(text[1:], 2):
         fields = line.split("\t")
@@ -272,6 +288,251 @@ def read_activity(path, wanted):
     return found
 
 
+def class_sums(power, classes):
+    sums = {label: [0.0] * 4 for label in CLASS_ORDER}
+    counts = Counter(classes.values())
+    for name, (cell, values) in power.items():
+        for index in range(4):
+            sums[classes[name]][index] += values[index]
+    return sums, counts
+
+
+# leakage by threshold voltage
+def leakage_by_flavour(figures):
+    groups = {label: [0, 0.0] for label in [name for name, _ in FLAVOURS] + ["SRAM macros", "taps and fillers"]}
+    for name, (cell, values) in figures.power.items():
+        label = figures.classes[name]
+        if label not in ("SRAM macros", "taps and fillers"):
+            found = [flavour for flavour, suffix in FLAVOURS if cell.endswith(suffix)]
+            if len(found) != 1:
+                raise InputError(f"{name}: cell {cell} has no threshold voltage suffix (_L, _R or _SL)")
+            label = found[0]
+        groups[label][0] += 1
+        groups[label][1] += values[2]
+    return groups
+
+
+# core clock of the workload
+def core_clock(figures):
+    run = figures.run
+    command_path = os.path.join(run, "activity", "run.log.cmd")
+    found = re.findall(r"\+period_ns=(\S+)", read_text(command_path))
+    if len(found) != 1 or not re.fullmatch(r"[0-9.]+", found[0]):
+        raise InputError(f"{command_path}: no single +period_ns plusarg")
+    plusarg = float(found[0])
+    log_path = os.path.join(run, "activity", "run.log")
+    found = re.findall(r"^\S+: core period ([0-9.]+) ns", read_text(log_path), re.M)
+    if len(found) != 1:
+        raise InputError(f"{log_path}: no single line of the bench's core period")
+    applied = float(found[0])
+    measured, cycles = figures.settings["core period"], figures.settings["core cycles"]
+    if abs(applied - plusarg) > 0.0005 or abs(measured - plusarg) > 0.0005:
+        raise InputError(f"{run}: +period_ns={plusarg} ns, but the bench applied {applied} ns"
+                         f" and the run measured {measured} ns")
+    if abs(figures.core_hz * plusarg * 1e-9 - 1.0) > 1e-3:
+        raise InputError(f"{run}: the activity gives clk_core {figures.core_hz / 1e6:.2f} MHz,"
+                         f" not the {1e3 / plusarg:.2f} MHz of +period_ns={plusarg}")
+    return {"plusarg": plusarg, "applied": applied, "measured": measured, "cycles": cycles,
+            "window": cycles * measured, "megahertz": figures.core_hz / 1e6}
+
+
+# static drop by rail
+def half_digit(text):
+    mantissa, _, exponent = text.lower().partition("e")
+    places = len(mantissa.split(".")[1]) if "." in mantissa else 0
+    return 0.5 * 10.0 ** (int(exponent or 0) - places)
+
+
+def worst_voltage(path, ground):
+    if not os.path.isfile(path):
+        raise InputError(f"{path}: no such file")
+    worst = None
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n")
+        if header != "Instance,Terminal,Layer,X location,Y location,Voltage":
+            raise InputError(f"{path}: unexpected header")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split(",")
+            try:
+                voltage = float(fields[5]) if len(fields) == 6 else math.nan
+            except ValueError:
+                voltage = math.nan
+            if not math.isfinite(voltage):
+                raise InputError(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+            if worst is None or (voltage > worst[0] if ground else voltage < worst[0]):
+                instance = re.sub(r"\\(.)", r"\1", fields[0])
+                worst = (voltage, f"{instance} ({fields[3]}, {fields[4]})")
+    if worst is None:
+        raise InputError(f"{path}: no voltages")
+    return worst
+
+
+def read_drops(run, report):
+    folder = os.path.join(run, "ir")
+    logs = sorted(name for name in os.listdir(folder) if name.endswith(".log")) if os.path.isdir(folder) else []
+    if not logs:
+        raise InputError(f"{folder}: no static IR-drop results (NET.log)")
+    items = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        if item.get("name", "").startswith("drop/"):
+            items[item["name"][5:]] = item
+    rails = {}
+    for log_name in logs:
+        net = log_name[:-4]
+        log_path = os.path.join(folder, log_name)
+        log = read_text(log_path)
+        errors = [line for line in log.splitlines() if line.startswith("Error")]
+        if errors or "SCRIPT FINISHED" not in log:
+            raise InputError(f"{log_path}: the IR-drop run did not finish ({errors[0] if errors else 'no end line'})")
+        section = re.search(r"^#+ IR report #+$(.*?)^#+$", log, re.M | re.S)
+        if not section:
+            raise InputError(f"{log_path}: no IR report section")
+        values = {}
+        for key, pattern in IR_FIELDS.items():
+            found = re.findall(pattern, section.group(1), re.M)
+            if len(found) != 1:
+                raise InputError(f"{log_path}: no single line of {key}")
+            values[key] = found[0]
+        if values["net"] != net:
+            raise InputError(f"{log_path}: reports net {values['net']}")
+        try:
+            supply, worst, drop, percent = (float(values[key])
+                                            for key in ("supply", "worst voltage", "drop", "percent"))
+        except ValueError:
+            raise InputError(f"{log_path}: unparsed figure among {', '.join(values.values())}")
+        script = read_text(os.path.join(folder, f"{net}.tcl"))
+        volts = re.findall(r'^set ::so::volts "([0-9.]+)"$', script, re.M)
+        if len(volts) != 1 or float(volts[0]) <= 0:
+            raise InputError(f"{folder}/{net}.tcl: no supply voltage (set ::so::volts)")
+        volts = float(volts[0])
+        ground = supply == 0.0
+
+        voltage, instance = worst_voltage(os.path.join(folder, f"{net}.voltage.csv"), ground)
+        measured = abs(voltage - supply)
+        if abs(voltage - worst) > half_digit(values["worst voltage"]) * 1.001 + 1e-9 \
+                or abs(measured - drop) > half_digit(values["drop"]) * 1.001 + 1e-9 \
+                or abs(100.0 * measured / volts - percent) > half_digit(values["percent"]) * 1.001:
+            raise InputError(f"{folder}/{net}.voltage.csv: worst {voltage} V ({100.0 * measured / volts:.4f}%)"
+                             f" against {values['worst voltage']} V ({values['percent']}%) in its log")
+        rail = {"percent": 100.0 * measured / volts, "millivolts": 1e3 * measured, "at": instance,
+                "source": "the voltages in ir/", "limit": None, "status": None}
+        if net in items:
+            match = DROP_TEXT.match(items[net].get("text", ""))
+            if not match:
+                raise InputError(f"{run}/report.json: unparsed IR-drop item drop/{net}: {items[net].get('text')}")
+            shown = float(match.group(1))
+            if abs(shown - rail["percent"]) > 1e-3:
+                raise InputError(f"{run}/report.json: drop/{net} gives {shown}%, its voltages {rail['percent']:.4f}%")
+            rail.update(percent=shown, millivolts=float(match.group(3)), at=match.group(4),
+                        source="IR-drop check in report.json", limit=float(match.group(2)),
+                        status=items[net].get("status"))
+        rails[net] = rail
+    unlisted = sorted(set(items) - set(rails))
+    if unlisted:
+        raise InputError(f"{run}/report.json: drop of {', '.join(unlisted)} has no results in {folder}")
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if figure is not None and abs(figure - max(rail["percent"] for rail in rails.values())) > 1e-3:
+        raise InputError(f"{run}/report.json: ir_drop_pct {figure} is not the worst rail's drop")
+    return rails
+
+
+def compare(before, after):
+    def difference(old, new, places=3):
+        return f"{new - old:+.{places}f}"
+
+    print("comparison with the run before")
+    print(f"before: run {os.path.abspath(before.run)}")
+    print(f"before: netlist {os.path.abspath(before.netlist)}")
+    print(f"before: verdict {before.report.get('verdict', 'no report')}"
+          f"{', release' if before.report.get('release') else ''}; layout: {before.layout}")
+    for key in ("corner", "mode", "library corners", "parasitics", "annotated pins", "workload", "window"):
+        values = [figures.settings[key] for figures in (before, after)]
+        print(f"{key}: {values[0]}" + ("" if values[0] == values[1] else f" (before), {values[1]} (after)"))
+    print()
+
+    # power by class
+    sums = [class_sums(figures.power, figures.classes) for figures in (before, after)]
+    rows = []
+    for label in CLASS_ORDER:
+        counts = [found[1][label] for found in sums]
+        watts = [found[0][label][3] for found in sums]
+        rows.append([label + (" (estimate)" if label == "SRAM macros" else ""), counts[0], counts[1],
+                     mw(watts[0]), mw(watts[1]), difference(watts[0] * 1e3, watts[1] * 1e3)])
+    watts = [figures.total[3] for figures in (before, after)]
+    rows.append(["total", len(before.power), len(after.power), mw(watts[0]), mw(watts[1]),
+                 difference(watts[0] * 1e3, watts[1] * 1e3)])
+    own = [figures.report.get("figures", {}).get("power_mw") for figures in (before, after)]
+    if None not in own:
+        rows.append(["the run's own total, with 2 mW for each SRAM", "", "", f"{own[0]:.3f}", f"{own[1]:.3f}",
+                     difference(own[0], own[1])])
+    table("power by class, mW, before and after", ["class", "before cells", "after cells", "before", "after",
+                                                   "difference"], rows)
+    if None in own:
+        print("the run's own total: not in the report of the "
+              + " and ".join(name for name, value in zip(("before", "after"), own) if value is None) + " run")
+        print()
+
+    # leakage by threshold voltage
+    suffixes = dict(FLAVOURS)
+    rows = []
+    for label in list(suffixes) + ["SRAM macros", "taps and fillers", "total"]:
+        line = [f"{label} ({suffixes[label]})" if label in suffixes else label]
+        leakages = []
+        for found in (before.flavours, after.flavours):
+            standard = sum(found[flavour][0] for flavour in suffixes)
+            count, leakage = [sum(value[index] for value in found.values()) for index in (0, 1)] \
+                if label == "total" else found[label]
+            line += [count, share(count, standard) if label in suffixes else "", mw(leakage)]
+            leakages.append(leakage * 1e3)
+        line.append(difference(*leakages))
+        rows.append(line)
+    table("leakage by threshold voltage flavour, mW (share of the standard cells, taps and fillers aside)",
+          ["flavour", "before cells", "share", "before mW", "after cells", "share", "after mW", "difference"], rows)
+    for name, figures in (("before", before), ("after", after)):
+        own = figures.report.get("figures", {}).get("leakage_power_mw")
+        whole = sum(value[1] for value in figures.flavours.values()) * 1e3
+        print(f"{name}: the run's own leakage " + (f"{own:.3f} mW, {whole - own:+.3f} mW against this table"
+                                                   if own is not None else "is not in its report"))
+    print()
+
+    # core clock
+    clocks = [before.clock, after.clock]
+    rows = []
+    for label, key, places in (("period, bench plusarg +period_ns", "plusarg", 4),
+                               ("period that the bench applied", "applied", 4),
+                               ("period measured in the run", "measured", 4),
+                               ("frequency from the activity, MHz", "megahertz", 2),
+                               ("cycles in the power window", "cycles", 0),
+                               ("power window, ns", "window", 1)):
+        rows.append([label, f"{clocks[0][key]:.{places}f}", f"{clocks[1][key]:.{places}f}",
+                     difference(clocks[0][key], clocks[1][key], places)])
+    table("clk_core of the workload", ["figure", "before", "after", "difference"], rows)
+
+    # static drop
+    drops = [before.drops, after.drops]
+    rows = []
+    for net in sorted(drops[1]):
+        old, new = drops[0][net], drops[1][net]
+        limit = new["limit"] if new["limit"] is not None else old["limit"]
+        rows.append([net, f"{old['percent']:.4f}", f"{old['millivolts']:.2f}", f"{new['percent']:.4f}",
+                     f"{new['millivolts']:.2f}", difference(old["percent"], new["percent"], 4),
+                     f"{limit:g}" if limit is not None else "not in either report"])
+    table("static IR drop by rail, worst point", ["rail", "before %", "before mV", "after %", "after mV",
+                                                   "difference %", "limit %"], rows)
+    for name, found in (("before", drops[0]), ("after", drops[1])):
+        for net in sorted(found):
+            rail = found[net]
+            print(f"{name}: {net} worst at {rail['at']}, from {rail['source']}"
+                  + (f", sign-off check {rail['status']}" if rail["status"] else ""))
+    print()
+
+    unresolved = [name for name, found in before.clocked.items()
+                  if before.kind(name) == "register" and found[0] is None]
+    print(f"before: registers with no clock port found: {len(unresolved)}")
+    print()
+    return len(unresolved)
+
+
 def table(title, header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     print(title)
@@ -290,16 +551,10 @@ def share(part, whole):
     return f"{100.0 * part / whole:.1f}%" if whole else "-"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="power by class, SRAM enables, clock gating, by clock and unit")
-    parser.add_argument("run", help="sign-off run folder of the configuration")
-    parser.add_argument("netlist", help="final netlist of the same layout")
-    parser.add_argument("--registers", help="write each register's clock port and gate to this file")
-    arguments = parser.parse_args()
-
-    libraries, activity_path, settings = read_run(arguments.run)
-    power = read_power(os.path.join(arguments.run, "power", "instances.tsv"))
-    top, ports, instances = read_netlist(arguments.netlist)
+def study(run, netlist):
+    libraries, activity_path, settings = read_run(run)
+    power = read_power(os.path.join(run, "power", "instances.tsv"))
+    top, ports, instances = read_netlist(netlist)
     only_power = [name for name in power if name not in instances]
     only_netlist = [name for name in instances if name not in power]
     if only_power or only_netlist:
@@ -314,12 +569,12 @@ def main():
 
     # same layout as the run
     report = {}
-    report_path = os.path.join(arguments.run, "report.json")
+    report_path = os.path.join(run, "report.json")
     if os.path.isfile(report_path):
         with open(report_path) as handle:
             report = json.load(handle)
     layout = "not compared"
-    definition = os.path.join(os.path.dirname(os.path.abspath(arguments.netlist)), "final.def")
+    definition = os.path.splitext(os.path.abspath(netlist))[0] + ".def"
     suffix = "/".join(definition.split(os.sep)[-2:])
     listed = {key: value for key, value in report.get("inputs", {}).items() if key.endswith(suffix)}
     if os.path.isfile(definition) and len(listed) == 1:
@@ -471,6 +726,37 @@ def main():
         raise InputError(f"{activity_path}: no activity for {', '.join(missing)}")
     core_hz = activity["clk_core"][0] / 2.0
 
+    return SimpleNamespace(run=run, netlist=netlist, top=top, settings=settings, report=report, layout=layout,
+                           power=power, instances=instances, kind=kind, clocked=clocked, below=below,
+                           domain_of=domain_of, cone=cone, classes=classes, total=total, macro_names=macro_names,
+                           enables=enables, clocks=clocks, activity=activity, core_hz=core_hz)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="power by class, SRAM enables, clock gating, by clock and unit")
+    parser.add_argument("run", help="sign-off run folder of the configuration")
+    parser.add_argument("netlist", help="final netlist of the same layout")
+    parser.add_argument("--registers", help="write each register's clock port and gate to this file")
+    parser.add_argument("--before", nargs=2, metavar=("RUN", "NETLIST"),
+                        help="compare with this earlier sign-off run folder and its final netlist")
+    arguments = parser.parse_args()
+
+    after = study(arguments.run, arguments.netlist)
+    before = study(*arguments.before) if arguments.before else None
+    if before:
+        for figures in (before, after):
+            figures.flavours = leakage_by_flavour(figures)
+            figures.clock = core_clock(figures)
+            figures.drops = read_drops(figures.run, figures.report)
+        if set(before.drops) != set(after.drops):
+            raise InputError(f"rails differ: {', '.join(sorted(before.drops))} before,"
+                             f" {', '.join(sorted(after.drops))} after")
+    top, settings, report, layout = after.top, after.settings, after.report, after.layout
+    power, instances, kind, classes, total = after.power, after.instances, after.kind, after.classes, after.total
+    clocked, below, domain_of, cone = after.clocked, after.below, after.domain_of, after.cone
+    macro_names, enables, clocks = after.macro_names, after.enables, after.clocks
+    activity, core_hz = after.activity, after.core_hz
+
     print(f"design {top}, run {os.path.abspath(arguments.run)}")
     print(f"netlist {os.path.abspath(arguments.netlist)}")
     print(f"verdict: {report.get('verdict', 'no report')}{', release' if report.get('release') else ''}")
@@ -482,15 +768,9 @@ def main():
     print()
 
     # power by class
-    order = ["clock buffers and inverters", "clock gates", "registers", "hold buffers", "combinational logic",
-             "SRAM macros", "taps and fillers"]
-    sums = {label: [0.0] * 4 for label in order}
-    counts = Counter(classes.values())
-    for name, (cell, values) in power.items():
-        for index in range(4):
-            sums[classes[name]][index] += values[index]
+    sums, counts = class_sums(power, classes)
     rows = []
-    for label in order:
+    for label in CLASS_ORDER:
         if label == "SRAM macros":
             continue
         parts = sums[label]
@@ -619,8 +899,11 @@ def main():
     table("power by unit, mW (clock tree shared by the clock pins below each cell, logic by the units that it feeds)",
           ["unit"] + columns + ["total", "share"], rows_of(unit_power, []))
 
-    if unresolved:
-        print(f"power_figures: {len(unresolved)} registers have no clock port", file=sys.stderr)
+    unresolved_before = compare(before, after) if before else 0
+
+    if unresolved or unresolved_before:
+        print(f"power_figures: {len(unresolved)} registers after and {unresolved_before} before have no clock port",
+              file=sys.stderr)
         return 1
     return 0
 
