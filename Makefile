@@ -432,3 +432,6 @@ clean_flow:
 
 # the extra bench that reaches the counters' surviving carry mutants (tests/mutants)
 include tools/mutants.mk
+
+# the workload at the chip's 1.175 GHz, outside sign-off
+include tools/workload.mk
