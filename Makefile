@@ -435,3 +435,7 @@ include tools/mutants.mk
 
 # the workload at the chip's 1.175 GHz, outside sign-off
 include tools/workload.mk
+
+# the window table's bench of tests/window: on the RTL, on the final netlist, and failing on the RTL
+# with the entry's write moved into a third cycle
+include tools/window.mk
