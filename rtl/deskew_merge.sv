@@ -35,9 +35,10 @@ module deskew_merge (
 
   localparam int DEPTH = 16;
 
-  // a marker waits for its partner until the core time passes its port arrival stamp by 24 cycles of
-  // lane-to-lane skew and drift plus 16 cycles from the lane port to the head of the FIFO at line rate
-  localparam int MARKER_WAIT = 40;
+  // A marker waits for its partner until the core time passes its port arrival stamp by 27 cycles of
+  // lane-to-lane skew and drift plus 17 cycles from the lane port to the head of the FIFO at line rate,
+  // about 34 ns at 769 ps.
+  localparam int MARKER_WAIT = 44;
 
   // slot: {eob, mk0, stamp, second symbol, first symbol}
   localparam int SLOT_BITS = 36;
