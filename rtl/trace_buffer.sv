@@ -173,7 +173,9 @@ module trace_buffer (
   end
 
   // output registers
-  logic load;
+  logic         load;
+  logic [255:0] next_data;
+  logic [255:0] held_data;
 
   assign load = trace_ready || !trace_valid;
 
@@ -184,10 +186,13 @@ module trace_buffer (
       trace_valid <= head_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (load)
-      trace_data <= skid[skid_head];
-  end
+  // trace_ready arrives late and fans out to every data bit, so it selects between two values that
+  // come from registers alone and meets each bit at its last mux
+  assign next_data = skid[skid_head];
+  assign held_data = trace_valid ? trace_data : next_data;
+
+  always_ff @(posedge clk)
+    trace_data <= trace_ready ? next_data : held_data;
 
   // the skid buffer never holds more than two records
   assert property (@(posedge clk) disable iff (!rst_n) landing |-> (skid_count - 2'(load && head_valid)) != 2'd2);
