@@ -15,8 +15,10 @@ set cts(sram_gate) ICGx8DC_ASAP7_75t_L
 set cts(small_tree) 10
 
 # Repair behind the tree: hold at both corners with 14 ps of margin, and 19 ps at SRAM inputs, so that
-# the sign-off's 10 ps goal holds after extraction and the SRAM gates' own delay at FF
-set repair(setup_margin) 0
+# the sign-off's 10 ps goal holds after extraction and the SRAM gates' own delay at FF. Setup keeps
+# 10 ps, 15 ps after routing, because at 769 ps sign-off read the worst port path 0.4 to 4.9 ps worse
+# than the flow.
+set repair(setup_margin) 10
 set repair(hold_margin) 14
 set repair(sram_hold_margin) 19
 

@@ -1,8 +1,8 @@
 # global routing capacity kept back on each signal layer for detailed routing's vias and pin access
 set route(adjustment) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# repair on global routes: hold at both corners with the clock tree's margins
-set route(setup_margin) 0
+# repair on global routes: setup and hold at both corners with the clock tree's margins
+set route(setup_margin) 10
 set route(hold_margin) 14
 set route(sram_hold_margin) 19
 
