@@ -152,10 +152,33 @@ close $report
 close $detail
 puts [read [open $out_dir/$mode.$corner.rpt]]
 
+# the clock-gate enables on their own, failing or not, the worst of each unit's gates
+set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+puts "gate enables: [llength $enables] pins"
+foreach delay {max min} {
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set worst {}
+  foreach path [find_timing_paths -to $enables -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+    set gate [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    set unit [expr {[string first . $gate] < 0 ? "inferred" : [unit_of $gate]}]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+      dict set worst $unit [list $slack $gate [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  if {![dict size $worst]} {
+    puts "gate enables: no $check path"
+  }
+  foreach unit [lsort [dict keys $worst]] {
+    lassign [dict get $worst $unit] slack gate start
+    puts [format "gate enables %s: worst %s %.1f ps at %s from %s" $unit $check $slack $gate $start]
+  }
+}
+
 # every endpoint must meet setup and hold at this period
 foreach delay {max min} {
-  set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
-  set slack [expr {[llength $worst] ? [format %.1f [get_property $worst slack]] : "none"}]
+  set slacks [lmap path [find_timing_paths -path_delay $delay -group_path_count 1] { get_property $path slack }]
+  set slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
   check [expr {$slack ne "none" && $slack >= 0.0}] \
     "[expr {$delay eq "max" ? "setup" : "hold"}] at $corner in $mode, clk_core [format %.0f $core_period] ps: worst $slack ps"
 }
