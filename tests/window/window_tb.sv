@@ -151,6 +151,11 @@ module window_tb;
   // roles of a UPIU in a repetition
   localparam int ROLE_SETUP = 0;
   localparam int ROLE_OTHER = 10;
+  localparam int ROLE_HISTORY = 20;
+
+  // RTT history case: the first count has bit 20 set and the second has it clear, so that either value
+  // of any count bit of the stored window changes the next RTT's previous end
+  localparam bit [31:0] HISTORY_COUNTS [3] = '{32'h0010_0800, 32'h0000_0800, 32'h0000_0800};
 
   typedef struct {
     header_t header;
@@ -217,6 +222,14 @@ module window_tb;
   longint  issue_cycles [$];
   longint  latency_min = 1000;
   longint  latency_max = -1;
+
+  // RTT history case: what each RTT's record must give, and where the RTL took the history word
+  bit [31:0] history_end [int];
+  int        history_count [int];
+  bit        rtt_bypassed [$];
+  int        history_checked = 0;
+  int        history_later = 0;
+  int        history_from_sram = 0;
 
   initial begin
     scan_en = 0;
@@ -301,6 +314,14 @@ module window_tb;
   always @(negedge clk_core) begin
     if (rst_core_n === 1'b1 && dut.u_correlator.issue === 1'b1)
       issue_cycles.push_back(core_cycles);
+  end
+
+  // an RTT in the cycle that registers its previous end, with the bypass selects of its own read
+  always @(negedge clk_core) begin
+    if (rst_core_n === 1'b1 && dut.u_correlator.stage_valid[4] === 1'b1 &&
+        dut.u_correlator.merge_kind.rtt === 1'b1)
+      rtt_bypassed.push_back(dut.u_correlator.rtt_bypass_early !== 1'b0 ||
+                             dut.u_correlator.rtt_bypass_late !== 1'b0);
   end
 `endif
 
@@ -710,6 +731,7 @@ module window_tb;
     bit [31:0]  stamp;
     longint     arrival;
     longint     latency;
+    bit         bypassed;
     d = record[4];
     records_seen++;
 `ifdef WINDOW_PROBE
@@ -756,7 +778,38 @@ module window_tb;
       if (record[95] !== (entry.role == SEGMENTS))
         fail($sformatf("repetition %0d: segment S%0d done flag %b", entry.repetition, entry.role, record[95]));
     end
-    if (entry.role != ROLE_SETUP && entry.repetition == repetition) begin
+
+    // RTTs of the history case, judged from the specification alone
+    bypassed = 0;
+`ifdef WINDOW_PROBE
+    if (d == 1 && entry.header[0] == TC_RTT) begin
+      if (rtt_bypassed.size() == 0)
+        fail("an RTT record left the trace port with no RTT seen in the correlator");
+      else
+        bypassed = rtt_bypassed.pop_front();
+    end
+`endif
+    if (history_count.exists(entry.role)) begin
+      history_checked++;
+      if (record[223:192] !== history_end[entry.role])
+        fail($sformatf("RTT history: RTT %0d on tag %02hh at offset %0hh previous end %0hh, expected %0hh",
+                       history_count[entry.role], entry.header[3],
+                       {entry.header[12], entry.header[13], entry.header[14], entry.header[15]},
+                       record[223:192], history_end[entry.role]));
+      if (record[239:232] !== 8'(history_count[entry.role]))
+        fail($sformatf("RTT history: RTT %0d on tag %02hh gives RTT count %0d", history_count[entry.role], entry.header[3],
+                       record[239:232]));
+`ifdef WINDOW_PROBE
+      if (history_count[entry.role] > 1) begin
+        if (bypassed)
+          fail($sformatf("RTT history: RTT %0d on tag %02hh took its tag's window from a bypass, not from the SRAM",
+                         history_count[entry.role], entry.header[3]));
+        else
+          history_from_sram++;
+      end
+`endif
+    end
+    if (entry.role != ROLE_SETUP && entry.role < ROLE_HISTORY && entry.repetition == repetition) begin
       role_cycle[entry.role] = cycle;
       role_direction[entry.role] = d;
     end
@@ -899,6 +952,74 @@ module window_tb;
     end
   endtask
 
+  // RTT history: three RTTs on each of tags 2Ah and 15h in turn, each in a burst of its own after the
+  // previous record has left the port. The correlator's write register keeps the latest history write,
+  // so a wait alone leaves the next RTT of the same tag on the bypass. The other tag's RTT moves the
+  // register on, so that every later RTT reads its tag's window from the SRAM.
+  task automatic run_rtt_history();
+    bit [17:0] pairs [$];
+    int        sof [$];
+    int        target;
+    int        role;
+    bit [31:0] offset;
+    bit [31:0] total;
+    repetition++;
+    $display("repetition %0d: RTT history on tags %02hh and %02hh", repetition, TAG, OTHER_TAG);
+    target = records_seen;
+    total = 0;
+    foreach (HISTORY_COUNTS[k])
+      total += HISTORY_COUNTS[k];
+
+    pairs.delete();
+    sof.delete();
+    add_frame(0, command(TAG, 0, total), ROLE_SETUP, pairs, sof);
+    add_frame(0, command(OTHER_TAG, 0, SEGMENT * $size(HISTORY_COUNTS)), ROLE_SETUP, pairs, sof);
+    target += 2;
+    send_burst(0, 0, pairs, sof);
+    wait_records(target, "the commands");
+
+    role = ROLE_HISTORY;
+    offset = 0;
+    foreach (HISTORY_COUNTS[k]) begin
+      history_count[role] = k + 1;
+      history_later += k > 0;
+      history_end[role] = offset;
+      pairs.delete();
+      sof.delete();
+      add_frame(1, rtt(TAG, offset, HISTORY_COUNTS[k]), role, pairs, sof);
+      target++;
+      send_burst(1, 0, pairs, sof);
+      wait_records(target, "an RTT on the tag under test");
+      role++;
+      offset += HISTORY_COUNTS[k];
+
+      history_count[role] = k + 1;
+      history_later += k > 0;
+      history_end[role] = k * SEGMENT;
+      pairs.delete();
+      sof.delete();
+      add_frame(1, rtt(OTHER_TAG, k * SEGMENT, SEGMENT), role, pairs, sof);
+      target++;
+      send_burst(1, 0, pairs, sof);
+      wait_records(target, "an RTT on the other tag");
+      role++;
+    end
+
+    pairs.delete();
+    sof.delete();
+    add_frame(1, plain(TC_RESPONSE, TAG), ROLE_SETUP, pairs, sof);
+    add_frame(1, plain(TC_RESPONSE, OTHER_TAG), ROLE_SETUP, pairs, sof);
+    target += 2;
+    send_burst(1, 0, pairs, sof);
+    wait_records(target, "the responses");
+    if (history_checked != history_count.size())
+      fail($sformatf("RTT history: %0d of %0d RTT records checked", history_checked, history_count.size()));
+`ifdef WINDOW_PROBE
+    if (history_from_sram != history_later)
+      fail($sformatf("RTT history: %0d of %0d later RTTs read the SRAM", history_from_sram, history_later));
+`endif
+  endtask
+
   task automatic final_checks();
     bit [31:0] value;
     for (int d = 0; d < 2; d++) begin
@@ -945,6 +1066,10 @@ module window_tb;
              repetitions_done, records_seen, repetitions_adjacent, repetitions_between);
     $display("%0d repetitions with errors, %0d of them with adjacent segments, %0d with the other direction's UPIU between",
              failed, failed_adjacent, failed_between);
+    $display("RTT history: %0d RTT records checked", history_checked);
+`ifdef WINDOW_PROBE
+    $display("RTT history: %0d later RTTs read their tag's window from the SRAM", history_from_sram);
+`endif
 `ifdef WINDOW_PROBE
     $display("issue to trace port: %0d to %0d core cycles", latency_min, latency_max);
 `endif
@@ -972,6 +1097,7 @@ module window_tb;
         end
       end
     end
+    run_rtt_history();
     final_checks();
     if (repetitions_adjacent == 0)
       fail("no repetition put two segments in adjacent issue slots");
