@@ -8,7 +8,7 @@ WINDOW_THREADS ?= 4
 WINDOW_PINNED := taskset -c $(WINDOW_CPUS)
 
 WINDOW_BUILD ?= build/window_tb
-WINDOW_NETLIST ?= build/flow/8_final.v
+WINDOW_NETLIST ?= $(BUILD)/8_final.v
 WINDOW_PATCH := tests/cases/window/third_cycle.patch
 
 # mutant numbers move when the RTL changes, so they are given with the run folder
