@@ -173,9 +173,7 @@ module trace_buffer (
   end
 
   // output registers
-  logic         load;
-  logic [255:0] next_data;
-  logic [255:0] held_data;
+  logic load;
 
   assign load = trace_ready || !trace_valid;
 
@@ -186,13 +184,10 @@ module trace_buffer (
       trace_valid <= head_valid;
   end
 
-  // trace_ready arrives late and fans out to every data bit, so it selects between two values that
-  // come from registers alone and meets each bit at its last mux
-  assign next_data = skid[skid_head];
-  assign held_data = trace_valid ? trace_data : next_data;
-
-  always_ff @(posedge clk)
-    trace_data <= trace_ready ? next_data : held_data;
+  always_ff @(posedge clk) begin
+    if (load)
+      trace_data <= skid[skid_head];
+  end
 
   // the skid buffer never holds more than two records
   assert property (@(posedge clk) disable iff (!rst_n) landing |-> (skid_count - 2'(load && head_valid)) != 2'd2);
