@@ -8,7 +8,7 @@ MUTANT_PINNED := taskset -c $(MUTANT_CPUS)
 
 MUTANT_DIR ?= build/signoff/ufs_tracer/mutants
 MUTANTS_BUILD ?= build/mutants_tb
-SURVIVORS ?= 27 34
+SURVIVORS ?= 28 35
 
 RTL_FILES := $(addprefix rtl/,ufs_pkg.sv sync_cell.sv reset_sync.sv clock_gate.sv sram_task.sv \
   sram_lun_queue.sv sram_rtt.sv sram_trace.sv timestamp.sv lane_rx.sv deskew_merge.sv frame_decoder.sv \
@@ -41,8 +41,8 @@ $(MUTANTS_BUILD)/mutated/obj/bench: $(MUTATED_FILES) $(MODEL_FILES) $(BENCH_FILE
 	$(call verilate,$(MUTANTS_BUILD)/mutated,$(MUTATED_FILES))
 
 # the test that reaches each survivor's first wrong count
-test_of_27 := headers
-test_of_34 := resyncs
+test_of_28 := headers
+test_of_35 := resyncs
 TESTS := headers resyncs
 
 # $(call run_bench,BENCH,LOG,ARGUMENTS)
@@ -59,7 +59,7 @@ mutants_rtl: $(MUTANTS_BUILD)/rtl/obj/bench
 # each survivor must fail its test with an ERROR line
 mutants_survivors: $(MUTANTS_BUILD)/mutated/obj/bench
 	@for number in $(SURVIVORS); do \
-	  case $$number in 27) test=$(test_of_27);; 34) test=$(test_of_34);; *) echo "no test for $$number"; exit 1;; esac; \
+	  case $$number in 28) test=$(test_of_28);; 35) test=$(test_of_35);; *) echo "no test for $$number"; exit 1;; esac; \
 	  log=$(MUTANTS_BUILD)/mutated/$$number.$$test.log; \
 	  $(call run_bench,$<,$$log,+test=$$test +signoff_mutant=$$number); \
 	  grep -h 'ERROR\|BENCH\|walltime' $$log | sed "s/^/mutant $$number $$test: /"; \
