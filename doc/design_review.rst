@@ -512,3 +512,100 @@ the RTL that it names (rows G1 to G4). Figures are from run ``release12`` unless
      - The budget now has both rows (54 to 59 mW). The kit's TT table gives the ``ICGx1`` 173 ps into
        23 fF, so the plan keeps about 190 ps at 25 fF.
      - power figures in ``release12``: SRAM clock pins 0.44 mW, gates 0.69 mW
+
+Review of release 1.3
+=====================
+
+Release 1.3 closes release 1.2's function at 769 ps. Its plan was reviewed by one reader who had no
+part in it and saw only the requirements and the plan (rows R19 and R20). The specification's section
+Release 1.3, with the RTL changes that the timing trial called for, was then reviewed the same way
+(rows P1 to P6). Figures are from run ``release13`` unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R19
+     - An enable for each window-table gate from a register beside the gate, or a split select, moves
+       the entry's update into a third cycle, so the next segment of a transfer, compared in the
+       meantime, misses the window and the rest of the transfer is untracked. The registered match
+       bit alone would also update a duplicate window.
+     - medium
+     - The update stays in cycle two. Each entry's gates open on its registered hit bit and its
+       allocation candidate, a superset of the written entry, and the priority select is the load
+       condition of the registers behind them. The table has no forwarding path, so no forwarding
+       term enters. Gate enables went from -15.7 ps (trial on release 1.2's layout) to
+       +176.2 ps of setup at SS, and hold at FF is +71.4 ps (own session on the final layout).
+     - ``make window_check``: on the RTL and the final netlist, 18 of 244 repetitions put two segments
+       of one transfer in adjacent issue slots and 106 the other direction's UPIU between two; the RTL
+       with the write in a third cycle fails 18 repetitions, every one with adjacent segments;
+       ``make model`` after the change; own ``timing_classes``
+   * - R20
+     - Each SRAM gate one stage below a leaf, as the release 1.2 text had it, makes the macro pins
+       late by the gate's delay, up to 71 ps with an ``ICGx1`` and a buffer, past the 60 ps skew limit.
+     - medium
+     - The plan states what release 1.2 built: the ``ICGx8DC`` is fixed over the macro's pin before the
+       tree, and the tree balances the macro behind it. Insertion and skew are measured over every
+       register and the 16 SRAM clock pins.
+     - own check ``clock_tree`` at SS on the trial layout (release 1.2: 305.9 ps, 39.9 ps) and on the
+       final one (319.8 ps, 51.7 ps), macro pins among the sinks
+   * - P1
+     - The text put the valid bit among "the rest" of an entry's registers behind the body gate, which
+       opens only on an allocation candidate, so a completion, a response's free and a core reset
+       would never clear it, and the table would fill after 32 reads.
+     - high
+     - The RTL keeps the valid bits outside the gates, in a register of their own with the core reset,
+       updated every cycle by frees, completions and allocations. The specification now says so, and
+       names the gated registers (next offset; direction, tag and end).
+     - bench ``windows`` (table full, completions, frees) and ``resets_alone``; ``make window_check``
+       checks every done and freed flag
+   * - P2
+     - "Summed in stage 4 from the merged window" could be read as a sum taken before the late
+       bypass: a second RTT two operations behind a first on the same tag would then carry the stale
+       window's end.
+     - medium
+     - The sum is taken in cycle 5 of the latency table from the window after both bypasses, the same
+       value that the record field used before. The specification now uses the latency table's
+       cycles.
+     - bench ``windows``; the window bench's RTT history case reads each later RTT's window from the
+       SRAM and checks its previous end
+   * - P3
+     - The window-table gates must be the RTL's own instances with ``scan_en`` as test enable, or an
+       inferred gate would take the select as its enable again, and about 2,300 flops would not shift
+       with their gates closed. The text named neither, nor the cost of the select as a load enable.
+     - medium
+     - Both are the RTL's ``clock_gate`` instances with ``scan_en``, and synthesis puts no gate behind
+       an RTL gate. The select is the load enable of 2,336 bits (placed cells 97,196 against
+       90,765 in release 1.2, with the CRC term registers and the repair at the new period).
+     - own check ``scan_shift`` through every chain
+   * - P4
+     - The marker wait of 40 core cycles was derived at 851 ps. At 769 ps, 16 symbols of skew and the
+       path from port to FIFO head read as up to 35.5 cycles, which leaves under 5 cycles for the
+       drift and the synchronizers instead of 8.
+     - medium
+     - The wait is 44 cycles, the same time as before (about 34 ns). The other figures in cycles are
+       given at 769 ps in the section Release 1.3, and the stopped-lane limit of 16 cycles still holds
+       (the toggle changes every 8.9 cycles).
+     - bench ``workload`` (lane stress, 16 symbols of skew at +/-300 ppm) and ``lane_events``; the
+       counter bench's ``resyncs`` test
+   * - P5
+     - The buffer tree of ``trace_ready`` was left to repair with no figure, and release 1.2's repair
+       had already buffered the 257 loads.
+     - medium
+     - It was the worst class after the RTL changes: sign-off read +10.0 ps (run ``so13``) and +6.3 ps
+       (``slack2``), with two hold buffers of the 21 ps port margin on the path. Repair now keeps
+       10 ps of setup margin, 15 ps after routing, and sign-off reads +13.1 ps. A rewrite of
+       the output registers' select gave the same synthesized netlist (``flow13d``) and was withdrawn.
+     - sign-off slack and port budgets; ``runs/closure13.rst``
+   * - P6
+     - Several figures had no basis in the text: the 20 ps of skew in the budget, the endpoints per
+       class, the SLVT result, the power range, and no mark that SRAM paths rest on typical views.
+     - low
+     - The budget now derives the logic time, the class table gives its endpoints, the SLVT share and
+       power name their runs, and SRAM figures are marked as estimates.
+     - this section's runs

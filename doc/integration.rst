@@ -2,11 +2,58 @@
 UFS command tracer: integration notes
 =====================================
 
-``ufs_tracer`` is the capture core of the protocol analyzer, one hardened level in ASAP7 with 16 SRAM
-macros and a 1.175 GHz core clock. It takes the four capture lanes on its south edge, writes one
-256-bit record per UPIU to the trace memory controller on its east edge, and is set up over a
-register port on its north edge. It is handed off as its layout, abstract, netlist, parasitics,
-constraints of both modes, a timing model for each corner and its pin order.
+``ufs_tracer`` is the capture core of the protocol analyzer, one hardened level in ASAP7 with 16
+SRAM macros and a 1.3 GHz core clock, whose layout also meets the chip's 1.175 GHz. It takes the
+four capture lanes on its south edge, writes one 256-bit record per UPIU to the trace memory
+controller on its east edge, and is set up over a register port on its north edge. It is handed off
+as its layout, abstract, netlist, parasitics, constraints of both modes, a timing model for each
+corner and its pin order.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's function closed with ``clk_core`` at 769 ps (1.3 GHz). The chip can take
+it in place of release 1.2:
+
+- The abstract is release 1.2's byte for byte (``make check_abstract`` compares it with the
+  abstract of release 1.2 rebuilt from its commit). The bump points are ``signoff/bumps.toml``
+  unchanged.
+- The function at the ports and registers is release 1.2's, and the interface document is
+  unchanged. The deskew stage's marker wait is 44 core cycles, the same time as release 1.2's 40 at
+  851 ps.
+- The netlist, SPEF, GDS, both SDC files and the three timing models are new. The functional SDC
+  creates ``clk_core`` at 769 ps, and every port budget keeps its value in nanoseconds, so the trace
+  port's 425 ps are now 55% of the period.
+- Setup in ``func`` at SS is +13.1 ps at 769 ps, and hold at least +13.4 ps at FF, by the flow's
+  own repair. Sign-off power in the bench's ``workload`` run at 0.769 ns is 51.53 mW (release 1.2:
+  49.96 mW at 0.851 ns), and the static drop 1.73% on VSS and 1.01% on VDD.
+- ``clk_core``'s mean insertion delay is 286.7 ps at SS and 171.6 ps at FF (release 1.2: 285.5 ps and
+  171.3 ps).
+
+Earlier releases are rebuilt from their commits: ``make release RELEASE=1.2`` builds commit 15ee0f8
+through its final layout and views in ``build/release/1.2`` and compares every final DEF, netlist and
+SPEF with those of its sign-off run by SHA-256 (``runs/release_1.2.sha256``), and ``RELEASE=1.1.1``
+and ``RELEASE=1.0`` do the same for commits 626424b and 088aba9.
+
+Timing at 1.175 GHz
+-------------------
+
+The same layout meets the chip's 1.175 GHz, since setup slack only grows with the period and no
+budget, bound or hold check depends on it. The hand-off constraints ``ufs_tracer_func.sdc`` are
+written out with ``clk_core`` at 769 ps: to time the block at 851 ps, change the period of that one
+``create_clock`` to 851 and keep the rest, uncertainties and port delays included. The project's own
+constraints take the period from the Tcl variable ``core_period_ps`` when it is set before
+``constraints/func.sdc`` is read:
+
+.. code-block:: tcl
+
+   set core_period_ps 851
+   read_sdc constraints/func.sdc
+
+The timing models hold no period. ``make timing_851`` times the final layout and its
+parasitics at 851 ps in both modes at SS and FF: setup +92.4 ps at SS, hold +14.1 ps at
+FF. ``make workload_851`` runs the locked bench's ``workload`` and ``peak`` runs on the RTL at
+0.851 ns: line rate 100.00% and 0.9973 merged words per cycle, both passing.
 
 Release 1.2
 ===========
@@ -200,8 +247,8 @@ the insertion delay of the core and of each lane clock to 380 ps and their skew 
      - hold uncertainty
    * - ``clk_core``
      - west, M4
-     - chip PLL, 1.175 GHz
-     - 851 ps
+     - chip PLL, 1.3 GHz (1.175 GHz: see Timing at 1.175 GHz)
+     - 769 ps
      - 5 ns
      - 25 ps
      - 8 ps
@@ -228,7 +275,7 @@ delay after the edge at the block's clock port. The model's clock tree path arcs
 tree builder at each corner. The port budgets below count from the same point, because each is
 referenced to the clock pin of a register whose arrival lies nearest the mean of its clock.
 
-The table gives the mean insertion delay of each clock in run ``release12``, measured by the
+The table gives the mean insertion delay of each clock in run ``release13``, measured by the
 project's clock-tree check on the final layout and parasitics. It is the mean of the late arrivals,
 with the 5% derate of on-chip variation, at every register and macro clock pin of the clock.
 
@@ -239,23 +286,23 @@ with the 5% derate of on-chip variation, at every register and macro clock pin o
      - mean insertion delay, SS
      - mean insertion delay, FF
    * - ``clk_core``
-     - 285.5 ps
-     - 171.3 ps
+     - 286.7 ps
+     - 171.6 ps
    * - ``rxclk_h0``
-     - 82.9 ps
-     - 48.7 ps
+     - 84.1 ps
+     - 49.4 ps
    * - ``rxclk_h1``
-     - 83.9 ps
-     - 49.3 ps
+     - 82.3 ps
+     - 48.4 ps
    * - ``rxclk_d0``
-     - 82.7 ps
-     - 48.6 ps
+     - 83.1 ps
+     - 48.9 ps
    * - ``rxclk_d1``
-     - 84.4 ps
-     - 49.6 ps
+     - 85.0 ps
+     - 49.9 ps
    * - ``clk_reg``
-     - 101.5 ps
-     - 61.2 ps
+     - 121.7 ps
+     - 73.6 ps
 
 Constraints
 ===========
@@ -283,12 +330,12 @@ register.
      -
    * - ``trace_ready``
      - ``clk_core``
-     - 425 ps (50%) and 0
+     - 425 ps (55%) and 0
      -
    * - ``trace_data``, ``trace_valid``
      - ``clk_core``
      -
-     - 425 ps (50%) and 0
+     - 425 ps (55%) and 0
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``clk_reg``
      - 3.6 ns (45%) and 0
@@ -299,8 +346,8 @@ register.
      - 3.6 ns (45%) and 0
    * - ``scan_in[0:7]``, ``scan_out[0:7]``
      - ``clk_core``
-     - 340.4 ps (40%) and 0
-     - 340.4 ps (40%) and 0
+     - 307.6 ps (40%) and 0
+     - 307.6 ps (40%) and 0
    * - ``scan_in[8:11]``, ``scan_out[8:11]``
      - the chain's lane clock
      - 1371.6 ps (40%) and 0
@@ -505,10 +552,13 @@ The specification allows a static drop of 3% on each rail, which the sign-off co
 typical supply of 0.7 V (21.0 mV). Drops of the
 block and of the chip add, so the limit is shared. The block's figure is measured from ideal supplies
 at the bump points, so the package, the bumps and the chip's grid above the bump points must fit in
-what remains. In run ``release12`` the block draws 49.96 mW in the functional workload at the
-typical corner, 34.5 mW of it in the SRAMs, most of that the specification's 2 mW for each SRAM
-(release 1.1.1: 118.7 mW with a worst drop of 2.46%). The SRAM power rests on the typical-only views
-and on the specification's 2 mW for each active SRAM, so power and drop are estimates.
+what remains. In run ``release13`` the block draws 51.53 mW in the functional workload at the
+typical corner with ``clk_core`` at 0.769 ns, 34.5 mW of it in the SRAMs, most of that the
+specification's 2 mW for each SRAM (release 1.2: 49.96 mW at 0.851 ns, 0.99% on VSS). The SRAM power
+rests on the typical-only views and on the specification's 2 mW for each active SRAM, so power and
+drop are estimates. The worst VSS point is a local one: a clock leaf buffer at the west end of a row
+segment beside the LUN queue macros (x = 39.8 um, y = 81.0 um), fed along its M1 rail from the first
+strap to its east, 12.1 mV against 1.6 mV on average.
 
 .. list-table::
    :header-rows: 1
@@ -516,12 +566,12 @@ and on the specification's 2 mW for each active SRAM, so power and drop are esti
    * - share of the 3% per rail
      - VDD
      - VSS
-   * - taken by the block, from the bump points, run ``release12``
-     - 1.00% (7.0 mV), the worse rail
-     - at most 1.00% (7.0 mV)
+   * - taken by the block, from the bump points, run ``release13``
+     - 1.01% (7.1 mV)
+     - 1.73% (12.1 mV), the worse rail
    * - left for the package, the bumps and the chip's grid
-     - 2.00% (14.0 mV)
-     - at least 2.00% (14.0 mV)
+     - 1.99% (13.9 mV)
+     - 1.27% (8.9 mV)
 
 Bumps placed elsewhere, or fewer of them, change the block's figure, and the drop must then be
 analysed again with the chip's bump points.

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.175 GHz
+     - core clock, 1.3 GHz (769 ps); the block also runs at the chip's 1.175 GHz
    * - ``rst_core_n``
      - in
      - 1

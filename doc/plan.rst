@@ -9,8 +9,8 @@ writes one 256-bit record for every UPIU to the trace memory controller. A contr
 filters and reads counters over a register port. There is one tracer per chip.
 
 The block is one hardened level in ASAP7, named ``ufs_tracer``, with 16 SRAM macros. Its core
-clock runs at 1.175 GHz. This document is the specification of the block, its floorplan and its
-clocking. The ports and registers are specified in the interface document.
+clock runs at 1.3 GHz in release 1.3, and the same layout meets the chip's 1.175 GHz. This document
+is the specification of the block, its floorplan and its clocking. The ports and registers are specified in the interface document.
 
 Data flow
 =========
@@ -123,16 +123,17 @@ Deskew and merge
 ----------------
 
 Each direction's ``deskew_merge`` holds a FIFO of 16 symbol pairs (32 symbols) per lane. It absorbs
-up to 16 symbols (8 pairs, about 16 core cycles) of lane-to-lane skew.
+up to 16 symbols (8 pairs, about 18 core cycles) of lane-to-lane skew.
 
 * In search, each lane drops pairs until ``MK0`` is at its head. When both heads are ``MK0``, both
   are removed and the direction is aligned.
 * While one lane holds ``MK0`` at its head and the other has none, the merge waits. If the core
-  time passes the waiting marker's stamp by more than 40 cycles, the waiting marker is dropped, a
+  time passes the waiting marker's stamp by more than 44 cycles, the waiting marker is dropped, a
   resynchronization is counted, and both lanes stay in search. This keeps a missed marker from
   pairing two bursts. The stamp is taken at the lane port, and a pair reaches the head of its FIFO
-  about 13 core cycles later at line rate, so 16 symbols of skew read as up to 32 cycles here. The
-  limit of 40 keeps 8 cycles for the +/-300 ppm drift and the synchronizers.
+  about 14.4 core cycles later at line rate, so 16 symbols of skew read as up to 35.5 cycles here.
+  The limit of 44 keeps 8.5 cycles (6.5 ns) for the +/-300 ppm drift and the synchronizers. Release
+  1.2 had 40 cycles at 851 ps, the same wait in time.
 * Aligned, a word is formed whenever both lanes hold at least two pairs ahead of any marker. Its pair positions 0 to 3
   take the next lane, the other lane, the next lane and the other lane, which restores UniPro's lane
   order. The next lane is lane 0 at the start of a burst, and lane 1 after a partial word with an odd
@@ -400,9 +401,11 @@ hits nothing is untracked, and a window request with the table full is flagged.
 The search takes two cycles. Cycle one compares the registered key against every entry, computes
 the offset plus count, and registers the hit vector and the sum. Cycle two selects the hit entry
 with a priority select, writes the registered sum as its next offset, applies allocations and frees
-(frees as a registered mask of every entry of a tag), and registers the written index. With one
-operation every two cycles, the next operation's cycle one always comes after this cycle two, so
-back-to-back segments on one tag see the updated window without a bypass. No path runs from the
+(frees as a registered mask of every entry of a tag), and registers the written index. Each entry's
+registers stand behind two clock gates, one for the next offset and one for the rest, which open on
+the registered hit bit and allocation candidate, and the priority select is their load condition
+(see Release 1.3). With one operation every two cycles, the next operation's cycle one always comes
+after this cycle two, so back-to-back segments on one tag see the updated window without a bypass. No path runs from the
 select through an adder into the comparators in one cycle. The key registers are replicated so that
 each copy drives at most 16 entries.
 
@@ -550,8 +553,8 @@ cycle after it is registered. An issue slot comes every
 other cycle, so an event that arrives on the wrong parity waits one cycle, and its trace buffer write
 lands in cycle 9.
 
-Line rate is 2 lanes x 4 symbols x 291.52 MHz = 2.33 GB/s per direction, one 8-byte word every 4.03
-core cycles. Every stage from the elastic buffer to the parser takes one word every core cycle, so
+Line rate is 2 lanes x 4 symbols x 291.52 MHz = 2.33 GB/s per direction, one 8-byte word every 4.46
+core cycles (4.03 at 1.175 GHz). Every stage from the elastic buffer to the parser takes one word every core cycle, so
 the block keeps up with lanes clocked near the core rate.
 
 Timestamps
@@ -565,8 +568,8 @@ reaches the parser within a few hundred core cycles, so the parser extends it to
 {now[31:16] minus 1 if the stamp is above now[15:0], stamp}.
 
 A stamp is the core time that the lane samples when the pair is written into the elastic buffer. It
-lies 4 to 10 core cycles before the lane clock edge that writes the entry, depending on the phase of
-the two clocks, and a word takes the stamp of its first pair. A record's timestamp therefore lies
+lies 4.4 to 11.1 core cycles before the lane clock edge that writes the entry, depending on the phase
+of the two clocks, and a word takes the stamp of its first pair. A record's timestamp therefore lies
 within 16 core cycles of the core time at which the first pair of the merged word that holds the
 ``SOF`` reached its lane port, and a bench compares it, and each difference of two timestamps, within
 that tolerance. That pair can precede the ``SOF`` by up to 32 idle cycles, when a control frame and
@@ -626,8 +629,8 @@ Clocks and modes
      - period in the SDC
      - domain
    * - ``clk_core``
-     - chip PLL, 1.175 GHz
-     - 851 ps
+     - chip PLL, 1.3 GHz (1.175 GHz timed at 851 ps)
+     - 769 ps
      - everything but the lane front ends and the register port
    * - ``rxclk_h0``, ``rxclk_h1``, ``rxclk_d0``, ``rxclk_d1``
      - recovered by the PHYs, 291.52 MHz, +/-300 ppm
@@ -966,6 +969,155 @@ uncertainty than the clocks. The 14 ps
 leave room for sign-off's own extraction and for the few picoseconds that flat timing at the top
 reads worse than the block alone, so that every hold path keeps the 10 ps of the goal. The SRAM
 gate adds its own delay to each SRAM's clock, which makes hold into the SRAMs harder at FF.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's function closed with ``clk_core`` at 769 ps (1.3 GHz), for a faster
+analyzer product. It keeps release 1.2's outline, pins, pin order, M7 bands, bump points and
+abstract, so that the chip can take it in place of release 1.2, with new timing models. Every other
+target stands: the lane and ``clk_reg`` clocks, ``shift`` at 200 MHz, the uncertainties and the 5%
+derates, the port budgets in nanoseconds, insertion of at most 380 ps and skew of at most 60 ps, the
+Gray-bus bounds, the 9-cycle bound, one merged word per core cycle, SLVT at most 25%, a static drop
+of at most 3%, hold of at least 10 ps and sign-off power of at most 60 mW. The trace port keeps its
+425 ps budgets, now 55% of the period, so the block's own part of that path shrinks from 426 ps to
+344 ps. Port budgets count from the mean clock arrival at the port registers (see the integration
+notes), so the 344 ps hold the port register's clock-to-output and the wire, and not the tree.
+
+Budget
+------
+
+Every path loses 82 ps. From 769 ps, 25 ps of uncertainty, about 30 ps of clock derate on the two
+branches, about 20 ps of skew between the leaves of a long path, and about 100 ps for an LVT flop's
+clock-to-output and setup at SS leave about 594 ps, or 563 ps of logic and wires under the 5% data
+derate. SLVT flops leave about 20 ps more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - release 1.2 at 851 ps
+     - release 1.2 at 769 ps
+     - fix
+   * - correlator record fields
+     - 6
+     - +34.8 ps
+     - -47.2 ps
+     - the RTT window's end summed a cycle early
+   * - frame decoder CRC, both directions
+     - 15
+     - +58.2 ps
+     - -23.8 ps
+     - the CRC networks' data terms taken a stage early
+   * - ``trace_ready`` to the load enable of the 257 port registers
+     - 248
+     - +63.3 ps
+     - -18.7 ps
+     - a buffer tree sized by repair
+   * - window-table gate enables
+     - 2
+     - +66.3 ps
+     - -15.7 ps
+     - gates open on registered terms
+   * - register bank counter, issue decision, window request, LUN slot gate
+     - 6
+     - +68 to +74 ps
+     - -7.8 to -13.9 ps
+     - sizing and SLVT by synthesis and repair
+
+The figures at 769 ps are those of the timing trial (run ``trial13``), which timed release 1.2's
+layout and parasitics with the release 1.3 constraints in both modes at SS and FF and sorted every
+failing endpoint by class. Only ``func`` at SS failed, at 277 endpoints. No SRAM path failed, on the
+SRAMs' typical-only views. Wires take at most 3.6% of any class's delay, so no class is bound by
+distance, and the floorplan keeps release 1.2's placement settings with no region or channel added.
+The figures at 851 ps are the trial's plus 82 ps. Sign-off's own extraction read release 1.2's worst
+path 8.7 ps better, at +43.5 ps.
+
+Changes for the period
+----------------------
+
+Logic depth is moved in the RTL, and no change moves a result into another cycle, so every latency
+and the 9-cycle bound stay as they are. Cycles below are those of the latency table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - latency
+   * - correlator
+     - The RTT window's end (offset plus count) is summed in cycle 5 from the window after both
+       bypasses and registered as ``update_rtt_end`` with the other inputs of the update, in place of
+       the 64-bit copy of that window. The record fields of cycles 6 and 7 see a register and no
+       adder.
+     - unchanged: the end is ready when the record is assembled, as before
+   * - frame decoder
+     - The data terms of the ten CRC networks (four prefix lengths, six suffixes) are computed in
+       stage 2 from the word that stage 3 receives, and registered with exactly the load enable of
+       stage 3's word register. Stage 3 keeps the running value's term, the selection and the load of
+       ``crc_run``.
+     - unchanged: the CRC of a word is known in stage 3, as before
+   * - window table
+     - Each entry's two gates open on terms registered at the start of cycle two, and the priority
+       select becomes the load condition of the entry's registers behind the gates.
+     - unchanged: the entry is written at the end of cycle two
+   * - deskew
+     - The marker wait is 44 core cycles in place of 40, the same time at the new period (see
+       Deskew and merge).
+     - none
+
+An entry's registers behind its gates are the next offset (one gate) and the direction, tag and end
+(the other). The valid bits are one register of their own outside these gates, cleared by the core
+reset and updated every cycle by frees, completions and allocations. The next-offset gate opens on
+the entry's registered hit bit or on its allocation candidate (an open that the table grants, with
+the entry free or freed by the same operation), and the body gate on the allocation candidate. Both
+are supersets of the entry that is written, which stays the lowest hit or the lowest available
+entry. A duplicate hit or a free entry that is not the lowest thus sees a clock edge and loads its
+own value. The gates are the RTL's own ``clock_gate`` instances, with ``scan_en`` as their test
+enable, and synthesis infers no gate behind them, so the select stays a load enable of 2,336
+register bits. The enables now start at registers and pass one gate, and the select's depth ends at
+the registers' data inputs, which have the gate's clock lead more time than an enable. The table has
+no forwarding path, since one operation comes every two cycles, so no forwarding term enters the
+enables. An operation two cycles later, the next that the table can take, still compares against
+the written entry. The correlator's pipeline model, which holds the update in cycle two and has no
+gates, passes unchanged.
+
+The sum uses the window that the record field used before, the history word with the writes of
+the two operations ahead applied, so its value is unchanged.
+
+The clock-dependent figures of this specification are in core cycles at 769 ps: one merged word
+every 4.46 cycles at line rate, 16 symbols of skew as about 18 cycles, a stamp 4.4 to 11.1 cycles
+before its entry's write, and the lane toggle changing every 8.9 cycles against the 16 cycles that
+mark a stopped lane.
+
+Repair at 769 ps takes the rest with sizing and threshold. The flow builds release 1.2's floorplan,
+grid and clock tree, and its repair keeps 10 ps of setup margin, 15 ps after detailed routing, since
+sign-off read the worst port path up to 4.9 ps worse than the flow. In the first build the counter,
+the issue decision and the LUN slot gate met timing with the repair alone, and ``trace_ready`` became
+the worst path (+10.0 ps in sign-off), which the setup margin took to +13.1 ps. The run record
+Closure of release 1.3 gives the builds. SLVT cells come to
+3.0% of the cells (run ``release13``), well inside the planned 10%.
+
+Hold and power
+--------------
+
+Hold does not depend on the period, and the repair margins stay at 14 ps, 19 ps at the SRAM inputs
+and 21 ps at port paths in the route stage, as release 1.2 set them. Dynamic power rises with the
+clock: release 1.2's own 18.0 mW scales to about 19.9 mW, the window-table gates open for every
+free entry when a window is allocated (at most about 0.5 mW at line rate), and leakage rises a
+little with the SLVT cells and hold buffers. With the SRAMs' 32 mW, sign-off power should come to
+about 52 to 53 mW against the goal of 60 mW. The static drop follows the current and stays near 1.0%.
+
+Slower clocks
+-------------
+
+The chip's PLL gives 1.175 GHz today. Setup slack only grows with the period, while hold, the
+crossings' bounds and the port budgets do not depend on it, so the release 1.3 layout meets 851 ps
+as well. The marker wait and the stopped-lane limit, counted in core cycles, only gain margin at a
+slower clock. ``make timing_851`` times the final layout and its parasitics at 851 ps in both modes
+at SS and FF, and ``make workload_851`` runs the locked bench's ``workload`` and ``peak`` runs on the
+RTL at 0.851 ns. Sign-off itself runs every bench run at 0.769 ns.
 
 Verification
 ============

@@ -411,5 +411,91 @@ flow are in this folder.
      - 0 (no deck marker)
      - 14,760
      - ``release12.rst``, ``power_figures.rst``
+   * - ``rebuild12``
+     - 32
+     - ``make release RELEASE=1.2``: release 1.2 rebuilt from 15ee0f8 to its final layout and views,
+       every final DEF, netlist and SPEF equal to ``release12``'s by SHA-256
+     - +43.5 (sign-off, ``release12``)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 14,760
+     - ``release_1.2.sha256``
+   * - ``trial13``
+     - 32
+     - release 1.2's final layout timed at 769 ps, both modes, SS and FF, in the project's own sessions:
+       277 failing endpoints in ``func`` at SS, none elsewhere
+     - -47.2
+     - -3,410.9
+     - +11.8 (FF)
+     - -
+     - -
+     - 14,760
+     - ``trial13.rst``
+   * - ``bench1``
+     - 32
+     - the locked bench on the RTL with the trial's three changes, every run at 0.769 ns: 20 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``trial13.rst``
+   * - ``flow13``
+     - 32
+     - the trial's RTL changes at 769 ps to the final stage; own timing sessions without a failing
+       endpoint
+     - +14.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 15,325
+     - ``closure13.rst``
+   * - ``so13``
+     - 32
+     - sign-off of ``flow13``: every check but the record (still release 1.2's); power 52.05 mW, worst
+       path ``trace_ready`` to ``trace_data``
+     - +10.0 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0 (no deck marker)
+     - 15,325
+     - ``closure13.rst``
+   * - ``flow13b``
+     - 32
+     - marker wait of 44 cycles, to the final stage; sign-off's slack check ``slack2`` +6.3 ps
+     - +6.7
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,242
+     - ``closure13.rst``
+   * - ``flow13c``
+     - 32
+     - ``trace_ready`` at each trace register's last mux, 10 ps of setup margin in repair and 15 ps after
+       routing; sign-off's slack check ``slack3`` +13.1 ps setup, +13.4 ps hold
+     - +16.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 15,274
+     - ``closure13.rst``
+   * - ``flow13d``
+     - 32
+     - ``flow13c``'s settings with release 1.2's trace buffer RTL: synthesized netlist and final DEF equal
+       to ``flow13c``'s by SHA-256, so the rewrite was withdrawn
+     - +16.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 15,274
+     - ``closure13.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
