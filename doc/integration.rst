@@ -78,7 +78,7 @@ of most registers. The chip can take it in place of release 1.1.1:
 - The scan chains have new lengths and parities (see Test). Every clock gate is open while
   ``scan_en`` is high, so every chain shifts as before.
 
-Earlier releases are rebuilt from their commits, since the tree now holds release 1.2 alone:
+Earlier releases are rebuilt from their commits, since the tree holds only the latest release:
 ``make release RELEASE=1.1.1`` builds commit 626424b through both final layouts and their views in
 ``build/release/1.1.1`` and compares every final DEF, netlist and SPEF with those of its sign-off run
 by SHA-256 (``runs/release_1.1.1.sha256``), and ``RELEASE=1.0`` does the same for commit 088aba9.
@@ -717,11 +717,11 @@ Margins and known limits
 
 The sign-off command times both modes at the slow, typical and fast corners with the extracted
 parasitics and 5% on-chip variation. The table gives the worst slack of each mode and corner of
-release 1.2 in run ``release12``, with release 1.1.1's (run ``release111``) in parentheses. Each row
-takes in paths through the SRAMs, whose slack is an estimate. The worst setup path in ``func`` runs
-from the correlator's RTT window register into its record assembly, in ``shift`` it is the 600 ps
-bound of a lane crossing, and the worst hold path at FF runs from ``scan_in[5]`` into the scan input of a
-LUN queue read register.
+release 1.3 in run ``release13``, with ``clk_core`` at 769 ps, and release 1.2's at 851 ps (run
+``release12``) in parentheses. Each row takes in paths through the SRAMs, whose slack is an
+estimate. The worst setup path in ``func`` runs from ``trace_ready`` into the load of the trace
+port's output registers, in ``shift`` it is the 600 ps bound of a lane crossing, and the worst hold
+path at FF runs between two flops of a lane's timestamp synchronizer, into a scan input.
 
 .. list-table::
    :header-rows: 1
@@ -732,34 +732,35 @@ LUN queue read register.
      - hold slack
    * - ``func``
      - SS
-     - +43.5 ps (+28.8 ps)
-     - +32.0 ps (+25.9 ps)
+     - +13.1 ps (+43.5 ps)
+     - +33.6 ps (+32.0 ps)
    * - ``func``
      - TT
-     - +173.6 ps (+180.2 ps)
-     - +20.4 ps (+19.0 ps)
+     - +101.5 ps (+173.6 ps)
+     - +21.4 ps (+20.4 ps)
    * - ``func``
      - FF
-     - +225.9 ps (+228.1 ps)
-     - +11.8 ps (+11.4 ps)
+     - +149.0 ps (+225.9 ps)
+     - +13.4 ps (+11.8 ps)
    * - ``shift``
      - SS
-     - +96.3 ps (+89.7 ps)
-     - +32.0 ps (+25.9 ps)
+     - +99.8 ps (+96.3 ps)
+     - +33.6 ps (+32.0 ps)
    * - ``shift``
      - TT
-     - +249.7 ps (+245.3 ps)
-     - +20.4 ps (+19.0 ps)
+     - +259.3 ps (+249.7 ps)
+     - +21.4 ps (+20.4 ps)
    * - ``shift``
      - FF
-     - +333.3 ps (+332.5 ps)
-     - +11.8 ps (+11.4 ps)
+     - +346.7 ps (+333.3 ps)
+     - +13.4 ps (+11.8 ps)
 
 Every hold path keeps at least 10 ps at the fast corner, because a top that times the block flat can
-read hold a few ps worse than the block alone. The flow's own repair gives it in release 1.2: 14 ps
-of margin in every repair step, 19 ps at the SRAM inputs and 21 ps at the port paths, and the
-sign-off configuration holds the whole block to 10 ps by a goal. Sign-off's own extraction reads port
-paths up to 6 ps worse than the flow's, so the worst path, at a scan input, keeps 1.8 ps over the goal.
+read hold a few ps worse than the block alone. The flow's own repair gives it: 14 ps of margin in
+every repair step, 19 ps at the SRAM inputs and 21 ps at the port paths, and the sign-off
+configuration holds the whole block to 10 ps by a goal. Setup at 769 ps keeps 13.1 ps, from 10 ps of
+setup margin in repair and 15 ps after routing. At 851 ps the same layout keeps at least +92.4 ps of
+setup at SS (``make timing_851``).
 
 .. list-table::
    :header-rows: 1

@@ -1014,7 +1014,7 @@ derate. SLVT flops leave about 20 ps more.
      - 248
      - +63.3 ps
      - -18.7 ps
-     - a buffer tree sized by repair
+     - a buffer tree sized by repair, with 10 ps of setup margin
    * - window-table gate enables
      - 2
      - +66.3 ps
@@ -1083,8 +1083,8 @@ enables. An operation two cycles later, the next that the table can take, still 
 the written entry. The correlator's pipeline model, which holds the update in cycle two and has no
 gates, passes unchanged.
 
-The sum uses the window that the record field used before, the history word with the writes of
-the two operations ahead applied, so its value is unchanged.
+In the correlator, the end sum uses the window that the record field used before, the history word
+with the writes of the two operations ahead applied, so its value is unchanged.
 
 The clock-dependent figures of this specification are in core cycles at 769 ps: one merged word
 every 4.46 cycles at line rate, 16 symbols of skew as about 18 cycles, a stamp 4.4 to 11.1 cycles
@@ -1096,8 +1096,8 @@ grid and clock tree, and its repair keeps 10 ps of setup margin, 15 ps after det
 sign-off read the worst port path up to 4.9 ps worse than the flow. In the first build the counter,
 the issue decision and the LUN slot gate met timing with the repair alone, and ``trace_ready`` became
 the worst path (+10.0 ps in sign-off), which the setup margin took to +13.1 ps. The run record
-Closure of release 1.3 gives the builds. SLVT cells come to
-3.0% of the cells (run ``release13``), well inside the planned 10%.
+Closure of release 1.3 gives the builds. SLVT cells come to 3.0% of the cells (run ``release13``),
+well inside the planned 10%.
 
 Hold and power
 --------------
@@ -1107,7 +1107,10 @@ and 21 ps at port paths in the route stage, as release 1.2 set them. Dynamic pow
 clock: release 1.2's own 18.0 mW scales to about 19.9 mW, the window-table gates open for every
 free entry when a window is allocated (at most about 0.5 mW at line rate), and leakage rises a
 little with the SLVT cells and hold buffers. With the SRAMs' 32 mW, sign-off power should come to
-about 52 to 53 mW against the goal of 60 mW. The static drop follows the current and stays near 1.0%.
+about 52 to 53 mW against the goal of 60 mW. The static drop follows the current and was planned near
+1.1%. Run ``release13`` reads 1.01% on VDD and 1.73% on VSS, the latter at one clock leaf buffer at
+the end of a row segment beside the LUN queue macros (see the run record Power figures of release
+1.3).
 
 Slower clocks
 -------------

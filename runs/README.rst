@@ -497,5 +497,48 @@ flow are in this folder.
      - 0
      - 15,274
      - ``closure13.rst``
+   * - ``record13``
+     - 32
+     - ``make signoff SIGNOFF_ARGS=--record`` at 62f7091: figures written to ``signoff.csv``; every
+       check passed but the mutants' "all" draw (25 of 30, a redrawn site of the withdrawn rewrite);
+       own checks passed
+     - +13.1 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     - 0
+     - 0 (no deck marker)
+     - 15,274
+     - ``release13.rst``
+   * - ``mut_f4``
+     - 32
+     - sign-off's mutants alone on ``flow13d``'s RTL: 26 of 30 in all, 20 of 20 in control; the counter
+       and window benches fail their survivors 28, 35 and 10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure13.rst``
+   * - ``ci13``
+     - 32
+     - ``.ci/run`` in a fresh clone of f3e2550 with an empty environment, on seven CPUs: passed in 905 s
+     - +16.2 (flow)
+     - 0
+     - +14.1 (flow)
+     - 0
+     - 0
+     - 15,274
+     - this table
+   * - ``release13``
+     - 32
+     - release sign-off with ``--release`` in a fresh clone of f3e2550: power 51.53 mW, drop 1.73% (VSS), release 1.2 rebuilt and its abstract equal; SIGNOFF PASS
+     - +13.1
+     - 0
+     - +13.4
+     - 0
+     - 0 (no deck marker)
+     - 15,274
+     - ``release13.rst``, ``power_figures13.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
