@@ -530,6 +530,16 @@ flow are in this folder.
      - 0
      - 15,274
      - this table
+   * - ``ci13b``
+     - 32
+     - ``.ci/run`` in a fresh clone of 9b3b1db with an empty environment, on eight CPUs: passed in 820 s
+     - +16.2 (flow)
+     - 0
+     - +14.1 (flow)
+     - 0
+     - 0
+     - 15,274
+     - this table
    * - ``release13``
      - 32
      - release sign-off with ``--release`` in a fresh clone of f3e2550: power 51.53 mW, drop 1.73% (VSS), release 1.2 rebuilt and its abstract equal; SIGNOFF PASS

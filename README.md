@@ -81,7 +81,7 @@ f3e2550:
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
 | thin margins: setup +13.1 ps on `trace_ready` to the trace registers, hold +13.4 ps at FF against the 10 ps goal, `clk_core` skew 51.7 ps of 60 ps (latest pins behind the window table's gates) | open | `runs/closure13.rst`, `runs/release13.rst` |
 | VSS drop 1.73% at one clock leaf buffer at the end of a row segment beside the LUN queue macros, against 1.0% elsewhere | open, within the 3% | `runs/power_figures13.rst`; no fix was tried |
-| CI, `.ci/run` in a fresh clone of f3e2550 with an empty environment | closed | run `ci13`, 905 s on seven CPUs |
+| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci13` on f3e2550, 905 s on seven CPUs beside the release run; run `ci13b` on 9b3b1db, the README's commit before this line, 820 s |
 
 ## Layout of the repository
 
