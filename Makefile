@@ -343,7 +343,7 @@ check_frozen_eco: $(ECO)/final.odb
 	@echo "pass frozen list: the committed copy is the ECO's"
 endif
 
-# Sign-off: every stage from the checkout to the GDS and views, release 1.2 rebuilt from its commit
+# Sign-off: every stage from the checkout to the GDS and views, release 1.3 rebuilt from its commit
 # with its abstract compared, the sign-off run, then the project's own checks on the final layout. A failed sign-off is remembered and fails the target once the own checks
 # have run.
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
@@ -365,7 +365,7 @@ signoff_run:
 	$(MAKE) clean_flow
 	$(MAKE) final views
 	$(MAKE) check_bumps
-	$(MAKE) release RELEASE=1.2
+	$(MAKE) release RELEASE=$(ABSTRACT_RELEASE)
 	$(MAKE) check_abstract
 	@mkdir -p build/signoff
 	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
@@ -394,8 +394,8 @@ ci_early: $(BUILD)/5_place.odb
 # An earlier release, rebuilt from its commit, since the tree no longer holds it: the commit's files by
 # git archive in build/release/NAME/src, its own make there, and the SHA-256 of each final DEF, netlist
 # and SPEF, compared with those that the release's sign-off run gave. Release 1.0 is the released
-# layout alone; release 1.1.1 is that layout and the functional ECO on it; release 1.2 is the gated
-# layout alone. The hand-off views are built too.
+# layout alone; release 1.1.1 is that layout and the functional ECO on it; releases 1.2 and 1.3 are
+# the gated layout alone. The hand-off views are built too.
 RELEASE ?= 1.2
 RELEASE_COMMIT_1.0 := 088aba9
 RELEASE_TARGETS_1.0 := final views
@@ -406,6 +406,9 @@ RELEASE_FILES_1.1.1 := $(RELEASE_FILES_1.0) eco/final.def eco/final.v eco/final.
 RELEASE_COMMIT_1.2 := 15ee0f8
 RELEASE_TARGETS_1.2 := final views
 RELEASE_FILES_1.2 := $(RELEASE_FILES_1.0)
+RELEASE_COMMIT_1.3 := f3e2550
+RELEASE_TARGETS_1.3 := final views
+RELEASE_FILES_1.3 := $(RELEASE_FILES_1.0)
 RELEASE_DIR := build/release/$(RELEASE)
 
 release:
@@ -418,14 +421,15 @@ release:
 	diff runs/release_$(RELEASE).sha256 $(RELEASE_DIR)/final.sha256
 	@echo "release $(RELEASE): every final DEF, netlist and SPEF equals its sign-off run's"
 
-# This release's abstract must be release 1.2's, byte for byte, so that the chip's floorplan, pins and
-# M7 bands stay: the rebuild above gives release 1.2's.
-RELEASE_ABSTRACT := build/release/1.2/src/build/views/$(DESIGN_TOP).lef
+# This release's abstract must be release 1.3's, byte for byte, so that the chip's floorplan, pins and
+# M7 bands stay: the rebuild above gives release 1.3's.
+ABSTRACT_RELEASE := 1.3
+RELEASE_ABSTRACT := build/release/$(ABSTRACT_RELEASE)/src/build/views/$(DESIGN_TOP).lef
 
 check_abstract: $(VIEWS)/$(DESIGN_TOP).lef
-	@test -f $(RELEASE_ABSTRACT) || { echo "FAIL abstract: $(RELEASE_ABSTRACT) is missing, run make release RELEASE=1.2"; exit 1; }
-	@cmp -s $< $(RELEASE_ABSTRACT) || { echo "FAIL abstract: $< differs from release 1.2's $(RELEASE_ABSTRACT)"; exit 1; }
-	@echo "pass abstract: $< equals release 1.2's"
+	@test -f $(RELEASE_ABSTRACT) || { echo "FAIL abstract: $(RELEASE_ABSTRACT) is missing, run make release RELEASE=$(ABSTRACT_RELEASE)"; exit 1; }
+	@cmp -s $< $(RELEASE_ABSTRACT) || { echo "FAIL abstract: $< differs from release $(ABSTRACT_RELEASE)'s $(RELEASE_ABSTRACT)"; exit 1; }
+	@echo "pass abstract: $< equals release $(ABSTRACT_RELEASE)'s"
 
 clean_flow:
 	rm -rf $(BUILD) $(VIEWS) $(ECO) $(ECO_VIEWS)
