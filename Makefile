@@ -79,7 +79,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.stamp
 	$(PNR_TOOL) flow/pdn.tcl > $(LOGS)/4_pdn.log 2>&1 || { tail -20 $(LOGS)/4_pdn.log; exit 1; }
 
 $(BUILD)/5_place.stamp: $(BUILD)/4_pdn.odb FORCE
-	$(call stamp,$(BUILD)/4_pdn.odb flow/place.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
+	$(call stamp,$(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/settings/scan.tcl flow/settings/place.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.stamp
 	$(PNR_TOOL) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -20 $(LOGS)/5_place.log; exit 1; }

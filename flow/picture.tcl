@@ -43,6 +43,13 @@ gui::show {
     add_label -position [list $x $y] -anchor "bottom center" -color white -size 9 [$group getName]
   }
 
+  # spare clusters
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 4
+    }
+  }
+
   # mirrored macros
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getOrient] ne "R0"} {

@@ -16,6 +16,9 @@ set_opt_config -keep_port_buffers 1
 # first placement, for the scan order only
 global_placement -density $place(density)
 
+# spare clusters, fixed before the chains and the timing-driven placement
+source flow/spares.tcl
+
 # Scan chains by location, one set per clock domain. Each chain runs out from its scan input and back
 # to its scan output in strips, so that neighbours in the chain are neighbours on the die. SDFH has only
 # QN, so every stage inverts what it shifts.

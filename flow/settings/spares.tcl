@@ -1,0 +1,49 @@
+# Spare cells for metal-only changes. A cluster holds each gate kind below once, one plain flop, one
+# flop with asynchronous set and clear, and its two tie cells. Inverters, buffers, NAND2 and NOR2 come
+# in pairs at x2, one of each SLVT, because a metal-only fix can neither resize a cell nor change its
+# threshold.
+set spare(gates) {
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
+  NAND2x2_ASAP7_75t_R NAND2x2_ASAP7_75t_SL
+  NOR2x2_ASAP7_75t_R NOR2x2_ASAP7_75t_SL
+  AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  AO22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+}
+set spare(flop) DFFHQNx1_ASAP7_75t_L
+set spare(flop_set_clear) DFFASRHQNx1_ASAP7_75t_L
+set spare(tie_low) TIELOx1_ASAP7_75t_L
+set spare(tie_high) TIEHIx1_ASAP7_75t_L
+
+# a flop's set and clear, tied inactive
+set spare(inactive_high) {SETN RESETN}
+
+# grid over the logic rows, in um
+set spare(pitch) 16.0
+
+# free sites between a cluster and the cells or taps beside it, so that the fix's wires reach its pins
+set spare(padding) 1
+
+# Rows in a gap narrower than this between macros, or between a macro and the core's edge, form a
+# strip: over the north macro row, between the LUN queue macros and above their columns. Strips hold
+# the SRAM clock gates and get no cluster.
+set spare(strip_height) 5.0
+
+# no cluster this near an SRAM clock pin, whose rows the clock tree stage keeps for the macro's gate
+set spare(pin_clearance) 6.0
+
+# how far a grid point may move to find two free rows
+set spare(search) 6.0
+
+# clusters of their own, with flops on the region's clock: each lane region, and the register port
+set spare(lane_clusters) 2
+set spare(register_clusters) 2
+set spare(register_clock) clk_reg
+
+# Bounds of the spare check, from every function cell in the logic rows: each gate kind within 25 um,
+# each flop kind on the cell's own clock within 40 um. Cells in the strips are held to their own bound.
+set spare(gate_reach) 25.0
+set spare(flop_reach) 40.0
+set spare(strip_reach) 50.0
+set spare(min_clusters) 85

@@ -1,0 +1,268 @@
+# Spare clusters on a grid over the logic rows, each placed and fixed before timing-driven placement,
+# so that the function's cells are legalized around them. Names start with spare_ and every cluster
+# is spare_<number>_<cell>.
+source flow/settings/floorplan.tcl
+source flow/settings/cts.tcl
+source flow/settings/spares.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set pad_sites $spare(padding)
+
+# rows by height, each a list of {left right orientation}; one site width for all
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+}
+
+# sites taken: taps and endcaps now, clusters as they are placed
+set taken {}
+proc take {left bottom right top} {
+  global taken row_height
+  for {set y $bottom} {$y < $top} {incr y $row_height} {
+    dict lappend taken $y [list $left $right]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {PLACED UNPLACED NONE}} continue
+  set box [$inst getBBox]
+  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# macros with their halos, and each SRAM's clock pin
+set macro_boxes {}
+set clock_pins {}
+set halo [expr {round($macro(halo) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set pin [$inst findITerm $cts(sram_clock_pin)]
+  if {$pin ne "NULL"} {
+    lassign [$pin getAvgXY] found px py
+    if {$found} { lappend clock_pins [list $px $py] }
+  }
+}
+
+# the free height at x between the macros or core edges below and above y
+proc free_height {x y} {
+  global macro_boxes core
+  set below [$core yMin]
+  set above [$core yMax]
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x < $left || $x > $right} continue
+    if {$top <= $y && $top > $below} { set below $top }
+    if {$bottom >= $y && $bottom < $above} { set above $bottom }
+  }
+  expr {$above - $below}
+}
+
+# the cluster's cells in two rows, each cell to the shorter row
+set cells [list [list tie_low $spare(tie_low)] [list tie_high $spare(tie_high)]]
+set index 0
+foreach master $spare(gates) {
+  lappend cells [list g$index $master]
+  incr index
+}
+lappend cells [list flop $spare(flop)] [list flop_set_clear $spare(flop_set_clear)]
+set row_cells {{} {}}
+set row_widths {0 0}
+foreach cell $cells {
+  set width [[$db findMaster [lindex $cell 1]] getWidth]
+  set row [expr {[lindex $row_widths 1] < [lindex $row_widths 0]}]
+  lset row_cells $row [concat [lindex $row_cells $row] [list $cell]]
+  lset row_widths $row [expr {[lindex $row_widths $row] + $width}]
+}
+set cluster_width [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
+set padded_width [expr {$cluster_width + 2 * $pad_sites * $site_width}]
+
+# free of taken sites in one row: the left edge nearest wanted, or none
+proc free_left {y wanted width low high} {
+  global taken
+  set spans {}
+  if {[dict exists $taken $y]} { set spans [lsort -integer -index 0 [dict get $taken $y]] }
+  set best ""
+  set start $low
+  foreach span [concat $spans [list [list $high $high]]] {
+    lassign $span left right
+    set end [expr {min($left, $high)}]
+    if {$end - $start >= $width} {
+      set candidate [expr {min(max($wanted, $start), $end - $width)}]
+      if {$best eq "" || abs($candidate - $wanted) < abs($best - $wanted)} { set best $candidate }
+    }
+    set start [expr {max($start, $right)}]
+  }
+  return $best
+}
+
+# a place for a cluster near x, y in two rows of one segment each, free of taken sites, outside the
+# strips, away from the SRAM clock pins and outside every box in avoid: {left bottom} or empty
+proc cluster_place {x y avoid} {
+  global row_segments row_height site_width padded_width spare dbu clock_pins
+  set reach [expr {round($spare(search) * $dbu)}]
+  set best ""
+  set best_distance inf
+  foreach bottom [dict keys $row_segments] {
+    set top_row [expr {$bottom + $row_height}]
+    if {abs($bottom + $row_height - $y) > $reach || ![dict exists $row_segments $top_row]} continue
+    foreach lower [dict get $row_segments $bottom] {
+      foreach upper [dict get $row_segments $top_row] {
+        set low [expr {max([lindex $lower 0], [lindex $upper 0])}]
+        set high [expr {min([lindex $lower 1], [lindex $upper 1])}]
+        if {$high - $low < $padded_width} continue
+        set wanted [expr {$low + round(($x - $padded_width / 2.0 - $low) / double($site_width)) * $site_width}]
+        set left $wanted
+        for {set tries 0} {$tries < 4} {incr tries} {
+          set first [free_left $bottom $left $padded_width $low $high]
+          if {$first eq ""} break
+          set left [free_left $top_row $first $padded_width $low $high]
+          if {$left eq "" || $left == $first} break
+        }
+        if {$first eq "" || $left eq "" || $left != $first} continue
+        set right [expr {$left + $padded_width}]
+        set centre [expr {($left + $right) / 2.0}]
+        set distance [expr {hypot($centre - $x, $bottom + $row_height - $y)}]
+        if {$distance > $reach || $distance >= $best_distance} continue
+        if {[free_height $centre $bottom] < $spare(strip_height) * $dbu} continue
+        set clear 1
+        foreach pin $clock_pins {
+          lassign $pin px py
+          set dx [expr {max($left - $px, $px - $right, 0)}]
+          set dy [expr {max($bottom - $py, $py - $bottom - 2 * $row_height, 0)}]
+          if {hypot($dx, $dy) < $spare(pin_clearance) * $dbu} { set clear 0 }
+        }
+        foreach box $avoid {
+          lassign $box bleft bbottom bright btop
+          if {$left < $bright && $bleft < $right && $bottom < $btop && $bbottom < $bottom + 2 * $row_height} { set clear 0 }
+        }
+        if {!$clear} continue
+        set best [list $left $bottom]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# One cluster at left, bottom: its cells abutted in two rows, inputs on the tie-low net, the flops'
+# set and clear on the tie-high net, each flop on the clock net. The gates and tie cells are
+# dont_touch so that repair neither removes nor resizes them; the flops are not, because the tree
+# builder stops on a dont_touch sink.
+proc make_cluster {number left bottom clock} {
+  global block db row_cells row_segments row_height site_width pad_sites spare
+  set low [odb::dbNet_create $block spare_${number}_low]
+  set high [odb::dbNet_create $block spare_${number}_high]
+  set clock_net [[$block findBTerm $clock] getNet]
+  foreach row {0 1} {
+    set y [expr {$bottom + $row * $row_height}]
+    set orientation [lindex [lindex [dict get $row_segments $y] 0] 2]
+    set x [expr {$left + $pad_sites * $site_width}]
+    foreach cell [lindex $row_cells $row] {
+      lassign $cell role master_name
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master spare_${number}_$role]
+      $inst setOrient $orientation
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [$master getWidth]}]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {$role eq "tie_low"} { $iterm connect $low }
+          if {$role eq "tie_high"} { $iterm connect $high }
+        } elseif {$pin eq "CLK"} {
+          $iterm connect $clock_net
+        } elseif {$pin in $spare(inactive_high)} {
+          $iterm connect $high
+        } elseif {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      if {$role ni {flop flop_set_clear}} { $inst setDoNotTouch 1 }
+    }
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  take $left $bottom [expr {$left + $::padded_width}] [expr {$bottom + 2 * $row_height}]
+}
+
+set clusters {}
+set number 0
+
+# two clusters in each lane region, at a third and two thirds of its width, on the lane's clock
+set region_boxes {}
+foreach name [lsort [array names region]] {
+  set clock [lindex $region($name) 1]
+  set fence [$block findRegion $name]
+  set box [lindex [$fence getBoundaries] 0]
+  lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set part 1} {$part <= $spare(lane_clusters)} {incr part} {
+    set x [expr {[$box xMin] + $part * ([$box xMax] - [$box xMin]) / ($spare(lane_clusters) + 1.0)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set spot [cluster_place $x $y {}]
+    if {$spot eq ""} { error "region $name: no place for a spare cluster near [expr {$x / $dbu}] [expr {$y / $dbu}]" }
+    lappend clusters [list $number {*}$spot $clock $name]
+    make_cluster $number {*}$spot $clock
+    incr number
+  }
+}
+
+# the grid over the rest of the core, outside the lane regions
+set pitch [expr {$spare(pitch) * $dbu}]
+set grid {}
+set skipped 0
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
+    set spot [cluster_place $x $y $region_boxes]
+    if {$spot eq ""} {
+      incr skipped
+      continue
+    }
+    lappend grid [list {*}$spot]
+    take [lindex $spot 0] [lindex $spot 1] [expr {[lindex $spot 0] + $padded_width}] [expr {[lindex $spot 1] + 2 * $row_height}]
+  }
+}
+
+# the two grid places nearest the register port's clock pin take its clock
+set pin_box [[lindex [[$block findBTerm $spare(register_clock)] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+set ranked [lsort -real -index 1 [lmap spot $grid {
+  list $spot [expr {hypot([lindex $spot 0] - $pin_x, [lindex $spot 1] - $pin_y)}]
+}]]
+set register_places [lmap entry [lrange $ranked 0 [expr {$spare(register_clusters) - 1}]] { lindex $entry 0 }]
+
+# the grid's places were taken as they were found; make_cluster takes them again
+foreach spot $grid {
+  set clock clk_core
+  set area core
+  if {$spot in $register_places} {
+    set clock $spare(register_clock)
+    set area register_port
+  }
+  lappend clusters [list $number {*}$spot $clock $area]
+  make_cluster $number {*}$spot $clock
+  incr number
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set report [open $reports/place/spares.rpt w]
+puts $report "clusters [llength $clusters] cells [expr {[llength $clusters] * [llength $cells]}] grid_points_without_place $skipped"
+puts $report "cluster_um [format %.3f [expr {$cluster_width / $dbu}]] x [format %.3f [expr {2 * $row_height / $dbu}]]"
+puts $report "number x_um y_um clock area"
+foreach cluster $clusters {
+  lassign $cluster number left bottom clock area
+  puts $report [format "%d %.3f %.3f %s %s" $number [expr {$left / $dbu}] [expr {$bottom / $dbu}] $clock $area]
+}
+close $report
+puts "spare clusters: [llength $clusters], grid points without a place: $skipped"
