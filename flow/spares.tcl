@@ -50,38 +50,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the free height at x between the macros or core edges below and above y
+# the free height at x between the macros or core edges below and above y, each macro reaching
+# across the channels beside it
 proc free_height {x y} {
-  global macro_boxes core
+  global macro_boxes core spare dbu
+  set bridge [expr {$spare(strip_bridge) * $dbu}]
   set below [$core yMin]
   set above [$core yMax]
   foreach box $macro_boxes {
     lassign $box left bottom right top
-    if {$x < $left || $x > $right} continue
+    if {$x < $left - $bridge || $x > $right + $bridge} continue
     if {$top <= $y && $top > $below} { set below $top }
     if {$bottom >= $y && $bottom < $above} { set above $bottom }
   }
   expr {$above - $below}
 }
 
-# the cluster's cells in two rows, each cell to the shorter row
-set cells [list [list tie_low $spare(tie_low)] [list tie_high $spare(tie_high)]]
+# each kind of cluster's cells in two rows, each cell to the shorter row: {rows padded_width}
+set full_cells [list [list tie_low $spare(tie_low)] [list tie_high $spare(tie_high)]]
+set strip_cells [list [list tie_low $spare(tie_low)]]
 set index 0
 foreach master $spare(gates) {
-  lappend cells [list g$index $master]
+  lappend full_cells [list g$index $master]
+  if {$index < $spare(strip_gates)} { lappend strip_cells [list g$index $master] }
   incr index
 }
-lappend cells [list flop $spare(flop)] [list flop_set_clear $spare(flop_set_clear)]
-set row_cells {{} {}}
-set row_widths {0 0}
-foreach cell $cells {
-  set width [[$db findMaster [lindex $cell 1]] getWidth]
-  set row [expr {[lindex $row_widths 1] < [lindex $row_widths 0]}]
-  lset row_cells $row [concat [lindex $row_cells $row] [list $cell]]
-  lset row_widths $row [expr {[lindex $row_widths $row] + $width}]
+lappend full_cells [list flop $spare(flop)] [list flop_set_clear $spare(flop_set_clear)]
+set layouts {}
+foreach {kind cells} [list full $full_cells strip $strip_cells] {
+  set row_cells {{} {}}
+  set row_widths {0 0}
+  foreach cell $cells {
+    set width [[$db findMaster [lindex $cell 1]] getWidth]
+    set row [expr {[lindex $row_widths 1] < [lindex $row_widths 0]}]
+    lset row_cells $row [concat [lindex $row_cells $row] [list $cell]]
+    lset row_widths $row [expr {[lindex $row_widths $row] + $width}]
+  }
+  set width [expr {max([lindex $row_widths 0], [lindex $row_widths 1]) + 2 * $pad_sites * $site_width}]
+  dict set layouts $kind [list $row_cells $width [llength $cells]]
 }
-set cluster_width [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
-set padded_width [expr {$cluster_width + 2 * $pad_sites * $site_width}]
 
 # free of taken sites in one row: the left edge nearest wanted, or none
 proc free_left {y wanted width low high} {
@@ -102,10 +109,12 @@ proc free_left {y wanted width low high} {
   return $best
 }
 
-# a place for a cluster near x, y in two rows of one segment each, free of taken sites, outside the
-# strips, away from the SRAM clock pins and outside every box in avoid: {left bottom} or empty
-proc cluster_place {x y avoid} {
-  global row_segments row_height site_width padded_width spare dbu clock_pins
+# a place for a cluster of this kind near x, y in two rows of one segment each, free of taken sites,
+# a full one outside the strips and a strip one inside, away from the SRAM clock pins and outside
+# every box in avoid: {left bottom} or empty
+proc cluster_place {x y avoid kind} {
+  global row_segments row_height site_width spare dbu clock_pins layouts
+  set padded_width [lindex [dict get $layouts $kind] 1]
   set reach [expr {round($spare(search) * $dbu)}]
   set best ""
   set best_distance inf
@@ -117,34 +126,40 @@ proc cluster_place {x y avoid} {
         set low [expr {max([lindex $lower 0], [lindex $upper 0])}]
         set high [expr {min([lindex $lower 1], [lindex $upper 1])}]
         if {$high - $low < $padded_width} continue
-        set wanted [expr {$low + round(($x - $padded_width / 2.0 - $low) / double($site_width)) * $site_width}]
-        set left $wanted
-        for {set tries 0} {$tries < 4} {incr tries} {
-          set first [free_left $bottom $left $padded_width $low $high]
-          if {$first eq ""} break
-          set left [free_left $top_row $first $padded_width $low $high]
-          if {$left eq "" || $left == $first} break
+        # nearest the point first, then stepping away in 1 um steps where the pins or a box are in the way
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+          set target [expr {$x + $step * $dbu}]
+          set wanted [expr {$low + round(($target - $padded_width / 2.0 - $low) / double($site_width)) * $site_width}]
+          set left $wanted
+          for {set tries 0} {$tries < 4} {incr tries} {
+            set first [free_left $bottom $left $padded_width $low $high]
+            if {$first eq ""} break
+            set left [free_left $top_row $first $padded_width $low $high]
+            if {$left eq "" || $left == $first} break
+          }
+          if {$first eq "" || $left eq "" || $left != $first} continue
+          set right [expr {$left + $padded_width}]
+          set centre [expr {($left + $right) / 2.0}]
+          set distance [expr {hypot($centre - $x, $bottom + $row_height - $y)}]
+          if {$distance > $reach || $distance >= $best_distance} continue
+          set in_strip [expr {[free_height $centre $bottom] < $spare(strip_height) * $dbu}]
+          if {$in_strip != ($kind eq "strip")} continue
+          set clear 1
+          foreach pin $clock_pins {
+            lassign $pin px py
+            set dx [expr {max($left - $px, $px - $right, 0)}]
+            set dy [expr {max($bottom - $py, $py - $bottom - 2 * $row_height, 0)}]
+            if {hypot($dx, $dy) < $spare(pin_clearance) * $dbu} { set clear 0 }
+          }
+          foreach box $avoid {
+            lassign $box bleft bbottom bright btop
+            if {$left < $bright && $bleft < $right && $bottom < $btop && $bbottom < $bottom + 2 * $row_height} { set clear 0 }
+          }
+          if {!$clear} continue
+          set best [list $left $bottom]
+          set best_distance $distance
+          break
         }
-        if {$first eq "" || $left eq "" || $left != $first} continue
-        set right [expr {$left + $padded_width}]
-        set centre [expr {($left + $right) / 2.0}]
-        set distance [expr {hypot($centre - $x, $bottom + $row_height - $y)}]
-        if {$distance > $reach || $distance >= $best_distance} continue
-        if {[free_height $centre $bottom] < $spare(strip_height) * $dbu} continue
-        set clear 1
-        foreach pin $clock_pins {
-          lassign $pin px py
-          set dx [expr {max($left - $px, $px - $right, 0)}]
-          set dy [expr {max($bottom - $py, $py - $bottom - 2 * $row_height, 0)}]
-          if {hypot($dx, $dy) < $spare(pin_clearance) * $dbu} { set clear 0 }
-        }
-        foreach box $avoid {
-          lassign $box bleft bbottom bright btop
-          if {$left < $bright && $bleft < $right && $bottom < $btop && $bbottom < $bottom + 2 * $row_height} { set clear 0 }
-        }
-        if {!$clear} continue
-        set best [list $left $bottom]
-        set best_distance $distance
       }
     }
   }
@@ -155,11 +170,15 @@ proc cluster_place {x y avoid} {
 # set and clear on the tie-high net, each flop on the clock net. The gates and tie cells are
 # dont_touch so that repair neither removes nor resizes them; the flops are not, because the tree
 # builder stops on a dont_touch sink.
-proc make_cluster {number left bottom clock} {
-  global block db row_cells row_segments row_height site_width pad_sites spare
+proc make_cluster {number left bottom clock kind} {
+  global block db row_segments row_height site_width pad_sites spare layouts
+  lassign [dict get $layouts $kind] row_cells padded_width
   set low [odb::dbNet_create $block spare_${number}_low]
-  set high [odb::dbNet_create $block spare_${number}_high]
-  set clock_net [[$block findBTerm $clock] getNet]
+  set high ""
+  if {$kind eq "full"} {
+    set high [odb::dbNet_create $block spare_${number}_high]
+    set clock_net [[$block findBTerm $clock] getNet]
+  }
   foreach row {0 1} {
     set y [expr {$bottom + $row * $row_height}]
     set orientation [lindex [lindex [dict get $row_segments $y] 0] 2]
@@ -189,8 +208,8 @@ proc make_cluster {number left bottom clock} {
     }
   }
   $low setDoNotTouch 1
-  $high setDoNotTouch 1
-  take $left $bottom [expr {$left + $::padded_width}] [expr {$bottom + 2 * $row_height}]
+  if {$high ne ""} { $high setDoNotTouch 1 }
+  take $left $bottom [expr {$left + $padded_width}] [expr {$bottom + 2 * $row_height}]
 }
 
 set clusters {}
@@ -206,10 +225,10 @@ foreach name [lsort [array names region]] {
   for {set part 1} {$part <= $spare(lane_clusters)} {incr part} {
     set x [expr {[$box xMin] + $part * ([$box xMax] - [$box xMin]) / ($spare(lane_clusters) + 1.0)}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set spot [cluster_place $x $y {}]
+    set spot [cluster_place $x $y {} full]
     if {$spot eq ""} { error "region $name: no place for a spare cluster near [expr {$x / $dbu}] [expr {$y / $dbu}]" }
-    lappend clusters [list $number {*}$spot $clock $name]
-    make_cluster $number {*}$spot $clock
+    lappend clusters [list $number {*}$spot $clock $name full]
+    make_cluster $number {*}$spot $clock full
     incr number
   }
 }
@@ -220,13 +239,14 @@ set grid {}
 set skipped 0
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
-    set spot [cluster_place $x $y $region_boxes]
+    set spot [cluster_place $x $y $region_boxes full]
     if {$spot eq ""} {
       incr skipped
       continue
     }
     lappend grid [list {*}$spot]
-    take [lindex $spot 0] [lindex $spot 1] [expr {[lindex $spot 0] + $padded_width}] [expr {[lindex $spot 1] + 2 * $row_height}]
+    take [lindex $spot 0] [lindex $spot 1] [expr {[lindex $spot 0] + [lindex [dict get $layouts full] 1]}] \
+      [expr {[lindex $spot 1] + 2 * $row_height}]
   }
 }
 
@@ -247,9 +267,35 @@ foreach spot $grid {
     set clock $spare(register_clock)
     set area register_port
   }
-  lappend clusters [list $number {*}$spot $clock $area]
-  make_cluster $number {*}$spot $clock
+  lappend clusters [list $number {*}$spot $clock $area full]
+  make_cluster $number {*}$spot $clock full
   incr number
+}
+
+# Small clusters in the strips: over each macro whose strip is narrower than strip_height, one for
+# every pitch of its width, in the middle of the strip, where the clock pins leave room
+set strip_skipped 0
+foreach box $macro_boxes {
+  lassign $box left bottom right top
+  set above [$core yMax]
+  foreach other $macro_boxes {
+    lassign $other oleft obottom oright otop
+    if {$oleft < $right && $left < $oright && $obottom >= $top && $obottom < $above} { set above $obottom }
+  }
+  if {$above - $top >= $spare(strip_height) * $dbu} continue
+  set y [expr {($top + $above) / 2.0}]
+  set count [expr {max(1, int(($right - $left) / $pitch + 0.5))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set x [expr {$left + ($part + 0.5) * ($right - $left) / $count}]
+    set spot [cluster_place $x $y {} strip]
+    if {$spot eq ""} {
+      incr strip_skipped
+      continue
+    }
+    lappend clusters [list $number {*}$spot - strip strip]
+    make_cluster $number {*}$spot - strip
+    incr number
+  }
 }
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -257,12 +303,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 set report [open $reports/place/spares.rpt w]
-puts $report "clusters [llength $clusters] cells [expr {[llength $clusters] * [llength $cells]}] grid_points_without_place $skipped"
-puts $report "cluster_um [format %.3f [expr {$cluster_width / $dbu}]] x [format %.3f [expr {2 * $row_height / $dbu}]]"
-puts $report "number x_um y_um clock area"
+set cell_count 0
 foreach cluster $clusters {
-  lassign $cluster number left bottom clock area
-  puts $report [format "%d %.3f %.3f %s %s" $number [expr {$left / $dbu}] [expr {$bottom / $dbu}] $clock $area]
+  incr cell_count [lindex [dict get $layouts [lindex $cluster 5]] 2]
+}
+puts $report "clusters [llength $clusters] cells $cell_count grid_points_without_place $skipped strip_places_without_room $strip_skipped"
+foreach kind {full strip} {
+  puts $report "${kind}_cluster_um [format %.3f [expr {[lindex [dict get $layouts $kind] 1] / $dbu}]] x [format %.3f [expr {2 * $row_height / $dbu}]]"
+}
+puts $report "number x_um y_um clock area kind"
+foreach cluster $clusters {
+  lassign $cluster number left bottom clock area kind
+  puts $report [format "%d %.3f %.3f %s %s %s" $number [expr {$left / $dbu}] [expr {$bottom / $dbu}] $clock $area $kind]
 }
 close $report
-puts "spare clusters: [llength $clusters], grid points without a place: $skipped"
+puts "spare clusters: [llength $clusters] of $cell_count cells, grid points without a place: $skipped, strip places without room: $strip_skipped"

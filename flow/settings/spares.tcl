@@ -26,9 +26,15 @@ set spare(pitch) 16.0
 set spare(padding) 1
 
 # Rows in a gap narrower than this between macros, or between a macro and the core's edge, form a
-# strip: over the north macro row, between the LUN queue macros and above their columns. Strips hold
-# the SRAM clock gates and get no cluster.
+# strip: over the north macro row, between the LUN queue macros and above their columns. A macro
+# counts across a channel beside it up to 14 um wide, the narrowest span that keeps rows, so that
+# rows over the channels belong to the strip they cross.
 set spare(strip_height) 5.0
+set spare(strip_bridge) 14.0
+
+# Strips get small clusters of these gates (roles g0 to g7) and a TIELO, one over each macro for
+# every pitch of its width, where they keep the clearance from the clock pins.
+set spare(strip_gates) 8
 
 # no cluster this near an SRAM clock pin, whose rows the clock tree stage keeps for the macro's gate
 set spare(pin_clearance) 6.0
@@ -42,8 +48,12 @@ set spare(register_clusters) 2
 set spare(register_clock) clk_reg
 
 # Bounds of the spare check, from every function cell in the logic rows: each gate kind within 25 um,
-# each flop kind on the cell's own clock within 40 um. Cells in the strips are held to their own bound.
+# each flop kind on the cell's own clock within 40 um. From a cell in the strips, the strip clusters'
+# gate kinds within 25 um, and every other kind within 75 um, the distance from the corner over LUN
+# column 0 to the nearest full cluster in the logic rows.
 set spare(gate_reach) 25.0
 set spare(flop_reach) 40.0
-set spare(strip_reach) 50.0
+set spare(strip_reach) 25.0
+set spare(strip_far_reach) 75.0
 set spare(min_clusters) 85
+set spare(min_strip_clusters) 10
