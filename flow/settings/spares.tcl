@@ -1,15 +1,19 @@
-# Spare cells for metal-only changes. A cluster holds each gate kind below once, one plain flop, one
-# flop with asynchronous set and clear, and its two tie cells. Inverters, buffers, NAND2 and NOR2 come
-# in pairs at x2, one of each SLVT, because a metal-only fix can neither resize a cell nor change its
-# threshold.
+# Spare cells for metal-only changes. A cluster holds the gates below, one plain flop, one flop with
+# asynchronous set and clear, and its two tie cells. Inverters, buffers, NAND2 and NOR2 come in pairs
+# at x2, one of each SLVT, because a metal-only fix can neither resize a cell nor change its
+# threshold. The AND-OR is an AO32, which is an AO22 with one input tied high, since the spare trial
+# found AO32 in most cones that the mix could not rebuild, and there are two, because the trial's cone
+# used four side by side as a bus select. The second comes last, so that the other roles keep their
+# numbers.
 set spare(gates) {
   INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
   BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
   NAND2x2_ASAP7_75t_R NAND2x2_ASAP7_75t_SL
   NOR2x2_ASAP7_75t_R NOR2x2_ASAP7_75t_SL
   AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
-  AO22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  AO32x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
   XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+  AO32x1_ASAP7_75t_R
 }
 set spare(flop) DFFHQNx1_ASAP7_75t_L
 set spare(flop_set_clear) DFFASRHQNx1_ASAP7_75t_L
