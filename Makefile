@@ -440,6 +440,9 @@ include tools/mutants.mk
 # the workload at the chip's 1.175 GHz, outside sign-off
 include tools/workload.mk
 
+# the spare trial: a cone rebuilt from spare cells by metal-only edits on a copy of the final database
+include scripts/spare_trial.mk
+
 # the window table's bench of tests/window: on the RTL, on the final netlist, and failing on the RTL
 # with the entry's write moved into a third cycle
 include tools/window.mk
