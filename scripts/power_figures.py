@@ -22,7 +22,9 @@ SRAM_ROLE = {
 }
 DOMAIN_ORDER = ["clk_core", "rxclk_h0", "rxclk_h1", "rxclk_d0", "rxclk_d1", "clk_reg"]
 CLASS_ORDER = ["clock buffers and inverters", "clock gates", "registers", "hold buffers", "combinational logic",
-               "SRAM macros", "taps and fillers"]
+               "spare cells", "SRAM macros", "taps and fillers"]
+SPARE_NAME = re.compile(r"^spare_(\d+)_(flop|flop_set_clear|tie_low|tie_high|g\d+)$")
+SPARE_GROUPS = {"flop": "flops", "flop_set_clear": "flops", "tie_low": "ties", "tie_high": "ties"}
 FLAVOURS = [("LVT", "_L"), ("RVT", "_R"), ("SLVT", "_SL")]
 IR_FIELDS = {
     "net": r"^Net\s*:\s*(\S+)$",
@@ -54,6 +56,8 @@ def read_text(path):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "(spare cells)"
     if name.startswith("u_") and "." in name:
         return name.split(".", 1)[0]
     return None
@@ -103,6 +107,7 @@ def read_run(run):
     settings["library corners"] = ", ".join(corners) or "not named"
     settings["parasitics"] = os.path.basename(spef.group(1)) or "none"
     settings["annotated pins"] = f"{int(pins.group(1)) - len(unannotated)} of {pins.group(1)}"
+    settings["unannotated"] = unannotated
 
     workload = os.path.join(run, "activity", "run.log")
     run_log = read_text(workload)
@@ -297,9 +302,31 @@ def class_sums(power, classes):
     return sums, counts
 
 
+# spare cells by part
+def spare_parts(figures):
+    groups = {group: [0, [0.0] * 4] for group in ("flops", "gates", "ties")}
+    for name, group in figures.spares.items():
+        groups[group][0] += 1
+        for index in range(4):
+            groups[group][1][index] += figures.power[name][1][index]
+    flops, gates, ties = groups["flops"], groups["gates"], groups["ties"]
+    pins = "clock pin" if not figures.toggling else "clock and data pins"
+    parts = [(f"spare flops, internal ({pins})", flops[0], flops[1][0]),
+             ("spare flops, switching and leakage", flops[0], flops[1][1] + flops[1][2]),
+             ("spare gates, leakage", gates[0], gates[1][2]),
+             ("tie cells, leakage", ties[0], ties[1][2]),
+             ("spare gates and tie cells, internal and switching", gates[0] + ties[0],
+              gates[1][0] + gates[1][1] + ties[1][0] + ties[1][1])]
+    whole = class_sums(figures.power, figures.classes)[0]["spare cells"][3]
+    if abs(sum(watts for _, _, watts in parts) - whole) > 1e-12 + 1e-6 * whole:
+        raise InputError(f"{figures.run}: spare cell parts do not add up to the class")
+    return parts + [("total, class spare cells", len(figures.spares), whole)]
+
+
 # leakage by threshold voltage
 def leakage_by_flavour(figures):
     groups = {label: [0, 0.0] for label in [name for name, _ in FLAVOURS] + ["SRAM macros", "taps and fillers"]}
+    spares = {name: [0, 0.0] for name, _ in FLAVOURS}
     for name, (cell, values) in figures.power.items():
         label = figures.classes[name]
         if label not in ("SRAM macros", "taps and fillers"):
@@ -307,9 +334,16 @@ def leakage_by_flavour(figures):
             if len(found) != 1:
                 raise InputError(f"{name}: cell {cell} has no threshold voltage suffix (_L, _R or _SL)")
             label = found[0]
+            if name in figures.spares:
+                spares[label][0] += 1
+                spares[label][1] += values[2]
         groups[label][0] += 1
         groups[label][1] += values[2]
-    return groups
+    whole = sum(leakage for _, leakage in groups.values())
+    if abs(whole - figures.total[2]) > 1e-12 + 1e-6 * figures.total[2]:
+        raise InputError(f"{figures.run}: leakage by flavour {whole * 1e3:.6f} mW,"
+                         f" power table {figures.total[2] * 1e3:.6f} mW")
+    return groups, spares
 
 
 # core clock of the workload
@@ -472,6 +506,16 @@ def compare(before, after):
               + " and ".join(name for name, value in zip(("before", "after"), own) if value is None) + " run")
         print()
 
+    # spare cells
+    parts = [spare_parts(figures) for figures in (before, after)]
+    rows = []
+    for old, new in zip(*parts):
+        label = new[0] if old[0] == new[0] else f"{new[0]} (before: {old[0]})"
+        rows.append([label, old[1], new[1], mw(old[2]), mw(new[2]), difference(old[2] * 1e3, new[2] * 1e3),
+                     uw(old[2]), uw(new[2])])
+    table("spare cells by part, before and after", ["part", "before cells", "after cells", "before mW", "after mW",
+                                                     "difference", "before uW", "after uW"], rows)
+
     # leakage by threshold voltage
     suffixes = dict(FLAVOURS)
     rows = []
@@ -493,6 +537,10 @@ def compare(before, after):
         whole = sum(value[1] for value in figures.flavours.values()) * 1e3
         print(f"{name}: the run's own leakage " + (f"{own:.3f} mW, {whole - own:+.3f} mW against this table"
                                                    if own is not None else "is not in its report"))
+    for name, figures in (("before", before), ("after", after)):
+        print(f"{name}: spare cells among these: "
+              + ", ".join(f"{flavour} {count} ({leakage * 1e3:.3f} mW)"
+                          for flavour, (count, leakage) in figures.spare_flavours.items()))
     print()
 
     # core clock
@@ -545,6 +593,10 @@ def table(title, header, rows):
 
 def mw(value):
     return f"{value * 1e3:.3f}"
+
+
+def uw(value):
+    return f"{value * 1e6:.4g}"
 
 
 def share(part, whole):
@@ -677,7 +729,9 @@ def study(run, netlist):
     classes = {}
     for name, (cell, values) in power.items():
         found = kind(name)
-        if name in tree:
+        if name.startswith("spare_"):
+            classes[name] = "spare cells"
+        elif name in tree:
             classes[name] = "clock gates" if found == "gate" else "clock buffers and inverters"
         elif found == "register":
             classes[name] = "registers"
@@ -696,6 +750,41 @@ def study(run, netlist):
     total = [sum(values[index] for _, values in power.values()) for index in range(4)]
     if total[3] <= 0:
         raise InputError("the power table adds up to zero")
+
+    # totals against the run's report
+    figures = report.get("figures", {})
+    for index, key in enumerate(("internal_power_mw", "switching_power_mw", "leakage_power_mw")):
+        if key in figures and abs(figures[key] - total[index] * 1e3) > 1e-6 + 1e-9 * abs(figures[key]):
+            raise InputError(f"{report_path}: {key} {figures[key]:.6f}, the power table {total[index] * 1e3:.6f}")
+
+    # spare cells
+    spares = {}
+    in_use = []
+    for name, (cell, connections) in instances.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            raise InputError(f"{name}: no spare cell role (flop, flop_set_clear, tie_low, tie_high or g<n>)")
+        role = match.group(2)
+        group = SPARE_GROUPS.get(role, "gates")
+        library = cells[cell]
+        if group == "flops":
+            fits = library["kind"] == "register"
+        elif group == "ties":
+            functions = [library["pins"][pin]["function"] for pin in library["outputs"]]
+            fits = not library["inputs"] and functions == ["0" if role == "tie_low" else "1"]
+        else:
+            fits = library["kind"] in ("logic", "buffer", "inverter") and bool(library["inputs"])
+        if not fits:
+            raise InputError(f"{name}: {cell} is not a {role.replace('_', ' ')} spare cell")
+        spares[name] = group
+        if group != "ties" and any(pin in connections for pin in library["outputs"]):
+            in_use.append(name)
+    unread = [pin for pin in settings["unannotated"] if pin.replace("\\", "").rsplit("/", 1)[0] in spares]
+    if unread:
+        raise InputError(f"{run}/power/unannotated.txt: {len(unread)} pins of spare cells have no activity"
+                         f" ({', '.join(unread[:3])})")
 
     # SRAM enables
     macro_names = sorted(name for name in instances if kind(name) == "macro")
@@ -716,20 +805,30 @@ def study(run, netlist):
         if len(candidates) != 1:
             raise InputError(f"{name}: clock pin not found among {', '.join(sorted(connections))}")
         clocks[name] = candidates[0]
+    spare_pins = {}
+    for name, group in spares.items():
+        cell, connections = instances[name]
+        for pin in connections:
+            if group == "flops" and cells[cell]["pins"][pin]["direction"] == "input":
+                spare_pins[f"{name}.{pin}"] = cells[cell]["pins"][pin]["clock"]
     activity = read_activity(activity_path, {f"{name}.{pin}" for name, pin in enables.items()}
-                             | {f"{name}.{pin}" for name, pin in clocks.items()} | {"clk_core"})
+                             | {f"{name}.{pin}" for name, pin in clocks.items()} | {"clk_core"} | set(spare_pins))
     if "clk_core" not in activity:
         raise InputError(f"{activity_path}: no activity for clk_core")
     missing = sorted(f"{name}.{pin}" for name, pin in list(enables.items()) + list(clocks.items())
-                     if f"{name}.{pin}" not in activity)
+                     if f"{name}.{pin}" not in activity) + sorted(pin for pin in spare_pins if pin not in activity)
     if missing:
         raise InputError(f"{activity_path}: no activity for {', '.join(missing)}")
     core_hz = activity["clk_core"][0] / 2.0
 
+    # spare flops draw on their clock pins alone while their other inputs stay still
+    toggling = sorted(pin for pin, clock in spare_pins.items() if not clock and activity[pin][0] > 0)
+
     return SimpleNamespace(run=run, netlist=netlist, top=top, settings=settings, report=report, layout=layout,
                            power=power, instances=instances, kind=kind, clocked=clocked, below=below,
                            domain_of=domain_of, cone=cone, classes=classes, total=total, macro_names=macro_names,
-                           enables=enables, clocks=clocks, activity=activity, core_hz=core_hz)
+                           enables=enables, clocks=clocks, activity=activity, core_hz=core_hz, spares=spares,
+                           spare_pins=spare_pins, toggling=toggling, in_use=sorted(in_use))
 
 
 def main():
@@ -745,7 +844,7 @@ def main():
     before = study(*arguments.before) if arguments.before else None
     if before:
         for figures in (before, after):
-            figures.flavours = leakage_by_flavour(figures)
+            figures.flavours, figures.spare_flavours = leakage_by_flavour(figures)
             figures.clock = core_clock(figures)
             figures.drops = read_drops(figures.run, figures.report)
         if set(before.drops) != set(after.drops):
@@ -755,7 +854,7 @@ def main():
     power, instances, kind, classes, total = after.power, after.instances, after.kind, after.classes, after.total
     clocked, below, domain_of, cone = after.clocked, after.below, after.domain_of, after.cone
     macro_names, enables, clocks = after.macro_names, after.enables, after.clocks
-    activity, core_hz = after.activity, after.core_hz
+    activity, core_hz, spares = after.activity, after.core_hz, after.spares
 
     print(f"design {top}, run {os.path.abspath(arguments.run)}")
     print(f"netlist {os.path.abspath(arguments.netlist)}")
@@ -785,12 +884,30 @@ def main():
     table("power by class, mW", ["class", "cells", "internal", "switching", "leakage", "total", "share"], rows)
     print(f"hold buffers: buffers named {HOLD_NAME.pattern}; clock tree: buffers, inverters and clock gates "
           "between a clock port and a clock pin")
+    print("spare cells: instances named spare_<cluster>_<role>, whatever their kind")
     print("estimates: the SRAM figures come from typical-only macro views")
     figures = report.get("figures", {})
     if "power_mw" in figures:
         extra = figures["power_mw"] - total[3] * 1e3
         print(f"the run's own total: {figures['power_mw']:.3f} mW, {extra:+.3f} mW against this table"
               f" (SRAM figure {figures.get('macro_power_mw', float('nan')):.3f} mW against {macros[3] * 1e3:.3f} mW)")
+    print()
+
+    # spare cells
+    rows = [[label, count, mw(watts), uw(watts), share(watts, total[3])] for label, count, watts in spare_parts(after)]
+    table("spare cells by part", ["part", "cells", "mW", "uW", "share"], rows)
+    flops = [name for name, group in spares.items() if group == "flops"]
+    by_clock = Counter(domain_of[name] for name in flops)
+    listed = [port for port in DOMAIN_ORDER if port in by_clock] + sorted(set(by_clock) - set(DOMAIN_ORDER))
+    clusters = {SPARE_NAME.match(name).group(1) for name in spares}
+    print(f"spare cells: {len(spares)} in {len(clusters)} clusters; spare flops by clock: "
+          + (", ".join(f"{port} {by_clock[port]}" for port in listed) or "none"))
+    quiet = [pin for pin, clock in after.spare_pins.items() if not clock]
+    print(f"spare flop inputs other than the clock that toggle in the activity: {len(after.toggling)} of {len(quiet)}"
+          + (f" ({', '.join(after.toggling[:3])})" if after.toggling else ""))
+    print(f"spare flops and gates with a connected output: {len(after.in_use)}"
+          + (f" ({', '.join(after.in_use[:3])})" if after.in_use else ""))
+    print("the clock tree's power into the spare flops' clock pins stays in the clock tree classes")
     print()
 
     # SRAM table
@@ -863,6 +980,12 @@ def main():
         watts = values[3]
         if label == "taps and fillers":
             continue
+        if label == "spare cells":
+            column = "spare"
+            domain = domain_of[name] if spares[name] == "flops" else "(no clock)"
+            domain_power[domain][column] += watts
+            unit_power[unit_of(name)][column] += watts
+            continue
         if label in ("clock buffers and inverters", "clock gates"):
             column = "clock tree"
             domain_power[domain_of[name]][column] += watts
@@ -884,7 +1007,7 @@ def main():
         domain_power[domain][column] += watts
         unit_power[unit][column] += watts
 
-    columns = ["clock tree", "registers", "SRAM", "logic"]
+    columns = ["clock tree", "registers", "SRAM", "logic", "spare"]
 
     def rows_of(groups, first):
         listed = [key for key in first if key in groups] + sorted(key for key in groups if key not in first)
