@@ -373,13 +373,14 @@ signoff_run:
 	tail -40 build/signoff/$(DESIGN_TOP).log
 
 # CI, in this order: the function checks, the flow at full size through detailed routing with its
-# gate, the early sign-off of the placed design, the floorplan checks, and equivalence of the routed
-# netlist
+# gate, the early sign-off of the placed design, the floorplan and spare-cell checks, and equivalence
+# of the routed netlist
 ci:
 	$(MAKE) ci_function
 	$(MAKE) route check_route check_route_test
 	$(MAKE) ci_early
 	$(MAKE) check_floorplan check_floorplan_routed check_floorplan_test check_bumps_test
+	$(MAKE) spare_cells spare_cells_test CHECK_DEF=$(BUILD)/7_eco.def
 	$(MAKE) equiv
 
 CI_JOBS ?= 8

@@ -30,14 +30,15 @@ check_openroad = $(CHECK_RUN_ENV) $(1) openroad -no_init -no_splash -exit $(2)
 check_show = sed -n '/^$(1)/,$$p' $(2) | grep -v '^\[' || tail -20 $(2)
 
 .PHONY: own_checks own_checks_test gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_classes timing_851 \
-  gray_bus_test clock_tree_test slvt_share_test layers_test scan_shift_test xprop_reset_test timing_classes_test
+  gray_bus_test clock_tree_test slvt_share_test layers_test scan_shift_test xprop_reset_test timing_classes_test \
+  spare_cells spare_cells_test
 
 # one check at a time, each within its own thread limit
 .NOTPARALLEL: own_checks own_checks_test
 
-own_checks: gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_851 window_check mutants_check window_mutants
+own_checks: gray_bus clock_tree slvt_share layers spare_cells scan_shift xprop_reset timing_851 window_check mutants_check window_mutants
 
-own_checks_test: gray_bus_test clock_tree_test slvt_share_test layers_test scan_shift_test xprop_reset_test timing_classes_test
+own_checks_test: gray_bus_test clock_tree_test slvt_share_test layers_test spare_cells_test scan_shift_test xprop_reset_test timing_classes_test
 
 # parasitics of a routed layout, when the flow gives none
 $(CHECKS)/parasitics/%.spef: $(BUILD)/%.def scripts/extract.tcl scripts/checks_common.tcl
@@ -111,6 +112,12 @@ layers:
 	@$(call check_openroad,CHECK_DEF=$(CHECK_DEF) CHECK_BANDS=$(CHECK_BANDS),scripts/layers.tcl) > $(CHECKS)/layers/layers.log 2>&1; \
 	  status=$$?; $(call check_show,layers of,$(CHECKS)/layers/layers.log); exit $$status
 
+# spare clusters: counts, distances from the function cells, ties, scan and clocks
+spare_cells:
+	@mkdir -p $(CHECKS)/spare_cells
+	@$(call check_openroad,CHECK_DEF=$(CHECK_DEF),scripts/spare_cells.tcl) > $(CHECKS)/spare_cells/spare_cells.log 2>&1; \
+	  status=$$?; $(call check_show,spare_cells of,$(CHECKS)/spare_cells/spare_cells.log); exit $$status
+
 # the kit's RVT models, with copies named for the other thresholds, and the project's own models
 $(CHECKS)/models/cells.f: scripts/cell_models.py $(wildcard tb/models/*.sv)
 	python3 scripts/cell_models.py $(@D) $(wildcard tb/models/*.sv) > /dev/null
@@ -181,6 +188,36 @@ layers_test:
 	grep -q "^FAIL routing: signal and clock shapes above M7: 3 shapes of 2 nets" $(CHECKS)/tests/layers.log
 	grep -q "^FAIL M8 and M9: shapes of nets other than the supply: 3 shapes of 2 nets" $(CHECKS)/tests/layers.log
 	grep -q "^FAIL M7 bands: shapes of any net inside them: 4 shapes of 2 nets" $(CHECKS)/tests/layers.log
+
+spare_cells_test:
+	@mkdir -p $(CHECKS)/tests
+	! $(call check_openroad,CHECK_DEF=tests/cases/spare_cells/spare_faults.def,scripts/spare_cells.tcl) > $(CHECKS)/tests/spare_cells.log 2>&1
+	grep -q "^69 components, 2 macros, 8 function cells, 6 in the logic rows and 2 in the strips" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL full cluster spare_1 incomplete: no g1, .*, flop is SDFHx1_ASAP7_75t_L, not DFFHQNx1_ASAP7_75t_L, flop_set_clear placed" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL strip cluster spare_3 incomplete: no g6, no g7$$" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL clusters: 5 found, complete and fixed 2 full of [0-9]* cells and 1 strip of 9 cells" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL full clusters in the strips: 1 (spare_4 at 64.3 58.3)" $(CHECKS)/tests/spare_cells.log
+	grep -q "^pass strip clusters outside the strips: none" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL full clusters: 1 complete outside the strips, at least 85" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL strip clusters: 1 complete in the strips, at least 10" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL lane_h0: 0 clusters inside on rxclk_h0 and 1 on other clocks" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL OR2x2_ASAP7_75t_R (g9) in the logic rows: 32.8 um from u_far at 44.1 30.1 to spare_4_g9, limit 25.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL DFFHQNx1_ASAP7_75t_L (flop) on clk_core in the logic rows: 44.8 um from u_wide at 52.1 58.2 to spare_0_flop, limit 40.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^pass NOR2x2_ASAP7_75t_SL (g7) in the logic rows: 24.4 um from u_far at 44.1 30.1 to spare_0_g7, limit 25.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^pass INVx2_ASAP7_75t_R (g0) in the strips: 21.5 um from u_strip_far at 97.4 58.2 to spare_3_g0, limit 25.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL NOR2x2_ASAP7_75t_R (g6) in the strips: 29.7 um from u_strip_far at 97.4 58.2 to spare_4_g6, limit 25.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^pass AND2x2_ASAP7_75t_R (g8) in the strips: 37.8 um from u_strip_far at 97.4 58.2 to spare_4_g8, limit 75.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL DFFASRHQNx1_ASAP7_75t_L (flop_set_clear) on clk_core in the strips: 99.1 um from u_strip_far at 97.4 58.2 to spare_1_flop_set_clear, limit 75.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL spare inputs off their cluster's tie net: 3 of 103 (spare_0_g5 B on near_out driven by u_near" $(CHECKS)/tests/spare_cells.log
+	grep -q "^pass tie nets with loads outside their cluster: none" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL spare outputs with loads: 1 of 51 (spare_0_flop QN on scan_link)" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL spare pins on nets with an SI or SE pin or a scan port: 1 (spare_0_flop QN on scan_link)" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL spare scan flops: 1 (spare_1_flop SDFHx1_ASAP7_75t_L)" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL spare_0_flop_set_clear CLK: reaches ICGx1_ASAP7_75t_L u_gate, expected clk_core" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL spare_1_flop CLK: reaches port clk_core, expected rxclk_h0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^NOR2x2_ASAP7_75t_R  *g6  *clk_core  *0  *1  *25.9  *29.7$$" $(CHECKS)/tests/spare_cells.log
+	! $(call check_openroad,CHECK_DEF=tests/cases/spare_cells/missing.def,scripts/spare_cells.tcl) > $(CHECKS)/tests/spare_cells_missing.log 2>&1
+	grep -q "^FAIL layout: tests/cases/spare_cells/missing.def cannot be read" $(CHECKS)/tests/spare_cells_missing.log
 
 scan_shift_test: $(CHECKS)/models/cells.f
 	! ( $(call scan_shift_run,$(CHECKS)/tests/scan_shift,tests/cases/scan_shift/broken_chains.v,tests/cases/scan_shift/scan_order.txt,tests/cases/scan_shift/scan_chains.rpt) )
