@@ -50,16 +50,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the free height at x between the macros or core edges below and above y, each macro reaching
-# across the channels beside it
+# each macro's reach sideways: across a channel narrower than strip_bridge to the next macro beside
+# it, or to the core's edge, since such a channel holds no rows of its own
+set bridge [expr {$spare(strip_bridge) * $dbu}]
+set reaches {}
+foreach box $macro_boxes {
+  lassign $box left bottom right top
+  set west [expr {$left - [$core xMin]}]
+  set east [expr {[$core xMax] - $right}]
+  foreach other $macro_boxes {
+    lassign $other oleft obottom oright otop
+    if {$obottom >= $top || $otop <= $bottom} continue
+    if {$oright <= $left} { set west [expr {min($west, $left - $oright)}] }
+    if {$oleft >= $right} { set east [expr {min($east, $oleft - $right)}] }
+  }
+  lappend reaches [list [expr {$west < $bridge ? $left - $west : $left}] $bottom \
+    [expr {$east < $bridge ? $right + $east : $right}] $top]
+}
+
+# the free height at x between the macros or core edges below and above y, each macro with its reach
 proc free_height {x y} {
-  global macro_boxes core spare dbu
-  set bridge [expr {$spare(strip_bridge) * $dbu}]
+  global reaches core
   set below [$core yMin]
   set above [$core yMax]
-  foreach box $macro_boxes {
+  foreach box $reaches {
     lassign $box left bottom right top
-    if {$x < $left - $bridge || $x > $right + $bridge} continue
+    if {$x < $left || $x > $right} continue
     if {$top <= $y && $top > $below} { set below $top }
     if {$bottom >= $y && $bottom < $above} { set above $bottom }
   }
@@ -233,6 +249,25 @@ foreach name [lsort [array names region]] {
   }
 }
 
+# two clusters under the register port's pins, at a third and two thirds of their span, on its clock
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  if {![regexp $spare(register_ports) [$bterm getName]]} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend pin_xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+}
+set pin_left [tcl::mathfunc::min {*}$pin_xs]
+set pin_right [tcl::mathfunc::max {*}$pin_xs]
+for {set part 1} {$part <= $spare(register_clusters)} {incr part} {
+  set x [expr {$pin_left + $part * ($pin_right - $pin_left) / ($spare(register_clusters) + 1.0)}]
+  set y [expr {[$core yMax] - $spare(register_depth) * $dbu}]
+  set spot [cluster_place $x $y $region_boxes full]
+  if {$spot eq ""} { error "register port: no place for a spare cluster near [expr {$x / $dbu}] [expr {$y / $dbu}]" }
+  lappend clusters [list $number {*}$spot $spare(register_clock) register_port full]
+  make_cluster $number {*}$spot $spare(register_clock) full
+  incr number
+}
+
 # the grid over the rest of the core, outside the lane regions
 set pitch [expr {$spare(pitch) * $dbu}]
 set grid {}
@@ -250,25 +285,10 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr 
   }
 }
 
-# the two grid places nearest the register port's clock pin take its clock
-set pin_box [[lindex [[$block findBTerm $spare(register_clock)] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-set ranked [lsort -real -index 1 [lmap spot $grid {
-  list $spot [expr {hypot([lindex $spot 0] - $pin_x, [lindex $spot 1] - $pin_y)}]
-}]]
-set register_places [lmap entry [lrange $ranked 0 [expr {$spare(register_clusters) - 1}]] { lindex $entry 0 }]
-
 # the grid's places were taken as they were found; make_cluster takes them again
 foreach spot $grid {
-  set clock clk_core
-  set area core
-  if {$spot in $register_places} {
-    set clock $spare(register_clock)
-    set area register_port
-  }
-  lappend clusters [list $number {*}$spot $clock $area full]
-  make_cluster $number {*}$spot $clock full
+  lappend clusters [list $number {*}$spot clk_core core full]
+  make_cluster $number {*}$spot clk_core full
   incr number
 }
 

@@ -31,8 +31,8 @@ set spare(padding) 1
 
 # Rows in a gap narrower than this between macros, or between a macro and the core's edge, form a
 # strip: over the north macro row, between the LUN queue macros and above their columns. A macro
-# counts across a channel beside it up to 14 um wide, the narrowest span that keeps rows, so that
-# rows over the channels belong to the strip they cross.
+# reaches across a channel beside it narrower than 14 um, the narrowest span that keeps rows, to the
+# next macro or the core's edge, so that rows over the channels belong to the strip they cross.
 set spare(strip_height) 5.0
 set spare(strip_bridge) 14.0
 
@@ -44,12 +44,15 @@ set spare(strip_gates) 8
 set spare(pin_clearance) 6.0
 
 # how far a grid point may move to find two free rows
-set spare(search) 6.0
+set spare(search) 8.0
 
 # clusters of their own, with flops on the region's clock: each lane region, and the register port
+# under its pins, this far below the core's top edge in um
 set spare(lane_clusters) 2
 set spare(register_clusters) 2
 set spare(register_clock) clk_reg
+set spare(register_ports) {^(reg_|clk_reg$)}
+set spare(register_depth) 4.0
 
 # Bounds of the spare check, from every function cell in the logic rows: each gate kind within 25 um,
 # each flop kind on the cell's own clock within 40 um. From a cell in the strips, the strip clusters'
