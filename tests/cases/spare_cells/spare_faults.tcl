@@ -112,7 +112,10 @@ proc cluster {number left bottom pitch per_row roles clock} {
     }
   }
 }
-set strip_roles {tie_low g0 g1 g2 g3 g4 g5 g6 g7}
+set strip_roles [list tie_low]
+for {set index 0} {$index < $spare(strip_gates)} {incr index} {
+  lappend strip_roles g$index
+}
 cluster 2 60000 57240 800 5 $strip_roles ""
 cluster 3 75000 58050 800 4 [lrange $strip_roles 0 end-2] ""
 cluster 4 59500 58050 1000 $per_row [dict keys $cells] gated_clock
