@@ -609,3 +609,70 @@ Release 1.3, with the RTL changes that the timing trial called for, was then rev
      - The budget now derives the logic time, the class table gives its endpoints, the SLVT share and
        power name their runs, and SRAM figures are marked as estimates.
      - this section's runs
+
+Review of release 1.4
+=====================
+
+Release 1.4 adds spare cells to release 1.3's layout for later metal-only changes. Its plan, the
+specification's section Release 1.4, was reviewed by one reader who had no part in it and saw only
+the requirements and the plan. The reader worked cases where the spares meet the released design, in
+ordinary operation, at limits and mode changes, against the budgets, and in the metal-only change
+that they are for. It found power (about +0.3 mW against 8.5 mW of headroom), utilization, the
+static drop and the structure and electrical checks sound. Figures are from run ``record14`` unless a
+row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R21
+     - A distance check over every placed function cell counts the SRAM clock gates too. The gates of
+       LUN column 0 sit in the rows kept over the macros' clock pins, far from the open rows, so a
+       correct layout fails the 25 um bound, and clusters in those strips would take the rows that
+       the clock tree stage searches beside each pin.
+     - medium
+     - The bounds apply to the logic rows. The strips, rows in gaps under 5 um that cross channels
+       too narrow for rows, have small gate clusters at least 6 um from each SRAM clock pin and
+       bounds of their own (25 um to their kinds, 75 um to the rest). The first layout had no strip
+       clusters and failed the check at up to 71 um (run ``flow14a``).
+     - own check ``spare_cells`` on the final layout: strip kinds within 18.7 um, others within
+       71.0 um; its failing case in ``tests/cases/spare_cells``
+   * - R22
+     - A metal-only fix can neither resize nor change threshold, and release 1.1's fix needed 12
+       resized cells and 2 threshold swaps to close. At 769 ps, with +13.1 ps of worst slack, each hop
+       to a spare 16 to 25 um away costs about 15 to 20 ps at SS.
+     - medium
+     - Inverters, buffers, NAND2 and NOR2 at x2 with one of each pair SLVT. The spare trial rebuilt a
+       cone of 16 gates and two flops from spares within 17 um and changed the mix twice on the way
+       (two AO32 in place of the AO22).
+     - ``make spare_trial``: setup +67.7 ps at SS and hold +17.3 ps at FF on every touched path, run
+       record Spare trial
+   * - R23
+     - The lane regions' pointer and synchronizer flops clear asynchronously, but the lane clusters
+       held only plain flops, so a fixed pointer bit would not clear while its lane clock is stopped.
+     - medium
+     - Each full cluster holds one plain flop and one with asynchronous set and clear, tied inactive,
+       out of the chains.
+     - own check ``spare_cells``: both flop kinds on each lane clock within 17.3 um in its region
+   * - R24
+     - Release 1.3 had no SHA-256 record and ``make release`` took only 1.0, 1.1.1 and 1.2, so it could
+       not be rebuilt and compared, and the later metal-only change needs release 1.4 rebuilt the same
+       way.
+     - low
+     - ``make release RELEASE=1.3`` rebuilds commit f3e2550 with the record of run ``release13``, and
+       release 1.4 has the record of its release run.
+     - ``make release RELEASE=1.3``: every final DEF, netlist and SPEF equal to ``release13``'s, by hand
+       and again inside ``record14``
+   * - R25
+     - 100 clusters of 16 spares and two tie cells are 1,800 cells (1.85%), not 1,500, and the flops
+       on ``clk_core`` are fewer than 200 once the lane clusters take theirs.
+     - low
+     - The grid decides the count, and the specification gives it with the flops by clock: 108 full
+       and 16 strip clusters, 2,196 cells (2.2%), 196 spare flops on ``clk_core``. The sign-off
+       record of release 1.4 was written afresh.
+     - own check ``spare_cells`` counts; run ``record14``

@@ -9,6 +9,58 @@ controller on its east edge, and is set up over a register port on its north edg
 as its layout, abstract, netlist, parasitics, constraints of both modes, a timing model for each
 corner and its pin order.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's function with spare cells built into the layout, so that a later
+functional fix can be made in the metal and via layers alone. The chip can take it in place of
+release 1.3:
+
+- The abstract is release 1.3's byte for byte (``make check_abstract`` compares it with the abstract
+  of release 1.3 rebuilt from its commit). The bump points are ``signoff/bumps.toml`` unchanged.
+- The function at the ports and registers is release 1.3's, and the interface document is unchanged.
+- The netlist, SPEF, GDS, both SDC files and the three timing models are new, since the placement,
+  the clock trees and the repair are new. The scan chains keep their ports, lengths, parities and
+  end flops.
+- Setup in ``func`` at SS is +20.3 ps at 769 ps, and hold at least +13.8 ps at FF. Sign-off power in
+  the bench's ``workload`` run is 52.48 mW (release 1.3: 51.53 mW), and the static drop 1.01% on VDD
+  and 1.00% on VSS.
+- ``clk_core``'s mean arrival at the port registers is 276.1 ps at SS and 166.2 ps at FF (release
+  1.3: 276.7 ps and 168.4 ps).
+- The layout holds 124 clusters of spare cells, 2,196 cells named ``spare_<cluster>_<role>``. The
+  specification's section Release 1.4 gives the mix. The spares have no path to any port: every
+  input is tied, every output is open, and the spare flops are clocked but in no scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - where
+     - spare flops
+   * - 98 full
+     - on a 16 um grid over the logic rows
+     - 196 on ``clk_core``
+   * - 8 full
+     - two in each lane region
+     - 4 on each lane clock
+   * - 2 full
+     - under the register port's pins
+     - 4 on ``clk_reg``
+   * - 16 strip, gates only
+     - over the north macro row, over the LUN queue columns and between their macros
+     - none
+
+The placement stage writes every cluster with its place, clock and kind to
+``build/flow/reports/place/spares.rpt``, and ``make spare_cells`` reports each kind's count and reach
+on the final layout. The spare flops add 216 sinks to the clock trees, which the insertion and skew
+figures include. A fix that uses them keeps the base layers, and its stage script and sign-off
+configuration with a ``[frozen]`` table of the base layers are the next release's work.
+
+Earlier releases are rebuilt from their commits: ``make release RELEASE=1.3`` builds commit f3e2550
+through its final layout and views in ``build/release/1.3`` and compares every final DEF, netlist and
+SPEF with those of its sign-off run by SHA-256 (``runs/release_1.3.sha256``), and ``RELEASE=1.2``,
+``1.1.1`` and ``1.0`` do the same for commits 15ee0f8, 626424b and 088aba9.
+
 Release 1.3
 ===========
 

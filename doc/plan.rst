@@ -1122,6 +1122,171 @@ slower clock. ``make timing_851`` times the final layout and its parasitics at 8
 at SS and FF, and ``make workload_851`` runs the locked bench's ``workload`` and ``peak`` runs on the
 RTL at 0.851 ns. Sign-off itself runs every bench run at 0.769 ns.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's function, timing and abstract with spare cells built into the layout,
+so that a later functional fix can be made in the metal and via layers alone. Release 1.3 has no
+spares, so any change to it needs every mask again. The outline, pins, pin order, M7 bands, bump
+points and abstract are release 1.3's, and every target of release 1.3 stands, ``clk_core`` at
+769 ps and the timing at 851 ps included. The RTL, the bench and the function do not change.
+
+Count and mix
+-------------
+
+A fix that can be made in metal is a few gates to a few dozen, with a few flops. Release 1.1's
+functional change patched 719 cells and needed new base layers, but its kinds show what a fix of
+this design is built from: 200 inverters, 99 OR2, 49 AND2, 46 XOR2, 44 AO32, 24 NAND2, 18 NOR2,
+11 buffers, 5 XNOR2, 4 OAI22 and 4 plain flops, with wider AND, OR and AND-OR gates making up the
+rest. In the release 1.3 netlist the most used complex gate is the AO32 (10,458), and the most used
+small gates are the OR2 (2,297), the OAI22 (2,052), the NOR2 (1,623), the AND2 (1,295), the NAND2
+(981) and the XOR2 (about 500). A wider gate of a fix is built from two or three spares.
+
+A full cluster holds 17 spares and two tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - cell
+   * - inverter
+     - 2
+     - ``INVx2``, one RVT and one SLVT
+   * - buffer
+     - 2
+     - ``BUFx2``, one RVT and one SLVT
+   * - NAND2
+     - 2
+     - ``NAND2x2``, one RVT and one SLVT
+   * - NOR2
+     - 2
+     - ``NOR2x2``, one RVT and one SLVT
+   * - AND2, OR2, XOR2, XNOR2
+     - 1 each
+     - ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``XNOR2x2``, RVT
+   * - AO32
+     - 2
+     - ``AO32x1``, RVT
+   * - OAI22
+     - 1
+     - ``OAI22x1``, RVT
+   * - plain flop
+     - 1
+     - ``DFFHQNx1``, LVT, the flop that synthesis maps before scan
+   * - flop with asynchronous set and clear
+     - 1
+     - ``DFFASRHQNx1``, LVT, the kind of the Gray pointers and synchronizers
+   * - tie cells
+     - 2
+     - ``TIELOx1`` and ``TIEHIx1``
+
+A metal-only fix can neither resize a cell nor change its threshold, and release 1.1's fix needed 12
+resized cells and 2 threshold swaps to close. The inverters, buffers, NAND2 and NOR2, which carry
+most hops of a fix, therefore come at x2 and in both RVT and SLVT. The other gates are RVT, like
+most logic of the design. An AO32 with one input tied high is an AO22, the two-way select, and the
+spare trial found AO32 in most cones that a mix with an AO22 could not rebuild and four of them side
+by side in a bus select, so a cluster holds two AO32 and no AO22. The flop with set and clear serves
+a fix in a lane region, whose pointer and synchronizer flops must clear while the lane clock is
+stopped.
+
+Grid
+----
+
+Full clusters stand on a grid of 16 um over the rows that hold the function's logic, so that in open
+rows no cell is more than about 11 um from a cluster's centre. Where a grid point falls on a macro, a
+keep-out or a taken site, its cluster moves by at most 8 um to the nearest two free rows, or is left
+out. No cluster stands within 6 um of an SRAM clock pin, so the rows that the clock tree stage keeps
+for the SRAM gates stay free. The bounds are 25 um from every cell in the logic rows to a spare of
+each gate kind, and 40 um to a spare flop of each kind on the cell's own clock.
+
+Rows in a gap of less than 5 um between macros, or between a macro and the core's edge, form strips:
+over the north macro row, above the LUN queue columns and between their macros. A macro counts
+across a channel beside it that is narrower than 14 um, since such a channel keeps no rows of its
+own, so the rows over the LUN channels and between the open-task macros belong to the strip they
+cross. The strips hold the SRAM clock gates and the tree's buffers, and the LUN queue and open-task
+capture registers that the placer puts beside the macros' pins. Each strip gets a small cluster of
+the eight x2 inverters, buffers, NAND2 and NOR2 and a TIELO over its macro for every 16 um of the
+macro's width, with the same clearance from the clock pins. From a cell in a strip, those kinds must
+lie within 25 um and every other kind within 75 um, the distance from the corner over LUN column 0
+to the nearest full cluster in the logic rows.
+
+Each lane region holds two full clusters at a third and two thirds of its width, whose flops are on
+the lane's clock, and the register port two under its pins, 4 um below the core's top edge, on
+``clk_reg``. The flops of every other full cluster are on ``clk_core``. The grid, the strips, the
+clearance and the regions are computed in ``flow/spares.tcl`` from the core, the macros, their halos,
+the regions and the pins, and the kinds and bounds are in ``flow/settings/spares.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - where
+     - spare flops
+   * - 98 full
+     - on the grid
+     - 196 on ``clk_core``
+   * - 8 full
+     - two in each lane region
+     - 4 on each lane clock
+   * - 2 full
+     - under the register port's pins
+     - 4 on ``clk_reg``
+   * - 16 strip
+     - over the macros
+     - none
+
+That is 1,964 spares and 232 tie cells, 2,196 cells of 282 um2 in all (2.2% of the placed cells),
+and 496 of them are SLVT. The count is more than the 90 clusters first estimated, because the 8 um
+reach puts clusters into rows beside the macros that a 6 um reach left out, and the 6 um reach left
+cells 25.6 um from the nearest spare between the trace buffers and the open-task row (run
+``flow14d``).
+
+Connection
+----------
+
+Every spare input and each flop's data input is tied to its cluster's TIELO, and a flop's set and
+clear to its TIEHI. Outputs are left open. The flops take their domain's clock from the tree like any
+other register, so that a fix needs no clock wiring, and they are in no scan chain, because a chain
+would have to be rewired by the fix that uses them. Every spare flop is timed. The gates and tie
+cells carry dont_touch, so that repair neither removes nor resizes them, and their tie nets too, so
+that repair does not buffer them. The flops do not, because the tree builder stops on a dont_touch
+sink. The clusters are made after the first global placement, placed and fixed before the scan
+chains are stitched, and the timing-driven placement puts the function's cells around them. Their
+names are ``spare_<cluster>_<role>``.
+
+Effects
+-------
+
+The clock trees gain 216 sinks, which the clock-tree check counts like any register. The spares'
+clock pins and leakage were planned at about 0.4 mW, and run ``record14`` reads 0.34 mW at their
+pins and 0.22 mW more in the tree that feeds them (see the run record Power figures of release 1.4).
+Utilization rises from 71.5% to 72.3%. Release 1.4 is closed from placement on with release 1.3's
+margins and meets them without a change to the constraints or the repair settings.
+
+Spare trial
+-----------
+
+A spare 16 to 25 um away costs about 15 to 20 ps a hop at SS (an LVT NAND2x1 takes 13 ps into 1.4 fF
+and 28 ps into the 5.8 fF of 25 um of wire), against +13 ps of worst setup slack in release 1.3. The
+trial ``make spare_trial`` rebuilds one cone of about 15 gates and two flops of a ``clk_core`` unit
+from spares by metal-only edits on a copy of the routed database, and times it at SS and FF. A gate
+of the cone that also feeds other logic stays for that logic, and its spare drives a copy of the net
+that reaches only the cone, as a fix would leave shared logic in place. If the rebuilt cone cannot
+meet 769 ps, the grid or the mix changes, not the period. Its run record Spare trial gives the cone,
+the slack and the hops.
+
+Checks
+------
+
+``make spare_cells`` reads the final layout and reports, for each spare kind and each clock, the
+count and the largest distance from any function cell in the logic rows to the nearest spare of that
+kind, and the strips' figures against their own bounds. It fails above the bounds or below the
+planned counts, and when a spare is on a scan chain, an input or a set or clear is not on its tie
+net, or a spare flop is not on its region's clock. It runs in CI with the floorplan checks and in
+``make signoff``. Release 1.3 is rebuilt by ``make release RELEASE=1.3`` from its commit and compared
+with its release run by SHA-256, and release 1.4's abstract is compared with release 1.3's.
+
 Verification
 ============
 

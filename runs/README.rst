@@ -550,5 +550,114 @@ flow are in this folder.
      - 0 (no deck marker)
      - 15,274
      - ``release13.rst``, ``power_figures13.rst``
+   * - ``rebuild13``
+     - 32
+     - ``make release RELEASE=1.3``: release 1.3 rebuilt from f3e2550 to its final layout and views,
+       every final DEF, netlist and SPEF equal to ``release13``'s by SHA-256
+     - +13.1 (sign-off, ``release13``)
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 15,274
+     - ``release_1.3.sha256``
+   * - ``flow14a``
+     - 32
+     - full flow with 96 spare clusters (1,728 cells) on a 16 um grid; the spare check failed at up to
+       71 um in the strips
+     - +15.4
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,550
+     - ``flow14.rst``
+   * - ``s14a``
+     - 32
+     - sign-off of ``flow14a``: SIGNOFF PASS, record within 2%, power 52.44 mW
+     - +17.1 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     - 0
+     - 0 (no deck marker)
+     - 15,550
+     - ``flow14.rst``
+   * - ``flow14b``
+     - 32
+     - strip clusters and channel-crossing strips: 112 clusters, 1,872 cells; the spare trial found
+       AO32 in most cones that the mix could not rebuild
+     - +15.4
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,626
+     - ``flow14.rst``, ``spare_trial.rst``
+   * - ``flow14c``
+     - 32
+     - AO32 in place of AO22; the trial's fourth AO32 22 um away missed by 2.1 ps on a side path
+     - +16.2
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,550
+     - ``flow14.rst``, ``spare_trial.rst``
+   * - ``flow14d``
+     - 32
+     - two AO32 in each full cluster: 106 clusters, 1,854 cells; spare check 25.6 um between the trace
+       buffers and the open-task row, 44 um to a ``clk_core`` flop under the register port
+     - +16.6
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,647
+     - ``flow14.rst``
+   * - ``flow14e``
+     - 32
+     - channel-limited strips, register clusters of their own, 8 um reach: 124 clusters, 2,196 cells;
+       spare check and spare trial pass
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - ``flow14.rst``
+   * - ``flow14f``
+     - 32
+     - ``flow14e`` with eight threads: the same final DEF
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - ``flow14.rst``
+   * - ``spare_trial``
+     - 32
+     - a cone of 13 gates and 3 repair repeaters of ``u_correlator`` and two flops rebuilt from spares
+       by metal-only edits on a copy of ``flow14e``'s final database; every touched path setup +67.7
+       ps at SS, hold +17.3 ps at FF
+     - +20.3 (design)
+     - 0
+     - +14.2 (design)
+     - 0
+     - 0
+     - 15,572
+     - ``spare_trial.rst``
+   * - ``record14``
+     - 32
+     - ``make signoff SIGNOFF_ARGS=--record`` at 1288b81 with d626dc2's change in the tree:
+       figures written to ``signoff.csv``, release 1.3 rebuilt and its abstract equal, SIGNOFF PASS,
+       own checks passed, power 52.48 mW
+     - +20.3 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0 (no deck marker)
+     - 15,572
+     - ``power_figures14.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -1,16 +1,16 @@
 name,figure,value
 ufs_tracer,bench_line_rate_pct,100
 ufs_tracer,bench_words_per_cycle,0.9973
-ufs_tracer,cell_area_um2,15273.5
+ufs_tracer,cell_area_um2,15571.7
 ufs_tracer,core_area_um2,40007.1
 ufs_tracer,die_area_um2,40893.9
 ufs_tracer,excepted_endpoints,1636
 ufs_tracer,exceptions,14
-ufs_tracer,hold_slack_ns,0.013381
+ufs_tracer,hold_slack_ns,0.013755
 ufs_tracer,max_delays_ns,0.6
 ufs_tracer,period_ns,0.769
-ufs_tracer,power_mw,51.5347
-ufs_tracer,setup_slack_ns,0.013148
+ufs_tracer,power_mw,52.478
+ufs_tracer,setup_slack_ns,0.020254
 ufs_tracer,synth_cells,72971
 ufs_tracer,timed_endpoints,87980
-ufs_tracer,wire_length_um,739747
+ufs_tracer,wire_length_um,751485
