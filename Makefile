@@ -396,7 +396,7 @@ ci_early: $(BUILD)/5_place.odb
 # git archive in build/release/NAME/src, its own make there, and the SHA-256 of each final DEF, netlist
 # and SPEF, compared with those that the release's sign-off run gave. Release 1.0 is the released
 # layout alone; release 1.1.1 is that layout and the functional ECO on it; releases 1.2 and 1.3 are
-# the gated layout alone. The hand-off views are built too.
+# the gated layout alone, and release 1.4 that layout with its spare cells. The hand-off views are built too.
 RELEASE ?= 1.2
 RELEASE_COMMIT_1.0 := 088aba9
 RELEASE_TARGETS_1.0 := final views
@@ -410,6 +410,9 @@ RELEASE_FILES_1.2 := $(RELEASE_FILES_1.0)
 RELEASE_COMMIT_1.3 := f3e2550
 RELEASE_TARGETS_1.3 := final views
 RELEASE_FILES_1.3 := $(RELEASE_FILES_1.0)
+RELEASE_COMMIT_1.4 := d10f700
+RELEASE_TARGETS_1.4 := final views
+RELEASE_FILES_1.4 := $(RELEASE_FILES_1.0)
 RELEASE_DIR := build/release/$(RELEASE)
 
 release:

@@ -659,5 +659,39 @@ flow are in this folder.
      - 0 (no deck marker)
      - 15,572
      - ``power_figures14.rst``
+   * - ``release14``
+     - 32
+     - release sign-off with ``--release`` in a fresh clone of d10f700: power 52.48 mW, drop 1.01%
+       (VDD), release 1.3 rebuilt and its abstract equal, own checks passed; SIGNOFF PASS
+     - +20.3
+     - 0
+     - +13.8
+     - 0
+     - 0 (no deck marker)
+     - 15,572
+     - ``release14.rst``, ``power_figures14.rst``
+   * - ``rebuild14``
+     - 32
+     - ``make release RELEASE=1.4``: release 1.4 rebuilt from d10f700 to its final layout and views,
+       every final DEF, netlist and SPEF equal to ``release14``'s by SHA-256
+     - +20.3 (sign-off, ``release14``)
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 15,572
+     - ``release_1.4.sha256``
+   * - ``ci14``
+     - 32
+     - ``.ci/run`` in a fresh clone of d10f700 with an empty environment, seven CPUs beside the
+       release run: passed in 899 s, the spare check on the routed layout and its failing input among
+       the steps
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - this table
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
