@@ -693,5 +693,15 @@ flow are in this folder.
      - 0
      - 15,572
      - this table
+   * - ``ci14b``
+     - 32
+     - ``.ci/run`` in a fresh clone of 6b4b8b8 with an empty environment, eight CPUs: passed in 848 s
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - this table
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -89,7 +89,7 @@ d10f700:
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
 | thin margins: hold +13.8 ps at FF against the 10 ps goal, `clk_core` skew 56.3 ps of 60 ps by the own check (the latest sinks are a spare flop and the open-task write registers, 0.7 ps apart) | open | `runs/flow14.rst`, `runs/release14.rst` |
 | metal-only change with the spares: stage script and `[frozen]` table of the base layers | open | the next release's work; the spare trial's copy is not released |
-| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci14` on d10f700, 899 s on seven CPUs beside the release run |
+| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci14` on d10f700, 899 s on seven CPUs beside the release run; run `ci14b` on 6b4b8b8, the README's commit before this line, 848 s on eight CPUs |
 
 ## Layout of the repository
 
