@@ -112,10 +112,13 @@ layers:
 	@$(call check_openroad,CHECK_DEF=$(CHECK_DEF) CHECK_BANDS=$(CHECK_BANDS),scripts/layers.tcl) > $(CHECKS)/layers/layers.log 2>&1; \
 	  status=$$?; $(call check_show,layers of,$(CHECKS)/layers/layers.log); exit $$status
 
-# spare clusters: counts, distances from the function cells, ties, scan and clocks
+# Spare clusters: counts, distances from the function cells, ties, scan and clocks. A metal-only
+# change sets CHECK_SPARES_USED to the number of spare cells that its edit connects.
+CHECK_SPARES_USED ?= 0
+
 spare_cells:
 	@mkdir -p $(CHECKS)/spare_cells
-	@$(call check_openroad,CHECK_DEF=$(CHECK_DEF),scripts/spare_cells.tcl) > $(CHECKS)/spare_cells/spare_cells.log 2>&1; \
+	@$(call check_openroad,CHECK_DEF=$(CHECK_DEF) CHECK_SPARES_USED=$(CHECK_SPARES_USED),scripts/spare_cells.tcl) > $(CHECKS)/spare_cells/spare_cells.log 2>&1; \
 	  status=$$?; $(call check_show,spare_cells of,$(CHECKS)/spare_cells/spare_cells.log); exit $$status
 
 # the kit's RVT models, with copies named for the other thresholds, and the project's own models
@@ -202,20 +205,35 @@ spare_cells_test:
 	grep -q "^FAIL strip clusters: 1 complete in the strips, at least 10" $(CHECKS)/tests/spare_cells.log
 	grep -q "^FAIL lane_h0: 0 clusters inside on rxclk_h0 and 1 on other clocks" $(CHECKS)/tests/spare_cells.log
 	grep -q "^FAIL OR2x2_ASAP7_75t_R (g9) in the logic rows: 32.8 um from u_far at 44.1 30.1 to spare_4_g9, limit 25.0" $(CHECKS)/tests/spare_cells.log
-	grep -q "^FAIL DFFHQNx1_ASAP7_75t_L (flop) on clk_core in the logic rows: 44.8 um from u_wide at 52.1 58.2 to spare_0_flop, limit 40.0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL DFFHQNx1_ASAP7_75t_L (flop) on clk_core in the logic rows: no spare of the kind for u_near at 10.1 31.2" $(CHECKS)/tests/spare_cells.log
 	grep -q "^pass NOR2x2_ASAP7_75t_SL (g7) in the logic rows: 24.4 um from u_far at 44.1 30.1 to spare_0_g7, limit 25.0" $(CHECKS)/tests/spare_cells.log
 	grep -q "^pass INVx2_ASAP7_75t_R (g0) in the strips: 21.5 um from u_strip_far at 97.4 58.2 to spare_3_g0, limit 25.0" $(CHECKS)/tests/spare_cells.log
 	grep -q "^FAIL NOR2x2_ASAP7_75t_R (g6) in the strips: 29.7 um from u_strip_far at 97.4 58.2 to spare_4_g6, limit 25.0" $(CHECKS)/tests/spare_cells.log
 	grep -q "^pass AND2x2_ASAP7_75t_R (g8) in the strips: 37.8 um from u_strip_far at 97.4 58.2 to spare_4_g8, limit 75.0" $(CHECKS)/tests/spare_cells.log
 	grep -q "^FAIL DFFASRHQNx1_ASAP7_75t_L (flop_set_clear) on clk_core in the strips: 99.1 um from u_strip_far at 97.4 58.2 to spare_1_flop_set_clear, limit 75.0" $(CHECKS)/tests/spare_cells.log
-	grep -q "^FAIL spare inputs off their cluster's tie net: 3 of 103 (spare_0_g5 B on near_out driven by u_near" $(CHECKS)/tests/spare_cells.log
-	grep -q "^pass tie nets with loads outside their cluster: none" $(CHECKS)/tests/spare_cells.log
-	grep -q "^FAIL spare outputs with loads: 1 of 51 (spare_0_flop QN on scan_link)" $(CHECKS)/tests/spare_cells.log
-	grep -q "^FAIL spare pins on nets with an SI or SE pin or a scan port: 1 (spare_0_flop QN on scan_link)" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL used spares: 1 of 59 (spare_0_flop), at most 0" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL used spares with every input but the clock on a tie net: 1 (spare_0_flop)" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL used spare flops driving a scan net: 1 (spare_0_flop QN on scan_link)" $(CHECKS)/tests/spare_cells.log
+	grep -q "^FAIL unused spare inputs off their cluster's tie net: 3 of 102 (spare_0_g5 B on near_out driven by u_near" $(CHECKS)/tests/spare_cells.log
+	grep -q "^pass unused spare outputs not open: none of 50" $(CHECKS)/tests/spare_cells.log
 	grep -q "^FAIL spare scan flops: 1 (spare_1_flop SDFHx1_ASAP7_75t_L)" $(CHECKS)/tests/spare_cells.log
 	grep -q "^FAIL spare_0_flop_set_clear CLK: reaches ICGx1_ASAP7_75t_L u_gate, expected clk_core" $(CHECKS)/tests/spare_cells.log
 	grep -q "^FAIL spare_1_flop CLK: reaches port clk_core, expected rxclk_h0" $(CHECKS)/tests/spare_cells.log
 	grep -q "^NOR2x2_ASAP7_75t_R  *g6  *clk_core  *0  *1  *25.9  *29.7$$" $(CHECKS)/tests/spare_cells.log
+	! $(call check_openroad,CHECK_DEF=tests/cases/spare_cells/eco_spares.def CHECK_SPARES_USED=5,scripts/spare_cells.tcl) > $(CHECKS)/tests/spare_cells_eco.log 2>&1
+	grep -q "^pass used spares: 5 of 38 (spare_0_tie_low; spare_0_g2; spare_0_g4; spare_0_g5; spare_1_g4), at most 5" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^  spare_0_tie_low TIELOx1_ASAP7_75t_L: L drives spare_0_low to u_tied A$$" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^  spare_0_g2 BUFx2_ASAP7_75t_R: A on scan_hop_a; Y drives scan_hop_b, a scan net, to u_scan_b SI$$" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^FAIL used spare inputs unconnected: 1 (spare_1_g4 A)" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^FAIL used spares with every input but the clock on a tie net: 1 (spare_0_g5)" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^pass used spare flops driving a scan net: none" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^FAIL unused spare inputs off their cluster's tie net: 1 of 69 (spare_0_g3 A on chain_c driven by u_scan_b, not spare_0_low from spare_0_tie_low)" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^FAIL unused spare outputs not open: 1 of 30 (spare_1_g6 Y on stray_out)" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^FAIL unused spare pins on nets with an SI or SE pin or a scan port: 1 (spare_0_g3 A on chain_c)" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^pass unused spare flop clocks: 4 of 4 reach" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^FAIL BUFx2_ASAP7_75t_R (g2) in the logic rows: 57.5 um from u_scan_a at 8.7 31.8 to spare_1_g2, limit 25.0" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^pass BUFx2_ASAP7_75t_SL (g3) in the logic rows: 10.6 um from u_tied at 24.1 31.2 to spare_0_g3, limit 25.0" $(CHECKS)/tests/spare_cells_eco.log
+	grep -q "^BUFx2_ASAP7_75t_R  *g2  *clk_core  *1  *0  *57.5  *-$$" $(CHECKS)/tests/spare_cells_eco.log
 	! $(call check_openroad,CHECK_DEF=tests/cases/spare_cells/missing.def,scripts/spare_cells.tcl) > $(CHECKS)/tests/spare_cells_missing.log 2>&1
 	grep -q "^FAIL layout: tests/cases/spare_cells/missing.def cannot be read" $(CHECKS)/tests/spare_cells_missing.log
 

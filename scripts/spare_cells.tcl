@@ -300,6 +300,50 @@ if {$port ne "NULL" && [llength [$port getBPins]]} {
 check [expr {[llength $register] == $spare(register_clusters)}] \
   "$spare(register_clock) clusters: [llength $register], $spare(register_clusters) wanted[expr {[llength $places] ? " ([join $places {, }] from the port)" : ""}]"
 
+# A spare is used when its output drives a load: an input pin of another cell or an output port. A
+# tie cell is used when its net has a pin outside its own cluster. The rules on ties, open outputs,
+# scan nets and clocks apply to the unused spares, so a spare whose input has left its tie net while
+# its output is still open is a fault. The counts and distances below are those of the unused spares.
+set net_scan {}
+proc scan_net {net} {
+  set name [$net getName]
+  if {![dict exists $::net_scan $name]} {
+    set scan 0
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} { set scan 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {SI SE}} { set scan 1 }
+    }
+    dict set ::net_scan $name $scan
+  }
+  dict get $::net_scan $name
+}
+
+set used {}
+set spare_count 0
+dict for {number cluster} $clusters {
+  dict for {role inst} $cluster {
+    incr spare_count
+    set tie [expr {$role in {tie_low tie_high}}]
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      foreach pin [$net getITerms] {
+        set other [$pin getInst]
+        if {[$other getName] eq [$inst getName]} continue
+        if {$tie ? [string match spare_${number}_* [$other getName]] : [$pin isOutputSignal]} continue
+        lappend loads "[$other getName] [[$pin getMTerm] getName]"
+      }
+      foreach bterm [$net getBTerms] {
+        if {$tie || [$bterm getIoType] ne "INPUT"} { lappend loads "port [$bterm getName]" }
+      }
+    }
+    if {[llength $loads]} { dict set used [$inst getName] $loads }
+  }
+}
+
 # Spares of each kind, and flops of each kind on each clock, as flat lists {x y name ...}. The
 # gates count in any cluster of either kind, the flops by the clock that their own pin reaches. The
 # counts go by the cluster's kind and clock, the flops' by their own.
@@ -310,7 +354,7 @@ dict for {number cluster} $clusters {
   set kind [dict get $cluster_kind $number]
   dict for {role inst} $cluster {
     set master [[$inst getMaster] getName]
-    if {$master ne [dict get $roles $role]} continue
+    if {$master ne [dict get $roles $role] || [dict exists $used [$inst getName]]} continue
     if {$role in $flop_roles} {
       set own [lindex [dict get $flop_source $number $role] 0]
       dict incr spares_on $kind,$role,[expr {$own eq "" ? "untraced" : $own}]
@@ -440,36 +484,83 @@ foreach strip {0 1} {
 }
 if {!$strip_cells} { puts "no function cell in the strips" }
 
-# ties and chains: inputs on the cluster's own tie nets, outputs open, nothing on a scan net
+# used spares, each with the nets that it drives, their loads and its inputs
 puts ""
-puts "ties and chains"
-set net_scan {}
-proc scan_net {net} {
-  set name [$net getName]
-  if {![dict exists $::net_scan $name]} {
-    set scan 0
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} { set scan 1 }
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] in {SI SE}} { set scan 1 }
-    }
-    dict set ::net_scan $name $scan
+puts "used spares"
+proc tie_net {net} {
+  if {[llength [$net getBTerms]]} { return 0 }
+  set drivers [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }]
+  foreach driver $drivers {
+    if {![regexp {^TIE(LO|HI)} [[$driver getMaster] getName]]} { return 0 }
   }
-  dict get $::net_scan $name
+  expr {[llength $drivers] > 0}
 }
 
+set allowed [env_or CHECK_SPARES_USED 0]
+if {![string is digit -strict $allowed]} {
+  check 0 "CHECK_SPARES_USED: $allowed is not a count"
+  set allowed 0
+}
+set used_names {}
+set used_lines {}
+set unconnected {}
+set tied_only {}
+set scan_flops {}
+foreach number [lsort -integer [dict keys $clusters]] {
+  dict for {role inst} [dict get $clusters $number] {
+    set name [$inst getName]
+    if {![dict exists $used $name]} continue
+    lappend used_names $name
+    set parts {}
+    set inputs 0
+    set tied 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} continue
+        set scan [scan_net $net]
+        if {$scan && $role in $flop_roles} { lappend scan_flops "$name $pin on [$net getName]" }
+        lappend parts "$pin drives [$net getName][expr {$scan ? ", a scan net," : ""}] to [join [dict get $used $name] {, }]"
+      } elseif {$net eq "NULL"} {
+        lappend unconnected "$name $pin"
+        lappend parts "$pin unconnected"
+      } elseif {$pin eq "CLK" && $role in $flop_roles} {
+        lappend parts "CLK from [lindex [clock_source $iterm] 1]"
+      } else {
+        incr inputs
+        incr tied [tie_net $net]
+        lappend parts "$pin on [$net getName]"
+      }
+    }
+    if {$inputs && $tied == $inputs} { lappend tied_only $name }
+    lappend used_lines "  $name [[$inst getMaster] getName]: [join $parts {; }]"
+  }
+}
+check [expr {[llength $used_names] <= $allowed}] "used spares: [listed $used_names $spare_count], at most $allowed"
+foreach line $used_lines {
+  puts $line
+}
+check [expr {![llength $unconnected]}] "used spare inputs unconnected: [listed $unconnected]"
+check [expr {![llength $tied_only]}] "used spares with every input but the clock on a tie net: [listed $tied_only]"
+check [expr {![llength $scan_flops]}] "used spare flops driving a scan net: [listed $scan_flops]"
+
+# ties and chains of the unused spares: inputs on the cluster's own tie nets, outputs open, nothing
+# on a scan net
+puts ""
+puts "ties and chains"
 set inputs 0
 set outputs 0
 set wrong_inputs {}
-set loaded_outputs {}
-set tie_loads {}
+set driven_outputs {}
 set on_scan {}
 set scan_masters {}
 dict for {number cluster} $clusters {
   dict for {role inst} $cluster {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} { lappend scan_masters "[$inst getName] $master" }
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set pin [[$iterm getMTerm] getName]
@@ -477,19 +568,10 @@ dict for {number cluster} $clusters {
       set where "[$inst getName] $pin"
       if {$net ne "NULL" && [scan_net $net]} { lappend on_scan "$where on [$net getName]" }
       if {[$iterm isOutputSignal]} {
-        if {$role in {tie_low tie_high}} {
-          if {$net eq "NULL"} continue
-          set others [lmap load [$net getITerms] {
-            if {[$load isOutputSignal] || [string match spare_${number}_* [[$load getInst] getName]]} continue
-            list [[$load getInst] getName] [[$load getMTerm] getName]
-          }]
-          set others [concat $others [lmap bterm [$net getBTerms] { list port [$bterm getName] }]]
-          if {[llength $others]} { lappend tie_loads "[$net getName] of $where: [join [lrange $others 0 2] {, }]" }
-          continue
-        }
+        if {$role in {tie_low tie_high}} continue
         incr outputs
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-          lappend loaded_outputs "$where on [$net getName]"
+          lappend driven_outputs "$where on [$net getName]"
         }
         continue
       }
@@ -510,16 +592,16 @@ dict for {number cluster} $clusters {
     }
   }
 }
-check [expr {$inputs > 0 && ![llength $wrong_inputs]}] "spare inputs off their cluster's tie net: [listed $wrong_inputs $inputs]"
-check [expr {![llength $tie_loads]}] "tie nets with loads outside their cluster: [listed $tie_loads]"
-check [expr {$outputs > 0 && ![llength $loaded_outputs]}] "spare outputs with loads: [listed $loaded_outputs $outputs]"
-check [expr {![llength $on_scan]}] "spare pins on nets with an SI or SE pin or a scan port: [listed $on_scan]"
+check [expr {$inputs > 0 && ![llength $wrong_inputs]}] "unused spare inputs off their cluster's tie net: [listed $wrong_inputs $inputs]"
+check [expr {$outputs > 0 && ![llength $driven_outputs]}] "unused spare outputs not open: [listed $driven_outputs $outputs]"
+check [expr {![llength $on_scan]}] "unused spare pins on nets with an SI or SE pin or a scan port: [listed $on_scan]"
 check [expr {![llength $scan_masters]}] "spare scan flops: [listed $scan_masters]"
 
-# clocks: each flop reaches its cluster's expected clock port
+# clocks: each unused flop reaches its cluster's expected clock port
 puts ""
 puts "clocks"
 set traced 0
+set flops 0
 dict for {number sources} $flop_source {
   lassign [dict get $cluster_centre $number] x y
   set lane [lane_of $x $y]
@@ -531,6 +613,8 @@ dict for {number sources} $flop_source {
     set expected $core_clock
   }
   dict for {role source} $sources {
+    if {[dict exists $used spare_${number}_$role]} continue
+    incr flops
     lassign $source port reached
     if {$port eq $expected} {
       incr traced
@@ -539,10 +623,9 @@ dict for {number sources} $flop_source {
     }
   }
 }
-set flops [tcl::mathop::+ 0 {*}[lmap sources [dict values $flop_source] { dict size $sources }]]
-check [expr {$flops > 0 && $traced == $flops}] "spare flop clocks: $traced of $flops reach their expected port through buffers and inverters only"
+check [expr {$flops > 0 && $traced == $flops}] "unused spare flop clocks: $traced of $flops reach their expected port through buffers and inverters only"
 
-# one line per kind and clock: spares in full and strip clusters, and the worst distance from the
+# one line per kind and clock: unused spares in full and strip clusters, and the worst distance from the
 # cells of that region clock
 puts ""
 puts [format "%-26s %-15s %-10s %6s %6s %10s %10s" master role clock full strip logic_um strip_um]
