@@ -82,7 +82,7 @@ equiv:
 
 # Equivalence of the ECO's routed netlist with the patched RTL, in the same two proofs: the patched RTL
 # against its synthesized netlist, guided by that synthesis's inner stages, and that netlist against
-# the ECO's final netlist, whose unchanged cones come from the released synthesis.
+# the ECO's final netlist, which is the released layout's netlist with the metal-only edit.
 EQUIV_ECO_DIR = $(shell realpath -m build)/equiv_eco
 
 .PHONY: equiv_eco
@@ -102,3 +102,19 @@ equiv_eco:
 	$(call equiv_job,$(EQUIV_ECO_DIR)/layout,'in/synth.v','in/routed.v',)
 	cd $(EQUIV_ECO_DIR)/layout && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 	@tail -1 $(EQUIV_ECO_DIR)/layout/eqcheck.out
+
+# The ECO's final netlist against the released synthesis must fail, and only at registers that the
+# change gives a new next state, which shows that the change is in the layout. eqcheck's exit 1 is a
+# proven difference; 0 or any other code fails this target.
+EQUIV_RELEASE_DIR = $(shell realpath -m build)/equiv_eco_release
+
+.PHONY: equiv_eco_release
+equiv_eco_release:
+	rm -rf $(EQUIV_RELEASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_DIR)/in $(LOGS)
+	$(call drop_scan_out,$(SYNTH_NETLIST),$(EQUIV_RELEASE_DIR)/in/synth.v)
+	$(call drop_scan_out,$(ECO)/final.v,$(EQUIV_RELEASE_DIR)/in/routed.v)
+	$(call equiv_job,$(EQUIV_RELEASE_DIR),'in/synth.v','in/routed.v',)
+	cd $(EQUIV_RELEASE_DIR) && { $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+	@tail -1 $(EQUIV_RELEASE_DIR)/eqcheck.out
+	@test "$$(cat $(EQUIV_RELEASE_DIR)/status)" = 1 || { echo "equiv_eco_release: eqcheck ended with $$(cat $(EQUIV_RELEASE_DIR)/status), not a proven difference"; exit 1; }
