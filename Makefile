@@ -213,11 +213,12 @@ picture: $(BUILD)/8_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# A functional ECO on the released layout. The patches in eco/ go onto a copy of rtl/ and tb/, the copy
-# is synthesized, its cones are compared with the released netlist's, and the changed ones are patched
-# into the released final database, which is then repaired, routed, filled and streamed. Its files are
-# named apart from the flow's stages, so that no stage rule reaches them. The ECO's sign-off
-# configuration is signoff/$(DESIGN_TOP)_eco.toml with its [frozen] list in ECO_FROZEN.
+# A metal-only change on the released layout. The patches in eco/ go onto a copy of rtl/ and tb/, and
+# the copy is synthesized for equivalence and sign-off. The layout's edit is derived from the released
+# final database itself: the stage traces the open-task write-enable cone, ties the response bit's
+# input, builds the logic that it shares again from spare cells, and routes only the changed branches
+# below the held masks, with every other wire kept. Its files are named apart from the flow's stages,
+# so that no stage rule reaches them. The ECO's sign-off configuration is signoff/$(DESIGN_TOP)_eco.toml.
 ECO := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FILES := $(addprefix $(ECO)/src/,$(DESIGN_FILES))
@@ -229,9 +230,10 @@ ECO_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
 ECO_VIEWS := build/views_eco
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN_TOP),.lef .v .spef .gds _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
 
-.PHONY: eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco check_frozen_eco
-ECO_TARGETS := eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco check_frozen_eco
-ECO_FROZEN := signoff/$(DESIGN_TOP)_eco.frozen.toml
+.PHONY: eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco check_eco_edit
+ECO_TARGETS := eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco check_eco_edit
+ECO_REPORTS := $(ECO)/reports/eco_metal
+ECO_EDIT_GOAL := signoff/$(DESIGN_TOP)_eco.edit.toml
 
 ifeq ($(ECO_PATCHES),)
 $(ECO_TARGETS):
@@ -261,29 +263,32 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 	  $(SYNTH_TOOL) > $(LOGS)/eco_synth.log 2>&1 || { tail -20 $(LOGS)/eco_synth.log; exit 1; }
 	@sed -n 2,4p $(ECO)/reports/synth/results.rpt
 
-# The patch: the patched netlist's cones against the released final netlist. Repair in the released flow
-# rebuilt some cones and moved inverters, so the released synthesis no longer tells what a net of the
-# layout carries, and the layout's own netlist is compared.
-$(ECO)/patch.stamp: $(ECO)/synth.v $(BUILD)/8_final.odb FORCE
-	$(call stamp,$(BUILD)/8_final.v $(ECO)/synth.v $(BUILD)/8_final.def flow/eco_cones.py,)
+# The edit on a copy of the released final database, its wiring in four steps (the cut branches, a
+# scratch design with every other wire held, the router on the changed branches alone, and the splice),
+# the comparison of the held masks with the release, and the extraction and reports of the result.
+ECO_STAGE := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/eco_wires.py \
+  flow/settings/eco_metal.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/floorplan.tcl
 
-$(ECO)/patch.tcl: $(ECO)/patch.stamp
-	@mkdir -p $(ECO)/reports
-	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' \
-	  $(BUILD)/8_final.def > $(ECO)/instances.txt
-	python3 flow/eco_cones.py --old $(BUILD)/8_final.v --new $(ECO)/synth.v --instances $(ECO)/instances.txt \
-	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) --inserted 'scan_out*' --out $@ --report $(ECO)/reports/cones.rpt
-	@sed -n 1,8p $(ECO)/reports/cones.rpt
-
-$(ECO)/final.stamp: $(ECO)/patch.tcl $(BUILD)/8_final.odb FORCE
-	$(call stamp,$(ECO)/patch.tcl $(BUILD)/8_final.odb $(BUILD)/8_final.spef flow/eco_function.tcl \
-	  flow/settings/eco_function.tcl flow/settings/scan.tcl flow/settings/route.tcl flow/settings/finish.tcl \
-	  flow/settings/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
+$(ECO)/final.stamp: $(BUILD)/8_final.odb FORCE
+	$(call stamp,$(BUILD)/8_final.odb $(BUILD)/8_final.def $(ECO_STAGE) $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
 
 $(ECO)/final.odb: $(ECO)/final.stamp
-	FLOW_BUILD=$(ECO) ECO_START=$(BUILD)/8_final.odb ECO_START_SPEF=$(BUILD)/8_final.spef ECO_PATCH=$(ECO)/patch.tcl \
-	  $(PNR_TOOL) flow/eco_function.tcl > $(LOGS)/eco_function.log 2>&1 || { tail -20 $(LOGS)/eco_function.log; exit 1; }
-	@cat $(ECO)/reports/eco_function/summary.rpt $(ECO)/reports/eco_function/patch.rpt | grep -v '^swept\|^chain_position'
+	rm -rf $(ECO_REPORTS)
+	FLOW_BUILD=$(ECO) ECO_START=$(BUILD)/8_final.odb \
+	  $(PNR_TOOL) flow/eco_metal.tcl > $(LOGS)/eco_edit.log 2>&1 || { tail -20 $(LOGS)/eco_edit.log; exit 1; }
+	python3 flow/eco_wires.py prune --edit $(ECO_REPORTS)/edit.json --input $(ECO_REPORTS)/edit.def \
+	  --output $(ECO)/pruned.def --report $(ECO_REPORTS)/prune.rpt > $(LOGS)/eco_prune.log 2>&1 || { cat $(LOGS)/eco_prune.log; exit 1; }
+	python3 flow/eco_wires.py scratch --edit $(ECO_REPORTS)/edit.json --input $(ECO)/pruned.def --output $(ECO)/scratch.def
+	FLOW_BUILD=$(ECO) ECO_SCRATCH=$(ECO)/scratch.def ECO_SCRATCH_ROUTED=$(ECO)/scratch_routed.def \
+	  $(PNR_TOOL) flow/eco_metal_route.tcl > $(LOGS)/eco_route.log 2>&1 || { tail -20 $(LOGS)/eco_route.log; exit 1; }
+	python3 flow/eco_wires.py splice --edit $(ECO_REPORTS)/edit.json --input $(ECO)/pruned.def \
+	  --routed $(ECO)/scratch_routed.def --output $(ECO)/spliced.def --report $(ECO_REPORTS)/splice.rpt
+	python3 flow/eco_wires.py compare --edit $(ECO_REPORTS)/edit.json --start $(BUILD)/8_final.def \
+	  --result $(ECO)/spliced.def --report $(ECO_REPORTS)/compare.rpt
+	FLOW_BUILD=$(ECO) ECO_SPLICED=$(ECO)/spliced.def \
+	  $(PNR_TOOL) flow/eco_metal_finish.tcl > $(LOGS)/eco_finish.log 2>&1 || { tail -20 $(LOGS)/eco_finish.log; exit 1; }
+	@sed -n '/^entry/,/^pins moved/p' $(ECO_REPORTS)/edit.rpt
+	@cat $(ECO_REPORTS)/summary.rpt
 
 $(ECO)/final.gds: $(ECO)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(DESIGN_TOP) -rd def_file=$(ECO)/final.def \
@@ -295,12 +300,12 @@ equiv_eco: $(ECO)/final.odb
 # the ECO's routed layout through the route check, for CI
 eco_route: $(ECO)/final.odb
 check_route_eco: $(ECO)/final.odb
-	scripts/check_route $(ECO)/reports/eco_function/summary.rpt signoff/pending > $(LOGS)/check_route_eco.log 2>&1 || { grep FAIL $(LOGS)/check_route_eco.log; exit 1; }
+	scripts/check_route $(ECO_REPORTS)/summary.rpt signoff/pending > $(LOGS)/check_route_eco.log 2>&1 || { grep FAIL $(LOGS)/check_route_eco.log; exit 1; }
 	@tail -1 $(LOGS)/check_route_eco.log
 
 # the ECO keeps the grid, so its bump points are the committed ones, comments aside
 check_bumps_eco: $(ECO)/final.odb
-	grep -v '^#' $(ECO)/reports/eco_function/bumps.toml > $(ECO)/bumps_points.toml
+	grep -v '^#' $(ECO_REPORTS)/bumps.toml > $(ECO)/bumps_points.toml
 	grep -v '^#' $(BUMPS) > $(ECO)/bumps_committed.toml
 	scripts/check_bumps $(ECO)/bumps_points.toml $(ECO)/bumps_committed.toml
 
@@ -329,23 +334,30 @@ $(ECO_VIEWS)/timing_model.sdc: $(ECO_VIEWS)/$(DESIGN_TOP)_func.sdc
 $(ECO_VIEWS)/$(DESIGN_TOP)_%.lib: $(ECO)/final.odb $(ECO_VIEWS)/timing_model.sdc views/liberty.tcl
 	$(ECO_VIEW_ENV) VIEW_CORNER=$* $(PNR_TOOL) views/liberty.tcl > $(LOGS)/eco_views_liberty_$*.log 2>&1 || { tail -20 $(LOGS)/eco_views_liberty_$*.log; exit 1; }
 
-# the project's own checks on the ECO's final layout
-eco_checks: $(ECO)/final.odb $(ECO)/synth.v
-	$(MAKE) gray_bus clock_tree slvt_share layers scan_shift xprop_reset CHECKS=build/checks_eco \
-	  FINAL_DEF=$(ECO)/final.def FINAL_NETLIST=$(ECO)/final.v \
-	  FINAL_SPEF=$(ECO)/final.spef CHECK_SCAN_ORDER=$(ECO)/reports/eco_function/scan_order.txt \
-	  CHECK_SCAN_CHAINS=$(ECO)/reports/eco_function/scan_chains.rpt XPROP_NETLIST=$(ECO)/synth.v
+# The project's own checks on the ECO's final layout, as on the release's: the scan chains are the
+# release's, and the four-state reset runs on the patched synthesis. The spare check counts the spares
+# that the edit connects as used.
+ECO_CHECKS := build/checks_eco
+ECO_CHECK_VARIABLES = CHECKS=$(ECO_CHECKS) FINAL_DEF=$(ECO)/final.def FINAL_NETLIST=$(ECO)/final.v \
+  FINAL_SPEF=$(ECO)/final.spef XPROP_NETLIST=$(ECO)/synth.v
 
-# the ECO configuration's list of changed cells must be the one that the ECO gives
-check_frozen_eco: $(ECO)/final.odb
-	@cmp -s $(ECO)/reports/eco_function/frozen.toml $(ECO_FROZEN) || { \
-	  echo "FAIL frozen list: $(ECO_FROZEN) differs from $(ECO)/reports/eco_function/frozen.toml"; exit 1; }
-	@echo "pass frozen list: the committed copy is the ECO's"
+eco_checks: $(ECO)/final.odb $(ECO)/synth.v
+	$(MAKE) gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_851 $(ECO_CHECK_VARIABLES)
+	$(MAKE) spare_cells $(ECO_CHECK_VARIABLES) CHECK_SPARES_USED=$$(cat $(ECO_REPORTS)/spares_used.txt)
+	$(MAKE) window_netlist WINDOW_NETLIST=$(ECO)/final.v WINDOW_BUILD=build/window_tb_eco
+	$(MAKE) open_write_netlist OPEN_WRITE_NETLIST=$(ECO)/final.v
+
+# the goal on rerouted nets that the ECO's configuration includes must be the edit's
+check_eco_edit: $(ECO)/final.odb
+	@cmp -s $(ECO_REPORTS)/edit.toml $(ECO_EDIT_GOAL) || { diff -u $(ECO_EDIT_GOAL) $(ECO_REPORTS)/edit.toml; \
+	  echo "FAIL nets_rerouted: $(ECO_EDIT_GOAL) differs from the edit's"; exit 1; }
+	@echo "pass nets_rerouted: $(ECO_EDIT_GOAL) is the edit's"
 endif
 
 # Sign-off: every stage from the checkout to the GDS and views, release 1.3 rebuilt from its commit
-# with its abstract compared, the sign-off run, then the project's own checks on the final layout. A failed sign-off is remembered and fails the target once the own checks
-# have run.
+# with its abstract compared, the sign-off run of release 1.4, then its metal-only change with its own
+# configuration, and the project's own checks on both final layouts. A failed sign-off run is
+# remembered and fails the target once the own checks have run.
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CPUS ?= 0-13
@@ -358,8 +370,12 @@ OWN_CHECKS := own_checks
 own_checks: | signoff_run
 endif
 
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)_eco
+
 signoff: signoff_run $(OWN_CHECKS)
-	@test "$$(cat build/signoff/$(DESIGN_TOP).status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+	$(MAKE) eco_checks
+	@test "$$(cat build/signoff/$(DESIGN_TOP).status)" = 0 || { echo "signoff: the sign-off run of release 1.4 failed"; exit 1; }
+	@test "$$(cat build/signoff/$(DESIGN_TOP)_eco.status)" = 0 || { echo "signoff: the sign-off run of the metal-only change failed"; exit 1; }
 
 signoff_run:
 	$(MAKE) clean_flow
@@ -371,10 +387,14 @@ signoff_run:
 	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  > build/signoff/$(DESIGN_TOP).log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP).status )
 	tail -40 build/signoff/$(DESIGN_TOP).log
+	$(MAKE) eco eco_views check_bumps_eco check_eco_edit
+	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
+	  > build/signoff/$(DESIGN_TOP)_eco.log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP)_eco.status )
+	tail -40 build/signoff/$(DESIGN_TOP)_eco.log
 
 # CI, in this order: the function checks, the flow at full size through detailed routing with its
-# gate, the early sign-off of the placed design, the floorplan and spare-cell checks, and equivalence
-# of the routed netlist
+# gate, the early sign-off of the placed design, the floorplan and spare-cell checks, equivalence of
+# the routed netlist, and the metal-only change on the filled layout with its route check
 ci:
 	$(MAKE) ci_function
 	$(MAKE) route check_route check_route_test
@@ -382,6 +402,7 @@ ci:
 	$(MAKE) check_floorplan check_floorplan_routed check_floorplan_test check_bumps_test
 	$(MAKE) spare_cells spare_cells_test CHECK_DEF=$(BUILD)/7_eco.def
 	$(MAKE) equiv
+	$(MAKE) eco_route check_route_eco check_eco_edit
 
 CI_JOBS ?= 8
 
@@ -450,3 +471,7 @@ include scripts/spare_trial.mk
 # the window table's bench of tests/window: on the RTL, on the final netlist, and failing on the RTL
 # with the entry's write moved into a third cycle
 include tools/window.mk
+
+# the bench that watches the open-task table's writes (tests/open_write): on the patched RTL, on a
+# final netlist, and failing on release 1.4's
+include tools/open_write.mk
