@@ -43,15 +43,15 @@ jobs, so the times vary by about a third.
      - 2 tags, 2 window entries, 2 LUN slots, one event register per
        direction, at most 2 events between the event registers and the trace
        buffer
-     - 1,829,109
-     - 12,483,973
-     - 56 s
-     - 112 s
+     - 2,544,763
+     - 17,394,827
+     - 75 s
+     - 150 s
 
 Both pass with every cover reached. The tasks time includes the liveness
 pass. The pipeline model was also run once with three events allowed between
 the event registers and the trace buffer, which ``make model`` leaves out
-(see below). It passed with 30,210,436 states in 766 s on four threads.
+(see below). It passed with 44,687,277 states in 2,049 s on two threads.
 
 Task model
 ----------
@@ -134,15 +134,24 @@ latency table. The SRAM timing is that of the correlator RTL.
 
 SRAM reads fall on odd edges and writes on even edges. The open-task word
 holds open, slot valid, slot and the first-data seen flag. The open bits, the
-LUN slot bitmap and the window table are flops. Each operation carries the
-result that the rules give when applied in issue order. The model compares
-it with the match and selection in stage 4, with the merged open-task word
-in stage 6, with the flags in stage 7, and with every table whenever the
-pipeline is empty. Further assertions check that no SRAM port is used twice
-in a cycle, that records reach the trace buffer in issue order, that no
-search starts before the previous operation's cycle two, that round robin
-never passes over a waiting direction twice, and that no event waits more
-than three cycles.
+LUN slot bitmap and the window table are flops. From release 1.4.1 a
+response clears its tag's open bit but does not write the word. The rules
+likewise clear only the word's open field, so the word of a closed tag is
+stale in both.
+
+Each operation carries the result that the rules give when applied in issue
+order. The model compares it with the match and selection in stage 4, with
+the open bit in stage 6, with the merged open-task word in stage 6 when the
+tag is open, and with the flags in stage 7. Whenever the pipeline is empty it
+compares every window, LUN queue word and open bit, and the open-task words
+of the open tags. A closed tag's word is made undefined in stage 6, so that
+stage 7 fails on any read of it, and stage 7 asserts that an operation on a
+closed tag other than a command neither writes its word back nor frees a
+slot. A command writes every field of the word. Further assertions check that
+no SRAM port is used twice in a cycle, that records reach the trace buffer in
+issue order, that no search starts before the previous operation's cycle two,
+that round robin never passes over a waiting direction twice, and that no
+event waits more than three cycles.
 
 The model leaves out the following. Only LUN 0 is present, with no
 well-known LUN. Windows are two units long, RTTs ask for offset 0, data
@@ -160,9 +169,10 @@ With two events in flight the stage 5 comparison is never needed, because
 the write register still holds the earlier write in stage 6, and a variant
 without it passes. It is needed only when the operation in between writes
 another tag, which takes three events. In the three-event run the same
-variant fails on a command on tag A, a command on tag B and a DATA OUT on
-tag A in consecutive issue slots, so only that run checks it. It takes about
-13 minutes on four threads and is run by hand, with ``max_events`` set to 3.
+variant fails on a command on tag A, a command on tag B and a third
+operation on tag A (a command or a DATA OUT) in consecutive issue slots, so
+only that run checks it. It takes about 35 minutes on two threads and is run
+by hand, with ``max_events`` set to 3.
 
 Decisions
 ---------
@@ -186,6 +196,11 @@ stated in the specification.
   the LUN full. A command of one unit adds no collision to those of 0 and 2
   units, so it is left out.
 * A model unit is one block of data.
+* A response leaves its open-task word as it was (release 1.4.1), so the
+  pipeline model compares the open bits of all tags but the words of open
+  tags only. Compared in full, the table fails on that correct change, since
+  a command, its response and a drain leave the word's open field set while
+  the rules have closed the tag.
 
 Counterexamples
 ---------------
@@ -320,3 +335,15 @@ message given.
    * - pipeline
      - fixed priority to the host
      - round robin passed over a waiting side twice
+   * - pipeline
+     - DATA on a closed tag writes its word back
+     - closed tag's open-task word used by other than a command
+   * - pipeline
+     - a command keeps the first-data seen flag of its tag's word
+     - read of undefined value in word.data_seen
+   * - pipeline
+     - a response leaves the open bit set, no RTTs
+     - drained pipeline holds the sequential model's open-task table
+   * - pipeline
+     - as above, without that invariant
+     - open flag differs from the sequential model

@@ -263,7 +263,7 @@ begin
     if ref_task[t].has_slot then
       free_slot(ref_slot[ref_task[t].slot]);
     end;
-    close_word(ref_task[t]);
+    ref_task[t].open := false;
   end;
 end;
 
@@ -394,8 +394,13 @@ begin
     o.task_word := task_write.word;
   end;
   if late then
-    assert o.task_word = o.expect_task "open-task word seen differs from the sequential model";
-    assert o.open = o.task_word.open "open flag and open-task word disagree";
+    assert o.open = o.expect_task.open "open flag differs from the sequential model";
+    if o.open then
+      assert o.task_word = o.expect_task "open-task word seen differs from the sequential model";
+    else
+      -- a closed tag's word is stale, so any read of it past here is an error
+      undefine o.task_word;
+    end;
     undefine o.expect_task;
   end;
 end;
@@ -411,7 +416,7 @@ begin
   o.outcome.unexpected := e.kind != command & !o.open;
   o.outcome.untracked := o.outcome.untracked | (e.kind = data & o.outcome.unexpected);
   o.outcome.reused := e.kind = command & o.open;
-  o.writes_task := e.kind = command | (o.open & (e.kind = data | e.kind = response));
+  o.writes_task := e.kind = command | (o.open & e.kind = data);
   o.writes_rtt := e.kind = command | (o.open & e.kind = rtt);
   o.sets_slot := false;
   o.clears_slot := false;
@@ -446,7 +451,11 @@ begin
       o.clears_slot := true;
       o.old_slot := word.slot;
     end;
-    close_word(o.task_new);
+  end;
+
+  -- only a command, which rewrites all of it, may use a closed tag's word
+  if !o.open & e.kind != command then
+    assert !o.writes_task & !o.clears_slot "closed tag's open-task word used by other than a command";
   end;
 
   if o.writes_task then
@@ -800,7 +809,9 @@ invariant "drained pipeline holds the sequential model's windows"
   drained() -> window = ref_window;
 
 invariant "drained pipeline holds the sequential model's open-task table"
-  drained() -> task_sram = ref_task & forall t: tag_id do open_flag[t] = ref_task[t].open end;
+  drained() -> forall t: tag_id do
+    open_flag[t] = ref_task[t].open & (ref_task[t].open -> task_sram[t] = ref_task[t])
+  end;
 
 invariant "drained pipeline holds the sequential model's lun queue"
   drained() -> slot_sram = ref_slot & forall s: slot_id do occupied[s] = ref_slot[s].valid end;
