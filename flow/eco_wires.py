@@ -140,6 +140,23 @@ class Def:
             handle.write("\n".join(self.lines[self.nets_end:]))
 
 
+def supply_pins_last(lines):
+    """The PINS section with the supply pins after the signal pins, as the flow's database holds them, so
+    that views written from a database read from this DEF list the pins in the release's order."""
+    start = next(i for i, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END PINS"))
+    records = []
+    for line in lines[start + 1:end]:
+        if line.startswith("    - "):
+            records.append([])
+        if not records:
+            raise ValueError(f"unparsed line in PINS: {line!r}")
+        records[-1].append(line)
+    supply = [record for record in records if "+ SPECIAL" in record[0]]
+    signal = [record for record in records if "+ SPECIAL" not in record[0]]
+    return lines[:start + 1] + [line for record in signal + supply for line in record] + lines[end:]
+
+
 def node_key(layer, x, y):
     return (layer, x, y)
 
@@ -376,6 +393,7 @@ def command_splice(arguments):
         report.append(f"branch {target}: {len(added)} wiring elements, {length / 1000:.1f} um, on {' '.join(layers)}")
         existing = design.nets[target]
         nets[target] = existing.write(existing.elements + added)
+    design.lines = supply_pins_last(design.lines)
     design.write(arguments.output, nets=nets)
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
