@@ -103,9 +103,11 @@ equiv_eco:
 	cd $(EQUIV_ECO_DIR)/layout && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 	@tail -1 $(EQUIV_ECO_DIR)/layout/eqcheck.out
 
-# The ECO's final netlist against the released synthesis must fail, and only at registers that the
-# change gives a new next state, which shows that the change is in the layout. eqcheck's exit 1 is a
-# proven difference; 0 or any other code fails this target.
+# The ECO's final netlist against the released synthesis must fail, at the registers that the change
+# gives a new next state, which shows that the change is in the layout. Registers are paired by name
+# from the first frame, since the free pairing of the other proofs searches for a relation that the
+# changed registers do not have and ends undecided. eqcheck's exit 1 is a proven difference; 0 or
+# any other code fails this target.
 EQUIV_RELEASE_DIR = $(shell realpath -m build)/equiv_eco_release
 
 .PHONY: equiv_eco_release
@@ -115,6 +117,11 @@ equiv_eco_release:
 	$(call drop_scan_out,$(SYNTH_NETLIST),$(EQUIV_RELEASE_DIR)/in/synth.v)
 	$(call drop_scan_out,$(ECO)/final.v,$(EQUIV_RELEASE_DIR)/in/routed.v)
 	$(call equiv_job,$(EQUIV_RELEASE_DIR),'in/synth.v','in/routed.v',)
+	sed -i -e 's/^mode: replace$$/mode: strict/' -e '/^reset/d' $(EQUIV_RELEASE_DIR)/job.yaml
+	printf "%s\n" "registers: paired" "max_reported_differences: 1000" >> $(EQUIV_RELEASE_DIR)/job.yaml
 	cd $(EQUIV_RELEASE_DIR) && { $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
 	@tail -1 $(EQUIV_RELEASE_DIR)/eqcheck.out
 	@test "$$(cat $(EQUIV_RELEASE_DIR)/status)" = 1 || { echo "equiv_eco_release: eqcheck ended with $$(cat $(EQUIV_RELEASE_DIR)/status), not a proven difference"; exit 1; }
+	@python3 -c 'import json, re, collections; d = json.load(open("$(EQUIV_RELEASE_DIR)/report.json"))["diagnosis"]; \
+	  print("points that differ:", d["failing_found"]); \
+	  print(collections.Counter(re.sub(r"\[\d+\]|\$$.*", "", point["golden"]) for point in d["failing"]).most_common())'
