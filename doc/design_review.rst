@@ -378,9 +378,10 @@ final layouts are those of release 1.1.
        and a closed tag's entry is never read before a command rewrites it. The clearing write
        cannot be seen at any port, so a mutant that drops it survives.
      - low
-     - None in this release, which changes no RTL. The write is one SRAM access a response, and is
-       listed for the power release.
-     - ``errors`` (a tag after its response); survivor listed
+     - None in release 1.1.1, which changes no RTL. Closed by release 1.4.1, which drops the write by a
+       metal-only change (rows R26 to R30).
+     - ``errors`` (a tag after its response); survivor listed in 1.1.1; from 1.4.1 the bench case
+       ``tests/open_write``, which fails on release 1.4's final netlist
    * - F6
      - A run of data pairs outside a frame counted one framing error, while the specification listed
        each such pair as one, up to one a cycle. The decoder drops pairs up to the next ``SOF`` or
@@ -676,3 +677,76 @@ row names another.
        and 16 strip clusters, 2,196 cells (2.2%), 196 spare flops on ``clk_core``. The sign-off
        record of release 1.4 was written afresh.
      - own check ``spare_cells`` counts; run ``record14``
+
+Review of release 1.4.1
+=======================
+
+Release 1.4.1 drops the open-task table's clearing write on a response (row F5) by a metal-only change
+on release 1.4's layout. Its plan, the specification's section Release 1.4.1, was reviewed by one
+reader who had no part in it and saw only the requirements and the plan. The reader worked cases
+where the change meets the released design, in ordinary operation, at limits, errors and mode
+changes, and against the budgets. It found the function sound: every reader of an open-task word is
+qualified by the open flag in flops, a command rewrites all twelve fields, the write register keeps
+the bypasses equal to the SRAM, and a response and a command on one tag two or four cycles apart, the
+reset sweep, resets in mid-traffic, scan shift, CRC-error records, responses to closed tags and the
+register port are unaffected. Figures are from run ``record141`` unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R26
+     - Dropping the response term changes the next state of about 20 endpoints (the task chip enables,
+       write enable, address, late bypass and clock-gate enables). Copying resynthesized cones, as
+       release 1.1 did, brings in the issue side of the address and enable cones, 100 gates or more,
+       of kinds (OA332, OA331, AND4) that no spare rebuilds, and release 1.1's cone script counts the
+       216 spare flops as removed registers.
+     - high
+     - The edit is derived from the final netlist: the stage script traces the cone of 243 gates back
+       to the update stage's registers, moves the response bit's one input (an AO21 of the cone) to
+       the tie-high net 9.4 um away, and builds the three gates that it shares with a record flag again
+       from spares 7 to 10 um away. No cone comparison takes part.
+     - ``make eco``: the edit's report; ``[frozen]`` with no cell added, removed, moved or resized
+   * - R27
+     - The correlator's pipeline model compares the whole open-task SRAM with the sequential model when
+       drained. With the write removed, a command, its response and a drain leave the word's open field
+       set while the sequential model cleared it, so the invariant fails on a correct change.
+     - medium
+     - A response leaves the word in the pipeline and in the sequential model, apart from the open
+       field in the rules. The drained invariant compares every open flag and the words of open tags
+       only; a closed tag's word is made undefined in stage 6, so that any read of it fails, and stage 7
+       asserts that only a command uses it. The unchanged model fails on the change alone, with the
+       row's command, response and drain.
+     - ``make model``: pipeline 2,544,763 states in 75 s; each changed assertion seen to fail on a bad
+       variant (model document)
+   * - R28
+     - The locked limits hold no hold goal, power goal or 769 ps period. An ECO configuration with the
+       limits alone passes a layout with +4.8 ps of hold at FF, as the spare trial's first routing gave.
+     - medium
+     - Release 1.4's settings and its three goals stand once in ``signoff/ufs_tracer.common.toml``,
+       which both configurations include. The main configuration was seen to judge the same items with
+       the same figures before and after the split.
+     - the ECO's sign-off run: goals ``hold_slack_ns``, ``power_mw`` and ``period_clk_core_ns``
+   * - R29
+     - Fakerams block M1 to M4, so over a macro row M6 is the only horizontal layer. A touched net with
+       a shape on M6 or M7 loses its V5 and V6 cuts when it is routed again whole, and cannot be routed
+       below M6 across a macro row.
+     - medium
+     - Changed nets keep their wiring, and only the changed branch is cut or added, on M2 to M5, in a
+       scratch design that holds every other wire. A cut branch on V5 or above is rejected, and the
+       held layers are compared with release 1.4 before the result is written. Of the 10 changed nets,
+       ``net2287`` runs on M6 over its trunk and keeps it: its cut branch lay on M2, V1 and V2.
+     - ``[frozen]`` layers V5 to V9 and base layers in the ECO's sign-off run; the edit's layer list
+   * - R30
+     - A hold miss on a scan hop is mended with a spare buffer in series, but the released spare check
+       fails any spare pin on a net with a scan input, so a correct ECO layout fails ``make signoff``.
+     - low
+     - The tie, open-output, clock and scan rules apply to unused spares; used spares are listed with
+       their nets and their number is bounded by the edit's. This edit met hold without a spare buffer.
+     - own check ``spare_cells`` on the ECO layout, and its failing case with an unused spare on a scan
+       net in ``tests/cases/spare_cells``

@@ -9,6 +9,55 @@ controller on its east edge, and is set up over a register port on its north edg
 as its layout, abstract, netlist, parasitics, constraints of both modes, a timing model for each
 corner and its pin order.
 
+Release 1.4.1
+=============
+
+Release 1.4.1 is release 1.4 with one change made in the metal and via layers alone: a ``RESPONSE``
+no longer writes its tag's open-task entry, which no port could see (the specification's sections
+Open-task table and Release 1.4.1). The chip can take it in place of release 1.4, and the masks of
+release 1.4 from V5 up are reused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.4.1
+   * - base layers (wells, implants, active, poly, contacts, fill cells)
+     - release 1.4's: no cell added, removed, moved, resized or swapped in threshold
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - new: 10 nets changed, with 60 um of wire added and the short branches to 11 moved pins cut
+   * - V5, M6, V6, M7, V7, M8, V8, M9, V9
+     - release 1.4's, held: the top's M7 and the power grid are unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4.1
+   * - LEF abstract, pin order, M7 bands, bump points (``signoff/bumps.toml``)
+     - unchanged, the LEF byte for byte
+   * - netlist, SPEF, GDS
+     - new: three spare gates of cluster 71 take part in the logic, and one gate input is tied high
+   * - SDC of both modes
+     - unchanged, byte for byte
+   * - timing models (SS, TT, FF)
+     - written anew from the new netlist and parasitics; no port path is touched, and the values
+       differ from release 1.4's only in the sixth digit (run ``eco141b``)
+
+- The function at the ports and registers is release 1.4's, and the interface document is unchanged:
+  the entry that a response leaves is never read before the tag's next command rewrites it.
+- Setup in ``func`` at SS is +20.3 ps at 769 ps and hold +13.8 ps at FF, as in release 1.4, and the
+  worst paths through a changed net keep +78.4 ps of setup and +28.8 ps of hold. Sign-off power in
+  the bench's ``workload`` run is 52.47 mW (release 1.4: 52.48 mW), and the static drop 1.01% on VDD
+  and 1.00% on VSS.
+- Four spare cells are used (``spare_71_g1``, ``spare_71_g8``, ``spare_71_g10`` and the tie cell
+  ``spare_71_tie_high``), and the other 2,192 stay as release 1.4 left them, every input tied and every
+  output open. ``make spare_cells`` on the ECO's layout lists the used ones with their nets.
+
+``make eco`` builds release 1.4.1 from release 1.4's final database in ``build/eco``, and
+``make eco_views`` writes its views into ``build/views_eco``. ``make signoff`` runs release 1.4's
+sign-off configuration and then the ECO's, ``signoff/ufs_tracer_eco.toml``.
+
 Release 1.4
 ===========
 

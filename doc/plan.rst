@@ -360,6 +360,15 @@ A read of a tag whose write is still in the pipeline is served from the pipeline
 SRAM. Both directions can touch one tag in adjacent issue slots. Each macro's reads fall on one cycle
 parity and its writes on the other.
 
+From release 1.4.1 a RESPONSE no longer writes the entry. It clears the tag's open flag in flops,
+and the entry stays as the tag's last write left it, with its own open field still set. No reader
+sees the stale entry. The next COMMAND on the tag writes all twelve fields of the entry, and every
+record field and table update that reads the entry (the LUN queue slot to free, the bytes, the
+first-data time, the time since the command and the CDB byte) is qualified by the open flag from
+flops. The entry's own open field is never read. The open-task write register keeps the last write
+made to the table, so a read served from it equals the SRAM's word for that tag. A RESPONSE now
+changes neither the SRAM nor the register, so the two stay equal.
+
 LUN queue mirrors
 -----------------
 
@@ -813,10 +822,10 @@ Release 1.1 changed one function after the layout was frozen: the control-frame 
 decoder (see Frame decoder). The RTL, bench and constraints of release 1.0 stayed as they were, and
 the change was an ECO on the released final database, with the RTL and bench changes as patches in
 ``eco/`` that ``make`` applied to a copy of ``rtl/`` and ``tb/`` in the build folder. Release 1.2
-folds the patches into ``rtl/`` and ``tb/``, and release 1.1's function is the RTL of record. The ECO
-stage stays as the block's method for its next functional ECO, which this section describes:
-``make eco`` applies the patches that ``eco/`` holds, and says so when it holds none. Releases 1.0
-and 1.1.1 are rebuilt from their commits by ``make release RELEASE=1.0`` or ``RELEASE=1.1.1``.
+folds the patches into ``rtl/`` and ``tb/``, and release 1.1's function is the RTL of record. This
+section describes that ECO stage, a base-layer change. Release 1.4.1 replaced it with a metal-only
+stage (see Release 1.4.1), and its scripts stand in release 1.1.1's commit. Releases 1.0 and 1.1.1
+are rebuilt from their commits by ``make release RELEASE=1.0`` or ``RELEASE=1.1.1``.
 
 The patched copy is synthesized with the release's synthesis script. Synthesis is flat, so a small
 change of the source draws most gates anew, and the patch is found by cone, not by gate name.
@@ -1286,6 +1295,113 @@ planned counts, and when a spare is on a scan chain, an input or a set or clear 
 net, or a spare flop is not on its region's clock. It runs in CI with the floorplan checks and in
 ``make signoff``. Release 1.3 is rebuilt by ``make release RELEASE=1.3`` from its commit and compared
 with its release run by SHA-256, and release 1.4's abstract is compared with release 1.3's.
+
+Release 1.4.1
+=============
+
+Release 1.4.1 is the first change made in the metal and via layers alone. Release 1.4's base
+layers, cells, places, fill, pins, outline and clock trees stand, the masks from V5 up are reused,
+and only the wiring of the changed nets differs. Its content is review row F5: a ``RESPONSE`` no
+longer writes its tag's open-task entry, which no port could see (see Open-task table). The write
+enable of the open-task table becomes a ``COMMAND``, or a data UPIU of an open tag. Every target of
+release 1.4 stands, ``clk_core`` at 769 ps and the timing at 851 ps among them.
+
+The function change is a patch in ``eco/`` against release 1.4's RTL, which stays in ``rtl/`` so
+that ``make`` still rebuilds release 1.4's database. ``make eco`` applies it to a copy, synthesizes
+the copy for equivalence and sign-off, and runs the stage script on a copy of release 1.4's final
+database.
+
+Netlist edit
+------------
+
+The edit is derived from release 1.4's final netlist, not copied from a new synthesis, since after
+repair few cones of the layout match a new synthesis. ``flow/eco_metal.tcl`` finds each object by
+query:
+
+#. The write-enable cone is traced from the ``ce_in`` and ``we_in`` pins of the four open-task macros
+   back to their registers (``task_ce``, ``task_we``), and from those registers' data inputs back to
+   the update stage's registers ``stage_valid[5]``, ``update_kind`` and ``update_open``.
+#. The response bit (``update_kind[1]``) is followed through buffers and inverters to the one gate
+   input where it enters the cone. That input is moved to the nearest tie net whose value stands for
+   no response, counting the inversions on the way.
+#. Every net after that gate is sorted by the registers that it reaches: registers whose next state
+   follows the write enable (``task_ce``, ``task_we``, ``task_address``, ``task_write_valid``,
+   ``task_write_data``, ``task_write_tag``, ``task_bypass_late`` and the clock gates that clock only
+   them), other registers, or both. A gate whose output reaches both is shared. It keeps the write
+   registers, and a copy of it on the nearest free spare of a kind that gives its function takes the
+   loads that lead elsewhere, with the response bit still on its input.
+
+A spare gives a gate's function with its other inputs tied to its cluster's tie nets: an AO32 with A3
+and B2 high is an AO21, an AO32 with B1 and B2 low an AND3, an OAI22 with B2 low an OAI21. A spare is
+free when every input is on a tie net and its output is open. No cell is added, removed, moved,
+resized or swapped in threshold, and a gate that falls out of use keeps its place with its inputs on
+the nearest tie net. A timing miss is met by another choice of spares or by a spare buffer.
+
+On release 1.4 the cone holds 243 gates. The response bit enters it at one input of an AO21 whose
+output, through an AND2 and an inverter, also reaches one bit of the record's flags, so those three
+gates are shared and are built again from three spares of cluster 71, 7 to 10 um away. The edit
+moves 14 pins and changes the pins of 10 nets.
+
+Wiring
+------
+
+The masks from V5 up (V5, M6, V6, M7, V7, M8, V8, M9, V9) are held, so that the top's M7 and the
+power grid's masks are reused. Every net whose pins did not change keeps its wiring, and a changed net
+keeps its wiring too, with only the branch that changed cut or added on M1 to M5. ``flow/eco_wires.py``
+does this in four steps:
+
+#. Cut: a net that lost a pin drops the wiring that leads only to it. Leaves of its wire graph that lie
+   on no remaining pin are cut back until every leaf lies on one. An edit point whose cut branch has a
+   shape on V5 or above is rejected.
+#. Scratch design: a DEF in which every wire within 30 um of a changed pin is a special wire, which the
+   router keeps out of, and each changed net is a signal net of the new pins and the nearest pin that
+   it already had. A changed net's own wiring stays as its own special wires, so the branch may touch
+   it.
+#. The router on the scratch design, on M2 to M5 only. The router moves neighbouring wires and clock
+   trunks when it is left free, so no other net is open to it.
+#. Splice and compare: the routed branches are added to the changed nets' wiring in the DEF with the
+   cut branches, and every net's wiring on V5 and up, the supply wiring and every net that the edit did
+   not touch are compared with release 1.4 before the result is written.
+
+The result is then read as a whole, checked with the router's rules around the changed nets,
+extracted, timed, streamed, and its views are written. Fill is release 1.4's.
+
+Checks and sign-off
+-------------------
+
+The ECO has its own configuration, ``signoff/ufs_tracer_eco.toml``, with the locked limits, the
+patched RTL as the design and its synthesis as ``files.synth``. Release 1.4's own settings and goals
+(modes, port budgets, SRAM models, inserted scan ports, crossings, power mode, hold of at least 10 ps,
+power of at most 60 mW and ``clk_core`` at 769 ps) stand once in ``signoff/ufs_tracer.common.toml``,
+which both configurations include. Its ``[frozen]`` table starts from release 1.4's final DEF and
+keeps base layers, ports, pins, pin order, outline and clock tree, and holds the masks from V5 up.
+Its goals are ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` of zero, and
+``nets_rerouted`` no more than the nets whose pins the edit changed, which the stage script writes and
+``make`` compares with ``signoff/ufs_tracer_eco.edit.toml``.
+
+Equivalence proves the patched RTL against its synthesis, and that synthesis against the ECO's final
+netlist. A proof of the ECO's final netlist against release 1.4's synthesis fails (``make
+equiv_eco_release``), which shows that the change is in the layout.
+
+The project's own checks run on the ECO's layout as on release 1.4's. The spare check applies its
+tie, open-output, clock and scan rules to unused spares. A spare is used when its output drives a
+load, and a tie cell when its net reaches a pin outside its cluster. Used spares are listed with the
+nets that they drive and their loads, and their number may not exceed the edit's. A used spare with every
+input but its clock on a tie net, with an open input, or a used spare flop that drives a scan net, is
+a fault. A spare buffer in series on a scan hop is allowed. Counts and reach are reported for the
+unused spares.
+
+The bench case ``tests/open_write`` watches the open-task macros' chip and write enables and fails on
+any write that this specification does not call for. It fails on release 1.4's final netlist and on the
+unpatched RTL, and passes on the patched RTL and on release 1.4.1's final netlist.
+
+Limits of the method
+--------------------
+
+Only a fix that maps onto the clusters' kinds within reach can be made this way. A fix that needs a
+new clock gate, an SRAM port, a resized driver or more than a few flops in one place is a base-layer
+change, as review rows C11 and E1 would be. The edit script takes one entry point of one signal; a fix
+that enters a cone at several points, or that changes a register's clock, needs a new script.
 
 Verification
 ============

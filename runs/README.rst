@@ -703,5 +703,74 @@ flow are in this folder.
      - 0
      - 15,572
      - this table
+   * - ``eco141``
+     - 32
+     - ``make eco``: release 1.4.1's metal-only edit on release 1.4's final database, 3 spares and a
+       tie cell used, 10 nets changed, 60 um of wire on M2 to M5, held layers and untouched nets equal;
+       the same files twice, on CPUs 0-3 and 10-13
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0 (router rules round the changed nets)
+     - 15,572
+     - ``eco141.rst``
+   * - ``eco141b``
+     - 32
+     - ``make eco eco_views`` after the splice put the supply pins last: final DEF and netlist equal to
+       ``eco141``'s, LEF abstract equal to release 1.4's
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - ``eco141.rst``
+   * - ``logic141``
+     - 32
+     - ``signoff run signoff/ufs_tracer_eco.toml --only logic`` on ``eco141``: size, structure, equiv,
+       frozen, crossings and rtl passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,572
+     - this table
+   * - ``equiv141``
+     - 32
+     - ``make equiv_eco``: the patched RTL against its synthesis and that against the ECO's final netlist,
+       both proved in 56 s; ``make equiv_eco_release``: against release 1.4's synthesis undecided after
+       648 s with free registers, and a proven difference at 270 open-task write points in 5 s with
+       registers paired by name
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,572
+     - ``record141.rst``
+   * - ``checks141``
+     - 32
+     - ``make eco_checks`` on ``eco141``: every own check passed, 4 spares used as the edit gives, the
+       open-task write bench passing on the ECO's netlist
+     - +87.4 (851 ps)
+     - 0
+     - +14.2 (851 ps)
+     - 0
+     - 0
+     - 15,572
+     - ``record141.rst``
+   * - ``record141``
+     - 32
+     - ``signoff run signoff/ufs_tracer_eco.toml --record`` on ``eco141``: figures written to
+       ``signoff.csv``, ``[frozen]`` 0 changes, goals 11 of 11, power 52.47 mW, SIGNOFF PASS
+     - +20.3 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0 (no deck marker)
+     - 15,572
+     - ``record141.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
