@@ -387,7 +387,7 @@ signoff_run:
 	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  > build/signoff/$(DESIGN_TOP).log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP).status )
 	tail -40 build/signoff/$(DESIGN_TOP).log
-	$(MAKE) eco eco_views check_bumps_eco check_eco_edit
+	$(MAKE) eco_sources eco_synth eco eco_views check_bumps_eco check_eco_edit
 	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
 	  > build/signoff/$(DESIGN_TOP)_eco.log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP)_eco.status )
 	tail -40 build/signoff/$(DESIGN_TOP)_eco.log
