@@ -772,5 +772,40 @@ flow are in this folder.
      - 0 (no deck marker)
      - 15,572
      - ``record141.rst``
+   * - ``open_write141``
+     - 32
+     - ``make open_write_check``: the open-task write bench passes on the patched RTL and on ``eco141``'s
+       netlist (108 writes, none by a response) and fails, as it must, on release 1.4's final netlist
+       and on the unpatched RTL (48 response writes)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,572
+     - ``tests/open_write/README.rst``
+   * - ``mutants141``
+     - 32
+     - ``make mutants_check window_mutants`` on ``record141``'s draw: survivors 28 and 35 fail the counter
+       bench, survivor 10 the window-table bench, 26 stays
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,572
+     - ``record141.rst``
+   * - ``ci141``
+     - 32
+     - ``.ci/run`` in a fresh clone of c7a89bd with an empty environment, seven CPUs beside the release
+       run: passed in 985 s; the metal-only stage's final DEF equal to ``eco141``'s and the filled
+       layout to ``release14``'s
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - this table
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

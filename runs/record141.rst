@@ -23,10 +23,12 @@ CPUs 0-7. It wrote the configuration's 15 figures to ``signoff.csv`` under ``ufs
 each of V5, M6, V6, M7, V7, M8, V8, M9 and V9. The goals read 0 cells added, removed, moved and
 resized, 10 nets rerouted against the edit's 10, hold +13.8 ps, power 52.47 mW and the period
 0.769 ns. The mutants were drawn afresh on the patched RTL: 26 of 30 caught (86.7%, bar 85%), 20 of 20
-in control logic. The survivors are 10 (an RTT history write bit, which the window-table bench
-catches), 26 (the h2d header counter's carry stuck at 0) and 28 (the d2h header counter's carry
-inverted), which the counter bench of ``tests/mutants`` reaches at 123,392 headers, and one more of
-those counters. Coverage is 100% of lines and 471 of 473 branches, as in release 1.4. Release 1.4's
+in control logic. The survivors are release 1.4's four: 10 (an RTT history write bit), 26 and 35 (carries
+of the h2d counters) and 28 (a carry of the d2h header counter). Run ``mutants141`` ran the extra
+benches on this draw: the counter bench of ``tests/mutants`` fails 28 at 123,392 headers ("d2h UPIU
+headers released (0160h) reads 254464") and 35 at 384 resynchronizations, and the window-table bench
+fails 10 on a tag's second RTT window. Survivor 26 needs 4,194,304 overflows and stays, as in
+release 1.4. Coverage is 100% of lines and 471 of 473 branches, as in release 1.4. Release 1.4's
 response-write mutant (row F5) has no code left to mutate.
 
 Release 1.4 against 1.4.1

@@ -12,7 +12,8 @@ core clock, taken from hand-written SystemVerilog to GDS with its own Tcl flow d
 The picture shows the floorplan of the final layout: the 16 SRAM macros (filled where mirrored, with a
 mark in the corner of the pin edge), the four lane regions with their cells along the south edge, the
 six M7 bands kept for the top's DRAM bus, the spare cell clusters in red, and the pins on each edge.
-`make picture` draws it from the final DEF.
+`make picture` drew it from the final DEF of run `record14`, release 1.4's layout, which release 1.4.1
+keeps but for 60 um of wire on M2 to M5 round cluster 71.
 
 This is release 1.4.1, a change of release 1.4 made in the metal and via layers alone: a response no
 longer writes its tag's entry in the open-task table, a write that no port could see. The edit is
@@ -93,7 +94,7 @@ What is closed and what stays open at release 1.4.1, with figures from runs `rec
 | a deskew branch that cannot be reached | open | review row F7 |
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
 | thin margins: hold +13.8 ps at FF against the 10 ps goal, `clk_core` skew 56.3 ps of 60 ps by the own check | open | unchanged from release 1.4 (`runs/release14.rst`) |
-| CI, `.ci/run` in a fresh clone with an empty environment | open at this commit | the metal-only stage and its route check joined CI here; the run on this commit is recorded after it |
+| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci141` on c7a89bd, 985 s on seven CPUs beside the release run, the metal-only stage, its route check and its goal on rerouted nets among the steps |
 
 ## Layout of the repository
 
