@@ -807,5 +807,42 @@ flow are in this folder.
      - 0
      - 15,572
      - this table
+   * - ``bench141``
+     - 32
+     - the locked bench's twelve runs built with the simulator on the patched RTL at 0.769 ns, and
+       ``workload`` and ``peak`` at 0.851 ns: every run passed, line rate 100.00% and 0.9973 merged words
+       per cycle; release 1.4's RTL gave the same logs but for the simulator's closing lines
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
+   * - ``release141``
+     - 32
+     - release sign-off with ``--release`` in a fresh clone of c7a89bd: release 1.4 rebuilt equal to
+       ``release14``, release 1.3 rebuilt and its abstract equal, SIGNOFF PASS on release 1.4's
+       configuration and on the ECO's (``[frozen]`` 0 changes, goals 11 of 11, record 17 of 17), own
+       checks passed on both layouts; 107 minutes
+     - +20.3
+     - 0
+     - +13.8
+     - 0
+     - 0 (no deck marker)
+     - 15,572
+     - ``release141.rst``
+   * - ``rebuild141``
+     - 32
+     - ``make release RELEASE=1.4.1``: commit c7a89bd rebuilt to release 1.4's final layout, the
+       metal-only change and both sets of views, every final DEF, netlist and SPEF equal to
+       ``release141``'s by SHA-256
+     - +20.3 (sign-off, ``release141``)
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 15,572
+     - ``release_1.4.1.sha256``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

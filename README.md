@@ -28,64 +28,68 @@ and abstract with 124 clusters of spare cells (2,196 cells) for such changes; re
 pins, pin order, M7 bands, abstract and bump points are release 1.3's. Releases 1.0, 1.1.1, 1.2, 1.3
 and 1.4 are rebuilt from their commits by `make release`.
 
-The sign-off run `record141` of the ECO's configuration, `signoff/ufs_tracer_eco.toml`, gave SIGNOFF
-PASS with its `[frozen]` table and goals, and wrote its figures; release 1.4's own configuration
-passed in run `release14`. The project's own checks passed on the ECO's layout (run `checks141`).
-The table gives each target against the figure that these runs measured. The chip team's reference
-is `doc/integration.rst`, whose first section lists the changed masks and views, and
-`tools/README.rst` names the tools and which step each runs.
+The release run `release141`, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+c7a89bd, rebuilt release 1.4 and its views (final databases equal to its release run's), rebuilt
+release 1.3 from its commit and found its abstract equal, gave SIGNOFF PASS on release 1.4's
+configuration, applied the metal-only change, and gave SIGNOFF PASS on the ECO's configuration,
+`signoff/ufs_tracer_eco.toml`, with its `[frozen]` table and goals and nothing open. The project's own
+checks passed on both final layouts. A run with `--record` of its own (`record141`) wrote the ECO's
+figures beforehand. The table gives each target against the figure that the release run measured.
+The commits after c7a89bd change only this file, the release and run records and the Makefile's
+release table. The chip team's reference is `doc/integration.rst`, whose first section lists the
+changed masks and views, and `tools/README.rst` names the tools and which step each runs.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| `clk_core` period, `func` | at most 0.769 ns by the goal (1.3 GHz) | 0.769 ns in the constraints and every bench run | `record141` |
-| setup slack, `func` and `shift`, SS, TT, FF with 5% OCV | 0 or more | +20.3 ps (`func`, SS), +101.3 ps (`shift`, SS), TNS 0, as release 1.4; +78.4 ps on the worst path through a changed net (flow's extraction) | `record141`, `eco141` |
-| hold slack, both modes, every corner | 0 or more, and 10 ps by the goal | +13.8 ps (FF), +21.2 ps (TT), +32.9 ps (SS); +28.8 ps at FF through a changed net | `record141`, `eco141` |
-| setup and hold at the chip's 1.175 GHz (851 ps), both modes, SS and FF | 0 or more | setup +87.4 ps (SS), hold +14.2 ps (FF), both modes | own check `timing_851` in `checks141` |
-| metal-only change: cells added, removed, moved, resized | 0 by the goals | 0, 0, 0, 0 | `record141`, `[frozen]` |
-| metal-only change: base layers, pins, pin order, outline, clock tree, masks V5 to V9 | unchanged by `[frozen]` | 0 changes on each; LEF abstract equal to release 1.4's | `record141`, `eco141b` |
-| metal-only change: nets rerouted | at most the edit's 10 by the goal | 10, with 60 um of wire added on M2 to M5 | `record141`, `eco141` |
-| sign-off power in the bench's workload at 0.769 ns, SRAMs at 2 mW | at most 60 mW by the goal | 52.47 mW (release 1.4: 52.48 mW; 36 fewer open-task accesses) | `record141`, `runs/record141.rst` |
-| `clk_core` insertion delay and skew | 380 ps, 60 ps | 327.5 ps, 56.3 ps (own check at SS, over every register, the 196 spare flops and the 16 SRAM clock pins); sign-off: mean latency 276.1 ps | `record141`, own check `clock_tree` |
-| lane clock insertion delay and skew | 380 ps, 60 ps | 84.4 to 85.9 ps, at most 4.4 ps | own check `clock_tree` in `checks141` |
+| `clk_core` period, `func` | at most 0.769 ns by the goal (1.3 GHz) | 0.769 ns in the constraints and every bench run | `release141` |
+| setup slack, `func` and `shift`, SS, TT, FF with 5% OCV | 0 or more | +20.3 ps (`func`, SS), +101.3 ps (`shift`, SS), TNS 0, as release 1.4; +78.4 ps on the worst path through a changed net (flow's extraction) | `release141`, `eco141` |
+| hold slack, both modes, every corner | 0 or more, and 10 ps by the goal | +13.8 ps (FF), +21.2 ps (TT), +32.9 ps (SS); +28.8 ps at FF through a changed net | `release141`, `eco141` |
+| setup and hold at the chip's 1.175 GHz (851 ps), both modes, SS and FF | 0 or more | setup +87.4 ps (SS), hold +14.2 ps (FF), both modes | own check `timing_851` in `release141` |
+| metal-only change: cells added, removed, moved, resized | 0 by the goals | 0, 0, 0, 0 | `release141`, `[frozen]` |
+| metal-only change: base layers, pins, pin order, outline, clock tree, masks V5 to V9 | unchanged by `[frozen]` | 0 changes on each; LEF abstract equal to release 1.4's | `release141`, `eco141b` |
+| metal-only change: nets rerouted | at most the edit's 10 by the goal | 10, with 60 um of wire added on M2 to M5 | `release141`, `eco141` |
+| sign-off power in the bench's workload at 0.769 ns, SRAMs at 2 mW | at most 60 mW by the goal | 52.47 mW (release 1.4: 52.48 mW; 36 fewer open-task accesses) | `release141`, `runs/record141.rst` |
+| `clk_core` insertion delay and skew | 380 ps, 60 ps | 327.5 ps, 56.3 ps (own check at SS, over every register, the 196 spare flops and the 16 SRAM clock pins); sign-off: mean latency 276.1 ps | `release141`, own check `clock_tree` |
+| lane clock insertion delay and skew | 380 ps, 60 ps | 84.4 to 85.9 ps, at most 4.4 ps | own check `clock_tree` in `release141` |
 | clock transition at the clock gates and SRAM clock pins, SS | the libraries' limits (320 ps, 227 ps) | 73.7 ps, 33.1 ps | own check `clock_tree`; sign-off `electrical` |
-| Gray buses: launch to first synchronizer, bit-to-bit spread, SS and FF | 600 ps, 100 ps | 168.7 ps and 64.3 ps at SS, 83.7 ps and 28.5 ps at FF | own check `gray_bus` in `checks141` |
-| static IR drop per rail, SRAMs at 2 mW | 3% | 1.01% on VDD (7.1 mV), 1.00% on VSS (7.0 mV), at 52.47 mW | `record141` |
-| SLVT share of cells | 25% | 3.1% (3,044 of 98,909 cells, 496 of them spares) | own check `slvt_share` in `checks141` |
-| spare cells: used ones, and count, reach, ties, chains and clocks of the rest | the specification's sections Release 1.4 and 1.4.1 | 4 used (3 gates and a tie cell of cluster 71, as the edit says); the rest within 16.9 um and 17.3 um of the logic rows, 18.7 um and 71.0 um in the strips, every input tied, none on a chain | own check `spare_cells` in `checks141` |
-| no open-task write on a response | the specification's section Open-task table | bench `tests/open_write`: 0 response writes in 108 on the patched RTL and on the ECO's netlist; fails on release 1.4's netlist (48 response writes) | `make open_write_check` in `checks141` |
+| Gray buses: launch to first synchronizer, bit-to-bit spread, SS and FF | 600 ps, 100 ps | 168.7 ps and 64.3 ps at SS, 83.7 ps and 28.5 ps at FF | own check `gray_bus` in `release141` |
+| static IR drop per rail, SRAMs at 2 mW | 3% | 1.01% on VDD (7.1 mV), 1.00% on VSS (7.0 mV), at 52.47 mW | `release141` |
+| SLVT share of cells | 25% | 3.1% (3,044 of 98,909 cells, 496 of them spares) | own check `slvt_share` in `release141` |
+| spare cells: used ones, and count, reach, ties, chains and clocks of the rest | the specification's sections Release 1.4 and 1.4.1 | 4 used (3 gates and a tie cell of cluster 71, as the edit says); the rest within 16.9 um and 17.3 um of the logic rows, 18.7 um and 71.0 um in the strips, every input tied, none on a chain | own check `spare_cells` in `release141` |
+| no open-task write on a response | the specification's section Open-task table | bench `tests/open_write`: 0 response writes in 108 on the patched RTL and on the ECO's netlist; fails on release 1.4's netlist (48 response writes) | `make open_write_check` in `release141` |
 | starting utilization | 62% | 62.0% at RTL freeze, which sized the outline; 72.3% at the end | `w32_place`, `release14` |
-| die area, outline of the RTL freeze | 40,900 um2 | 40,894 um2 (247.48 x 165.24 um), abstract equal to release 1.3's | `record141`, `make check_abstract` |
-| placed cells | about 80,000 | 72,978 synthesized from the patched RTL, 98,909 placed and routed with clock and hold buffers and spares | `record141` |
-| header to record without contention | 9 core cycles | assertion in the correlator holds in every bench run | `record141` |
-| line rate with +/-300 ppm and 16 symbols of skew, no elastic-buffer overflow | 100% of offered UPIUs traced and matched | 100% at 0.769 ns | bench `workload` in `record141` |
-| merged words per core cycle, peak | 0.99 | 0.9973 at 0.769 ns | bench `peak` in `record141` |
-| mutants caught, all and in control logic | 85%, 70% | 86.7% (26 of 30), 100% (20 of 20), on the patched RTL | `record141` |
-| coverage, lines and branches | 90% | 100%, 99.6% (471 of 473 branches), on the patched RTL | `record141` |
+| die area, outline of the RTL freeze | 40,900 um2 | 40,894 um2 (247.48 x 165.24 um), abstract equal to release 1.3's | `release141`, `make check_abstract` |
+| placed cells | about 80,000 | 72,978 synthesized from the patched RTL, 98,909 placed and routed with clock and hold buffers and spares | `release141` |
+| header to record without contention | 9 core cycles | assertion in the correlator holds in every bench run | `release141` |
+| line rate with +/-300 ppm and 16 symbols of skew, no elastic-buffer overflow | 100% of offered UPIUs traced and matched | 100% at 0.769 ns | bench `workload` in `release141` |
+| merged words per core cycle, peak | 0.99 | 0.9973 at 0.769 ns | bench `peak` in `release141` |
+| mutants caught, all and in control logic | 85%, 70% | 86.7% (26 of 30), 100% (20 of 20), on the patched RTL | `release141` |
+| coverage, lines and branches | 90% | 100%, 99.6% (471 of 473 branches), on the patched RTL | `release141` |
 | equivalence of the ECO's netlist with the patched RTL | proved | proved in two steps; against release 1.4's synthesis it fails at the 270 open-task write points, as it must | `make equiv_eco`, `make equiv_eco_release` |
-| router and deck DRC | none beyond a stock block's | router 0 round the changed nets, deck 0 beyond the stock rules, LVS clean | `record141`, `eco141` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, the ECO's configuration; release 1.4's in `release14` | `record141` |
+| router and deck DRC | none beyond a stock block's | router 0 round the changed nets, deck 0 beyond the stock rules, LVS clean | `release141`, `eco141` |
+| sign-off verdict, release 1.4's configuration and the ECO's | SIGNOFF PASS | SIGNOFF PASS with `--release` on both, nothing open | `release141` |
 
 Figures come from the runs in `runs/README.rst`. The SRAM views are typical only, so paths that touch
 them, power and drop are estimates, as sign-off notes. Sign-off's power adds the specification's 2 mW
 for each SRAM to the SRAM views' own power, and `runs/power_figures14.rst` splits it by class, release
 1.3 against 1.4. The design is a single level, so flat timing across a hierarchy does not apply.
 
-What is closed and what stays open at release 1.4.1, with figures from runs `record141` and
-`checks141` on the layout of `eco141`:
+What is closed and what stays open at release 1.4.1, with figures from run `release141` on commit
+c7a89bd:
 
 | item | state | reason or record |
 |---|---|---|
-| every sign-off check of the ECO's configuration, both modes, SS, TT and FF, with `[frozen]` and its goals | closed | `record141`, SIGNOFF PASS, goals 11 of 11 |
-| every sign-off check of release 1.4's configuration | closed | `release14`, SIGNOFF PASS with `--release` |
-| own checks on the ECO's layout: Gray buses, clock trees, SLVT share, layers, spare cells with the used ones, scan shift through every chain, four-state reset, timing at 851 ps, the window-table and open-task write benches on the final netlist | closed | `checks141` |
+| every sign-off check of the ECO's configuration, both modes, SS, TT and FF, with `[frozen]` and its goals, and the release bars | closed | `release141`, SIGNOFF PASS with `--release`, goals 11 of 11, record 17 of 17 |
+| every sign-off check of release 1.4's configuration, with the release bars | closed | `release141`, SIGNOFF PASS with `--release`, goals 6 of 6, record 17 of 17 |
+| own checks on both final layouts: Gray buses, clock trees, SLVT share, layers, spare cells (with the used ones on the ECO's), scan shift through every chain, four-state reset, timing at 851 ps, the window-table and open-task write benches on the final netlists | closed | `release141` |
 | metal-only change: edit derived from the final database, changed branches only, masks V5 up held | closed | specification's section Release 1.4.1, `runs/eco141.rst`, review rows R26 to R30 |
 | a response's write that no port sees (review row F5) | closed | dropped by release 1.4.1; bench `tests/open_write` fails on release 1.4's netlist and passes on 1.4.1's |
 | pipeline model with the change | closed | `make model`, model document |
 | equivalence of the ECO's netlist with the patched RTL | closed, in two proofs | `make equiv_eco`; `make equiv_eco_release` fails at the 270 open-task write points, as it must |
 | abstract, pins, M7 bands and bump points of release 1.3 | closed | `make check_abstract` in `release14`; the ECO's LEF equals release 1.4's, its bump points `signoff/bumps.toml` |
-| releases 1.0, 1.1.1, 1.2, 1.3 and 1.4 rebuilt from their commits | closed | `make release`: every final DEF, netlist and SPEF equal to its release run's by SHA-256 |
+| releases 1.0, 1.1.1, 1.2, 1.3, 1.4 and 1.4.1 rebuilt from their commits | closed | `make release`: every final DEF, netlist and SPEF equal to its release run's by SHA-256; release 1.4.1 in run `rebuild141` |
 | bench in `tb/` equal to the locked one | closed | sign-off `lock` |
-| lane stress test (+/-300 ppm, 16 symbols of skew, no overflow, records match the model) | closed | bench `workload` in `record141` |
+| lane stress test (+/-300 ppm, 16 symbols of skew, no overflow, records match the model) | closed | bench `workload` in `release141` |
 | surviving mutants of the locked bench, drawn on the patched RTL | three caught by extra benches, one stays | the same four as release 1.4: the d2h header and h2d resynchronization carries (28, 35) and the RTT history write bit (10) are caught by the benches of `tests/mutants` and `tests/window`; the h2d overflow carry (26) needs 4,194,304 overflows |
 | register bank counters without clock gates | open | 1,414 bits, 2.3 mW: synthesis gates no enabled register with a synchronous reset (`runs/power_figures14.rst`) |
 | AFC CRCs are not checked | open | review table row C11: the tracer only observes the link, and the case needs a bit error in an AFC during a hold; a base-layer change |
@@ -138,7 +142,7 @@ points or its count of changed nets differ from the committed ones, runs the sig
 ECO's configuration, and then the project's own checks on both final layouts, the spare-cell check,
 the window-table and open-task write benches on the final netlists and the timing at 851 ps among
 them. `make release RELEASE=1.0`,
-`RELEASE=1.1.1`, `RELEASE=1.2`, `RELEASE=1.3` or `RELEASE=1.4` rebuilds an earlier release in `build/release/` from its commit and compares its
+`RELEASE=1.1.1`, `RELEASE=1.2`, `RELEASE=1.3`, `RELEASE=1.4` or `RELEASE=1.4.1` rebuilds an earlier release in `build/release/` from its commit and compares its
 final DEF, netlist and SPEF with its sign-off run's by SHA-256. `make mutants_check` runs the extra
 counter bench on the RTL and on the mutants of the last sign-off run, and `make window_mutants` the
 window-table bench. `make timing_classes` times a layout in both modes at SS and FF and sorts its
