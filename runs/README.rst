@@ -844,5 +844,15 @@ flow are in this folder.
      - 0
      - 15,572
      - ``release_1.4.1.sha256``
+   * - ``ci141b``
+     - 32
+     - ``.ci/run`` in a fresh clone of c67848b with an empty environment, eight CPUs: passed in 994 s
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - this table
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -25,8 +25,8 @@ moved or resized, and the masks from V5 up are release 1.4's. The RTL change is 
 so `rtl/` stays release 1.4's and `make` rebuilds it. Release 1.4 is release 1.3's function, timing
 and abstract with 124 clusters of spare cells (2,196 cells) for such changes; release 1.3 is the
 1.3 GHz speed grade (`clk_core` at 769 ps), whose layout also meets the chip's 1.175 GHz. The outline,
-pins, pin order, M7 bands, abstract and bump points are release 1.3's. Releases 1.0, 1.1.1, 1.2, 1.3
-and 1.4 are rebuilt from their commits by `make release`.
+pins, pin order, M7 bands, abstract and bump points are release 1.3's. Releases 1.0, 1.1.1, 1.2, 1.3,
+1.4 and 1.4.1 are rebuilt from their commits by `make release`.
 
 The release run `release141`, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
 c7a89bd, rebuilt release 1.4 and its views (final databases equal to its release run's), rebuilt
@@ -98,7 +98,7 @@ c7a89bd:
 | a deskew branch that cannot be reached | open | review row F7 |
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
 | thin margins: hold +13.8 ps at FF against the 10 ps goal, `clk_core` skew 56.3 ps of 60 ps by the own check | open | unchanged from release 1.4 (`runs/release14.rst`) |
-| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci141` on c7a89bd, 985 s on seven CPUs beside the release run, the metal-only stage, its route check and its goal on rerouted nets among the steps |
+| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci141` on c7a89bd, 985 s on seven CPUs beside the release run, the metal-only stage, its route check and its goal on rerouted nets among the steps; run `ci141b` on c67848b, the README's commit before this line, 994 s on eight CPUs |
 
 ## Layout of the repository
 
