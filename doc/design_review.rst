@@ -729,8 +729,8 @@ register port are unaffected. Figures are from run ``record141`` unless a row na
        limits alone passes a layout with +4.8 ps of hold at FF, as the spare trial's first routing gave.
      - medium
      - Release 1.4's settings and its three goals stand once in ``signoff/ufs_tracer.common.toml``,
-       which both configurations include. The main configuration was seen to judge the same items with
-       the same figures before and after the split.
+       which both configurations include. The main configuration judged the same items with the same
+       figures before and after the split (run ``config141``).
      - the ECO's sign-off run: goals ``hold_slack_ns``, ``power_mw`` and ``period_clk_core_ns``
    * - R29
      - Fakerams block M1 to M4, so over a macro row M6 is the only horizontal layer. A touched net with

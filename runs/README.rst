@@ -703,6 +703,18 @@ flow are in this folder.
      - 0
      - 15,572
      - this table
+   * - ``config141``
+     - 32
+     - ``signoff run signoff/ufs_tracer.toml --only lock,design`` before and after release 1.4's settings
+       moved into ``signoff/ufs_tracer.common.toml``: the same 19 items with the same texts, figures and
+       inputs in both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - ``eco141``
      - 32
      - ``make eco``: release 1.4.1's metal-only edit on release 1.4's final database, 3 spares and a
@@ -741,8 +753,8 @@ flow are in this folder.
      - 32
      - ``make equiv_eco``: the patched RTL against its synthesis and that against the ECO's final netlist,
        both proved in 56 s; ``make equiv_eco_release``: against release 1.4's synthesis undecided after
-       648 s with free registers, and a proven difference at 270 open-task write points in 5 s with
-       registers paired by name
+       648 s with free registers, which the target failed, and a proven difference at 270 open-task
+       write points in 5 s with registers paired by name
      - -
      - -
      - -
