@@ -208,11 +208,6 @@ $(VIEWS)/timing_model.sdc: $(VIEWS)/$(DESIGN_TOP)_func.sdc
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/8_final.odb $(VIEWS)/timing_model.sdc views/liberty.tcl
 	VIEW_CORNER=$* $(PNR_TOOL) views/liberty.tcl > $(LOGS)/views_liberty_$*.log 2>&1 || { tail -20 $(LOGS)/views_liberty_$*.log; exit 1; }
 
-# the layout picture of the documents, generated from the final DEF
-picture: $(BUILD)/8_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
-	  $(PINNED) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
-
 # A metal-only change on the released layout. The patches in eco/ go onto a copy of rtl/ and tb/, and
 # the copy is synthesized for equivalence and sign-off. The layout's edit is derived from the released
 # final database itself: the stage traces the open-task write-enable cone, ties the response bit's
@@ -353,6 +348,11 @@ check_eco_edit: $(ECO)/final.odb
 	  echo "FAIL nets_rerouted: $(ECO_EDIT_GOAL) differs from the edit's"; exit 1; }
 	@echo "pass nets_rerouted: $(ECO_EDIT_GOAL) is the edit's"
 endif
+
+# the layout picture of the documents, generated from the final DEF of the metal-only change
+picture: $(ECO)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
+	  $(PINNED) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # Sign-off: every stage from the checkout to the GDS and views, release 1.3 rebuilt from its commit
 # with its abstract compared, the sign-off run of release 1.4, then its metal-only change with its own

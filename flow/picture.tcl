@@ -43,11 +43,29 @@ gui::show {
     add_label -position [list $x $y] -anchor "bottom center" -color white -size 9 [$group getName]
   }
 
-  # spare clusters
+  # Spare clusters, and the spares that a metal-only change uses: a gate or flop that drives a load,
+  # and a tie cell whose net reaches a pin outside its cluster.
+  set used {}
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      gui::highlight_inst [$inst getName] 4
+    if {![regexp {^spare_(\d+)_(.*)$} [$inst getName] -> cluster role]} continue
+    gui::highlight_inst [$inst getName] 4
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm || [$load isOutputSignal]} continue
+        if {![string match tie_* $role] || ![string match spare_${cluster}_* [[$load getInst] getName]]} {
+          lappend used $inst
+        }
+      }
     }
+  }
+  foreach inst [lsort -unique $used] {
+    gui::highlight_inst [$inst getName] 1
+  }
+  if {[llength $used]} {
+    set box [[lindex $used 0] getBBox]
+    add_label -position [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]] \
+      -anchor "bottom center" -color yellow -size 9 "used spares"
   }
 
   # mirrored macros

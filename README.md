@@ -11,9 +11,9 @@ core clock, taken from hand-written SystemVerilog to GDS with its own Tcl flow d
 
 The picture shows the floorplan of the final layout: the 16 SRAM macros (filled where mirrored, with a
 mark in the corner of the pin edge), the four lane regions with their cells along the south edge, the
-six M7 bands kept for the top's DRAM bus, the spare cell clusters in red, and the pins on each edge.
-`make picture` drew it from the final DEF of run `record14`, release 1.4's layout, which release 1.4.1
-keeps but for 60 um of wire on M2 to M5 round cluster 71.
+six M7 bands kept for the top's DRAM bus, the spare cell clusters in red with the label at the
+cluster whose spares the metal-only change uses, and the pins on each edge. `make picture` drew it
+from the final DEF of release 1.4.1, equal by SHA-256 to that of run `release141`.
 
 This is release 1.4.1, a change of release 1.4 made in the metal and via layers alone: a response no
 longer writes its tag's entry in the open-task table, a write that no port could see. The edit is
