@@ -36,7 +36,7 @@ configuration, applied the metal-only change, and gave SIGNOFF PASS on the ECO's
 checks passed on both final layouts. A run with `--record` of its own (`record141`) wrote the ECO's
 figures beforehand. The table gives each target against the figure that the release run measured.
 The commits after c7a89bd change only this file, the release and run records, a run name in the
-review table and the Makefile's release table. The chip team's reference is `doc/integration.rst`, whose first section lists the
+review table, the Makefile's release table and the layout picture with its script. The chip team's reference is `doc/integration.rst`, whose first section lists the
 changed masks and views, and `tools/README.rst` names the tools and which step each runs.
 
 | target | specification's limit | measured | run |
