@@ -866,5 +866,15 @@ flow are in this folder.
      - 0
      - 15,572
      - this table
+   * - ``ci141c``
+     - 32
+     - ``.ci/run`` in a fresh clone of d581ebb with an empty environment, eight CPUs: passed in 1,048 s
+     - +20.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 15,572
+     - this table
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -98,7 +98,7 @@ c7a89bd:
 | a deskew branch that cannot be reached | open | review row F7 |
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
 | thin margins: hold +13.8 ps at FF against the 10 ps goal, `clk_core` skew 56.3 ps of 60 ps by the own check | open | unchanged from release 1.4 (`runs/release14.rst`) |
-| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci141` on c7a89bd, 985 s on seven CPUs beside the release run, the metal-only stage, its route check and its goal on rerouted nets among the steps; run `ci141b` on c67848b, the README's commit before this line, 994 s on eight CPUs |
+| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci141` on c7a89bd, 985 s on seven CPUs beside the release run, the metal-only stage, its route check and its goal on rerouted nets among the steps; run `ci141b` on c67848b, 994 s on eight CPUs; run `ci141c` on d581ebb, the README's commit before this line, 1,048 s on eight CPUs |
 
 ## Layout of the repository
 
