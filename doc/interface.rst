@@ -230,7 +230,7 @@ read-only registers are ignored. Every access is acknowledged.
      - read, clear on write
      - 0
      - see below
-   * - 0200h to 0220h
+   * - 0200h to 0228h
      - global counters
      - read, clear on write
      - 0
@@ -252,11 +252,12 @@ Counters
 
 Counters are 32 bits and wrap. A write of any value clears a counter. Events in the same core cycle as
 the clear are counted after it, so the counter then reads the number of those events. Each counter
-counts at most one event in a core cycle, except the control-frame counter of each direction, which
-counts the two control frames that one merged word can carry in the same cycle. That counter is exact
-for a run of control frames of any length, two to a word in every core cycle included. In release 1.0
-it counted at most one a cycle, from a queue of 8, and a run of more than 16 control frames at one word
-a cycle lost counts.
+counts at most one event in a core cycle, except the control-frame counters. The counter of good
+control frames of each direction counts the two that one merged word can end in the same cycle, and
+the counter of control frames with a bad CRC counts up to four, since one word can end the control
+frame waiting from the previous word and three more cut short by control symbols. Both are exact for a
+run of control frames of any length. In release 1.0 the control-frame counter counted at most one a
+cycle, from a queue of 8, and a run of more than 16 control frames at one word a cycle lost counts.
 
 A framing error is counted at most once in a core cycle. After one, the frame decoder drops data pairs
 and ``EOF`` symbols without a count up to the next ``SOF`` or control symbol, so a run of data pairs
@@ -282,7 +283,7 @@ the next entry is written.
    * - 14h
      - sequence gaps
    * - 18h
-     - control frames (``AFC`` and ``NAC``)
+     - control frames (``AFC`` and ``NAC``) with a good CRC
    * - 1Ch
      - framing errors
    * - 20h
@@ -325,8 +326,14 @@ the next entry is written.
      - RTT, DATA or RESPONSE on a tag that was not open
    * - 0220h
      - records removed by a filter
+   * - 0224h
+     - ``h2d`` control frames with a bad CRC, cut short or left without a CRC pair
+   * - 0228h
+     - ``d2h`` control frames with a bad CRC, cut short or left without a CRC pair
 
 Lane 0 of ``h2d`` is ``h0`` and lane 1 is ``h1``; lane 0 of ``d2h`` is ``d0`` and lane 1 is ``d1``.
+The two counters at 0224h and 0228h were added in release 1.5. Each direction's block of 16 was full,
+so they stand among the global counters, and no other address moved.
 
 Where requests meet
 ===================
@@ -344,13 +351,21 @@ Where requests meet
      - takes effect for every record written into the trace buffer from the next core cycle on
    * - a counter clear and an event in the same cycle
      - the counter reads 1, or 2 where the event is a merged word with two control frames
-   * - an ``AFC`` that ends a hold, and the end of a data frame of the held direction, less than 80 ns
-       apart at the lane ports
+   * - an ``AFC`` that ends a hold, and the end of a data frame of the held direction, within the
+       window below
      - the frame is accepted or dropped as held, and counted so; which is free, since the two directions
        reach their decoders through their own elastic buffers and deskew
+   * - the same, with the ``AFC`` earlier than the window allows
+     - the hold ends first, and the frame is accepted (counted as accepted)
+   * - the same, with the frame end later than the window allows
+     - the frame is dropped as held (counted as held), and the ``AFC`` then ends the hold
    * - two control frames in one merged word
-     - both are counted in the same core cycle, and of two ``AFC`` frames the later one is passed to the
-       other direction
+     - both are counted in the same core cycle, and of two good ``AFC`` frames the later one is passed
+       to the other direction
+   * - a good ``AFC`` and a dropped control frame, a framing error or an abort of the same direction
+       in one core cycle
+     - the one later in link order decides whether the other direction keeps the ``AFC`` as the last
+       one seen; an abort counts as the latest
    * - a ``LUN_QUEUE`` read and a command or response on the same LUN
      - the read returns the word before or after the update; which is free
    * - a core reset in mid-transfer on the trace port
@@ -360,3 +375,57 @@ Where requests meet
    * - a core reset during a register request
      - ``reg_ack`` falls or stays low, and a request still held is performed after the sweep; a write
        acknowledged by the core just before the reset can be performed twice
+
+Acknowledgement against a frame end
+-----------------------------------
+
+An ``AFC`` of one direction ends the other direction's hold in the fifth core cycle after the merged
+word that holds its CRC pair, and the verdict of a held data frame reads the hold state in the
+fourth core cycle after the word that holds its CRC pair. The ``AFC`` therefore comes first when its
+word is decoded at least two core cycles before the frame's. The times below are taken from the
+rising edge of the lane clock at which a frame's CRC pair is at its lane port to the core edge that
+registers the merged word holding it, with T the core period and L the lane period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - shortest
+     - longest
+   * - capture and elastic-buffer write on the lane clock
+     - L
+     - L
+   * - write-pointer synchronizer, and the read into the merge's input register
+     - 2 T
+     - 4 T (the pointer change just missed, and one more edge for a metastable first flop)
+   * - merge input register to the queue, and the queue to the merged word
+     - 2 T
+     - 2 T
+   * - the word's other pairs: up to 16 symbols of lane-to-lane skew (4 L), then a partial word 32
+       quiet cycles after the last pair and the cycle that sends it
+     - 0
+     - 4 L + 34 T
+
+The spread between the shortest and the longest is 4 L + 36 T in each direction. An ``AFC`` whose
+CRC pair is at its lane port more than 4 L + 38 T before the frame's CRC pair therefore always ends
+the hold first, and one more than 4 L + 35 T after it always comes after the frame's verdict. With
+one core cycle added on each side for an edge that meets a sampling edge, and L at the slowest
+specified lane clock (3.4313 ns), the window is as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - ``AFC`` first when earlier by more than
+     - frame first when the ``AFC`` is later by more than
+   * - 769 ps (1.3 GHz)
+     - 43.7 ns
+     - 41.4 ns
+   * - 851 ps (1.175 GHz)
+     - 46.9 ns
+     - 44.4 ns
+
+The fastest specified lane clock (3.4293 ns) shortens each bound by less than 0.01 ns. The largest
+term is the quiet flush of a word that a frame end leaves partial before an idle gap. Both bounds are
+inside the 80 ns that the bench keeps between such events.
+

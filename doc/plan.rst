@@ -150,6 +150,10 @@ up to 16 symbols (8 pairs, about 18 core cycles) of lane-to-lane skew.
   direction to search, aborts the frame in progress in the frame decoder and is counted as a lane
   event. A resynchronization also aborts the frame decoder, since a burst may have been lost. A lane that sends only fillers keeps its clock and its alignment.
 
+The merge tells the frame decoder of every burst end (``EOB`` as above, or ``MK0`` in the aligned state)
+with a flag that comes with the burst's last word, or alone when no pair was pending, and of every
+abort. A control frame still waiting for its CRC pair is then dropped.
+
 A merged word has 1 to 4 valid pairs, always from position 0, so the frame decoder takes 2, 4, 6 or
 8 bytes a cycle. Byte 2p is the first symbol of pair p. Each word carries the arrival stamp of its
 first pair. Every stage accepts one word per core cycle with no stall.
@@ -194,20 +198,60 @@ The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1 with the initial value FFFF
 bit first, with no reflection and no final inversion. It covers every byte from the ``SOF`` pair up
 to and including the ``EOF`` pair. The CRC pair carries bits 15 to 8 first. K flags are not covered.
 A frame can start and end anywhere in a merged word, and one word can hold the end of one frame and
-the start of the next. Control frames are dropped and counted, and their CRC is not checked, so a bit
-error in an ``AFC`` can end a hold early (a known weakness, see the review table). One word can hold
-two control frames, and both are counted in one core cycle, so the count is exact for a run of any
-length. Of the ``AFC`` frames in a word, only the last one is passed to the other direction, in the
-cycle in which the word is counted. On a link without errors acknowledgements are cumulative, so the
-last one in a word acknowledges all that the earlier one does. A bit error in the later one, whose CRC
-is not checked, can hide an earlier one that would have ended a hold (a known weakness, see the review
-table). A control symbol inside a frame is counted and, if it is an ``AFC``, passed on, besides the
-framing error that it makes. No ``AFC`` counts as seen after a core reset.
+the start of the next.
+
+An ``AFC`` or ``NAC`` frame is the control pair (``ESC_DL`` and its code) and one CRC pair, the next
+pair in link order. Its CRC covers the control pair's two bytes from FFFFh with the rules above, so it
+depends on the code byte alone. The CRC pair is in the same merged word or at position 0 of the next
+one, and the control frame is judged in the cycle in which its CRC pair is decoded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the CRC pair should be
+     - control frame
+     - counted in
+   * - a data pair equal to the CRC
+     - good; an ``AFC`` may be passed on
+     - control frames
+   * - a data pair of any other value
+     - dropped
+     - control frames with a bad CRC
+   * - a pair with a K flag (``SOF``, ``EOF``, a control symbol, an invalid code or a K flag on a
+       second symbol)
+     - dropped, and the pair is then decoded as if outside a frame
+     - control frames with a bad CRC
+   * - nothing, at a burst end or an abort from the merge
+     - dropped
+     - control frames with a bad CRC
+
+A control symbol that cuts a control frame short therefore starts a frame of its own, and so does a
+``SOF``. A control symbol inside a data frame ends that frame with a framing error and starts a
+control frame, which is judged like any other. An ``EOF``, an invalid code or a K flag on a second symbol there is also a framing error.
+A word can end up to four control frames (the one waiting from the previous word and three cut short
+by the next control symbols), of which at most two are good. Each counter counts every frame that a
+word ends in the same core cycle, so both are exact for a run of control frames of any length.
+
+Of the good ``AFC`` frames judged in one cycle, the later in link order is passed to the other
+direction in the next cycle. With every passed ``AFC`` checked, acknowledgements are cumulative, so
+the later good one acknowledges all that an earlier one does. The other direction keeps the last
+``AFC`` seen, for a hold that begins after it. A dropped control frame (an ``AFC`` that the link's
+transmitter may still have received), a framing error or an abort clears the last ``AFC`` seen that
+the other direction keeps, from the same cycle on, unless a good ``AFC`` follows it in link order in
+that cycle. A hold that begins afterwards waits for the replay or for a fresh ``AFC``. A hold in
+progress is not changed by the clear. No ``AFC`` counts as seen after a core reset.
+
+An ``AFC`` whose CRC pair is in the same word as its control pair reaches the other direction two
+core cycles after the word is decoded. One whose CRC pair is in the next word is judged with that
+word, which the merge sends at the latest after its 32 quiet cycles, so its effect can come up to 33
+core cycles later. The interface gives the window that this sets for an ``AFC`` against a frame end.
 
 Release 1.0 passed control frames on one a cycle through a queue of 8 and counted them as they left
 it. A run of more than 16 control frames at one word a cycle filled the queue, and the frames that met
 it full were neither counted nor passed on, an ``AFC`` that would have ended a hold included. Release
-1.1 has no such queue.
+1.1 has no such queue. Up to release 1.4.1 control-frame CRCs were not checked, so a bit error in an ``AFC``
+could end a hold early or hide an earlier ``AFC`` of the same word, and a dropped ``AFC`` left the last
+one seen in place (review rows C11, E1 and R33).
 
 A data frame changes no correlation state until its CRC and its sequence number are known. Its
 first 36 bytes (the ``SOF`` pair, the L3 and L4 headers and 32 bytes of UPIU header) are held, and
@@ -247,9 +291,8 @@ only its byte count continues. The verdict follows these rules.
      - any other data frame
      - drop and count as held; a bad CRC also gives a CRC-error record and counts as a CRC error
    * - hold
-     - the last ``AFC`` of a merged word of the other direction acknowledging N to N + 15, or such an
-       ``AFC`` already the last
-       one seen when hold begins
+     - a good ``AFC`` of the other direction acknowledging N to N + 15, or such an ``AFC`` still the
+       last one seen when hold begins
      - go to adopt, set gap pending, wait for an end of message
 
 A CRC error is thus recovered by the replay when the link's receiver also saw it, and by the
@@ -267,7 +310,8 @@ nothing. A bad frame gives a CRC-error record with the stamp of its ``SOF`` and 
 number.
 
 Framing errors (an invalid K code, a K flag on a second symbol, a data pair outside a frame, ``SOF``
-inside a frame, a control symbol inside a frame, ``EOF`` outside a frame, a frame with no payload)
+inside a data frame, a control symbol inside a data frame, ``EOF`` outside a data frame, a frame with
+no payload)
 abort the frame in progress and are counted, at most once in a core cycle. After a framing error, a
 reset or an abort, the decoder drops data pairs and ``EOF`` symbols without a count up to the next
 ``SOF`` or control symbol, so a run of data pairs outside a frame counts as one framing error. A
@@ -1402,6 +1446,74 @@ Only a fix that maps onto the clusters' kinds within reach can be made this way.
 new clock gate, an SRAM port, a resized driver or more than a few flops in one place is a base-layer
 change, as review rows C11 and E1 would be. The edit script takes one entry point of one signal; a fix
 that enters a cone at several points, or that changes a register's clock, needs a new script.
+
+Release 1.5
+===========
+
+Release 1.5 is a base-layer build of release 1.4.1's function with the control frames judged on their
+CRC, the register bank's counters gated, and the open function rows that needed new base layers
+closed (review rows C11, E1, E2 and F7). The outline, pins, pin order, M7 bands, bump points and LEF
+abstract are release 1.3's, and every target of release 1.4.1 stands: ``clk_core`` at 769 ps and the
+timing at 851 ps, the lane clocks, ``clk_reg``, scan shift at 200 MHz, the uncertainties and 5% OCV,
+port budgets, hold of at least 10 ps, insertion and skew, the Gray-bus bounds, the 9-cycle bound, one
+merged word per core cycle, SLVT share, IR drop, sign-off power and the spare clusters of release
+1.4. The register map gains two counters (0224h, 0228h), and an ``AFC`` whose CRC pair falls in the
+next merged word takes effect later (see the interface).
+
+Function
+--------
+
+Release 1.4.1's patch is part of ``rtl/``, so a response leaves its open-task entry as it was. The
+ECO configuration and the patch are retired, and releases 1.4 and 1.4.1 are rebuilt from their commits
+by ``make release``.
+
+The frame decoder judges every ``AFC`` and ``NAC`` on its CRC pair, as the section Frame decoder
+states. For each of the four pair positions the control CRC is a fixed network of the pair's code
+byte, computed with the data CRC terms one stage ahead of the compare. A control frame whose CRC
+pair is at position 0 of the next word keeps its CRC and code in registers until that word. The merge
+gives the decoder a burst-end flag, so that a control frame left without its CRC pair at a burst end
+is dropped at once. The counts of dropped control frames go to two new counters. Each decoder sends
+the other a clear of the last ``AFC`` seen with the ``AFC`` that it passes on.
+
+The quiet counter of the deskew loses the branch that held it at its top, which no input reaches
+(row F7), so that branch coverage counts only reachable branches.
+
+Counter gates
+-------------
+
+The register bank's 43 counters (41 of release 1.4.1 and the two new ones, 32 bits each) draw about
+2.3 mW at 769 ps with their clocks free. Synthesis gives no clock gate to a register with an enable
+and a synchronous reset, so each counter is clocked through the ``clock_gate`` wrapper, with an
+enable that is its event, its clear by a register write, or the core reset. The counter's value is
+the same in every cycle as without the gate. The gates stand at the leaf, as in release 1.2, and
+the clock-tree checks count their registers like any other.
+
+Replay model
+------------
+
+The hold, adopt and replay rules of the decoder are model-checked in a Murphi model of one direction
+as the tap sees it, with the link's transmitter, receiver and bit errors (see the model document). It
+fails with release 1.4.1's rules (a bad ``AFC`` passed on, and the last ``AFC`` kept after a dropped
+control frame), and its counterexamples are cases of the control-frame bench.
+
+Verification
+------------
+
+The locked bench runs unchanged on the RTL and on every final netlist, and sends no control frame
+with a bad CRC. The bench of ``tests/control_frames`` drives the cases of the control-frame rules
+(bad, cut short and late CRC pairs, the new counters, the hold that a dropped ``AFC`` must not end,
+the model's counterexamples and the frame-end window of the interface). Each case that concerns the
+change fails on release 1.4.1's RTL. The mutant of the ``h2d`` lane 1 overflow counter's carry into
+bit 22 (mutant 26 of release 1.4's draw) needs 4,194,304 counted overflows, at least 28.8 ms of
+simulated time, and has a bench of its own in ``tests/mutants`` that runs outside CI.
+
+Layout
+------
+
+The respin is built from synthesis with the flow of release 1.4 and its spare-cell rules and closed
+at 769 ps. The new logic is small (the control CRC networks and compares, the burst-end input and two
+counters) and sits in the frame decoder's and register bank's regions. The LEF is compared with
+release 1.4.1's and must be equal.
 
 Verification
 ============
