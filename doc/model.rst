@@ -1,5 +1,5 @@
-Correlation engine models
-=========================
+Protocol models
+===============
 
 The task bookkeeping of the correlation engine and the pipeline that
 implements it are checked in two Murphi models. ``model/tasks.m`` applies one
@@ -7,15 +7,18 @@ message at a time, as the specification's open-task, LUN queue and window
 table rules read. ``model/pipeline.m`` runs the correlator cycle by cycle,
 with its SRAMs, write registers, flop tables and issue rule, and compares
 every operation with the same rules applied in issue order. Both run at the
-smallest size at which requests collide.
+smallest size at which requests collide. A third model, ``model/replay.m``,
+checks the frame decoder's hold, adopt and replay rules against a link with
+bit errors (see Replay model).
 
 ``make model`` generates each checker with rumur, compiles it with
 ``cc -O2 -mcx16`` and runs it under ``build/model/``. The target fails on a
 counterexample, on a cover that is never reached and on a run longer than
 five minutes (``MODEL_TIMEOUT``, in seconds). ``MODEL_THREADS`` sets the
-checker's threads (2 by default). Each run's covers and state count are in
-``build/model/tasks.log`` and ``build/model/pipeline.log``. The target is not
-part of CI.
+checker's threads (2 by default). The replay model is always generated for
+one thread, so that its counterexample is the shortest one and the same on
+every run. Each run's covers and state count are in ``build/model/NAME.log``.
+The target is not part of CI.
 
 Results
 -------
@@ -347,3 +350,334 @@ message given.
    * - pipeline
      - as above, without that invariant
      - open flag differs from the sequential model
+
+Replay model
+------------
+
+The model holds one direction of the link, called the data direction, as
+the tap sees it, and the tracer's frame decoder for that direction. The
+other direction carries the receiver's ``AFC`` and ``NAC`` frames. Sequence
+numbers are taken modulo 4 and the transmitter keeps at most 2 frames
+unacknowledged, which scales the link's 16 of 32. This is the smallest size
+at which the window wraps and every verdict of the decoder (expected,
+behind, gap) can occur.
+
+The transmitter sends the next frame in order, a new one while fewer than 2
+are unacknowledged or the next one of a replay. On a ``NAC``, and on a
+replay timeout that can come at any time, it replays every unacknowledged
+frame from the oldest. An ``AFC(n)`` frees every frame up to and including
+n. The receiver accepts a good frame with the expected number and drops
+every other good frame. A bad frame makes it send a ``NAC`` at some later
+step and wait for the replay. It sends ``AFC`` with its last accepted number
+at any time after its first frame, so it can also leave a full window
+unacknowledged until the transmitter times out. Each frame passes the tap
+and reaches its end in one step, so the tap sees the order in which both
+ends see the frames.
+
+Bit errors come from a budget of 2. A data frame can be bad at the tap
+alone, at the receiver alone or at both. A control frame can be bad at the
+tap alone, at the transmitter alone or at both. A control frame bad at the
+transmitter is lost for it. A control frame cut short at the tap (its CRC
+pair lost to a K symbol, a burst end or an abort) is dropped by the tracer
+exactly as one with a bad CRC, so the tap-only control error stands for both
+and the cut adds no states. It is not modelled separately.
+
+The decoder follows the specification's verdict table with 4 and 2 in place
+of 32 and 16: adopt, normal with expected, behind (1 to 2) and gap verdicts,
+hold for the expected number N, left by the replay of N, by a good ``AFC``
+acknowledging N to N + 1, or at once by such an ``AFC`` that is the last one
+seen when the hold begins. A bad frame gives a CRC-error record in every
+state. Every frame is a message of one frame, and every accepted frame is
+traced at once. A gap pending flag is carried by the next traced frame. The
+constants below select the rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value in the model
+     - meaning
+   * - ``check_control_crc``
+     - true
+     - a control frame's CRC is checked, and a bad one is dropped. When
+       false, as up to release 1.4.1, a bad ``AFC`` is passed on with any
+       number.
+   * - ``clear_on_drop``
+     - true
+     - a control frame dropped by the tracer clears the last ``AFC`` seen.
+       When false, it is kept.
+   * - ``resume_for_expected``
+     - false
+     - candidate fix (see Replay counterexamples). A hold that ends on an
+       ``AFC`` returns to normal for N instead of adopt.
+   * - ``drop_ends_hold``
+     - false
+     - candidate fix. A dropped control frame ends a hold in progress, and
+       a hold that begins before the next good ``AFC`` ends at once.
+
+A frame is named by its distance from the transmitter's oldest
+unacknowledged frame, beside its sequence number, and the names move down on
+every acknowledgement. Traffic is therefore unbounded while the state stays
+finite. The last traced frame is kept in the same naming down to 12 frames
+back, and the model fails if it would fall further. The frames that the
+latest trace passed over are kept for a cover. The expected number in adopt,
+the last ``AFC`` when there is none, the last traced frame before the first
+one and the passed-over frames before any are undefined.
+
+The checks are these.
+
+* Each frame is traced at most once and in link order: every traced frame
+  comes after the last one traced.
+* A frame that is passed over between two traced frames sets the gap flag
+  of the later one. A new frame that the tracer does not trace when it first
+  passes must be missed under a CRC-error record issued since the last
+  traced frame.
+* No frame is traced that the receiver did not accept. The receiver accepts
+  every frame once and in order, so by frame identity this is the first
+  check. It cannot hold for every copy: when only the receiver sees frame N
+  bad, the tracer traces N and N + 1, whose first copy the receiver drops
+  while it waits for the replay.
+* Every hold can end. This is a rumur ``liveness`` property, which requires
+  that from every reachable state a state outside hold can be reached. It
+  does not require that every path leaves the hold, since rumur has no
+  fairness, but it shows that no hold is a trap once the error budget is
+  spent.
+* The receiver's sequence check never takes one frame for another, and every
+  ``AFC`` that reaches the transmitter lies in its window. These check the
+  link model itself.
+
+The covers show a hold entered, left by the replay, by an ``AFC`` and at once
+on the last ``AFC``, a frame lost under a CRC-error record and a gap flag, a
+sequence gap, a control frame dropped at the tap, and the clean replay of a
+frame that a trace passed over dropped as behind (the loss of review row
+R33).
+
+``make model-replay`` checks the rules as stated, and ``make
+model-replay-resume`` the candidate fix. ``make model-variants`` builds two
+variants of the candidate fix from the same file with constants changed, and
+each passes only when the checker exits with a failed assertion or liveness
+property: ``model-replay-old-afc`` passes a bad ``AFC`` on
+(``check_control_crc`` false), and ``model-replay-kept-afc`` lets a dropped
+control frame change nothing, as release 1.4.1 did (``drop_ends_hold`` and
+``clear_on_drop`` false). A build whose change leaves the file unchanged
+fails.
+
+Replay results
+~~~~~~~~~~~~~~
+
+Measured with rumur 2025.02.02 and gcc 12.4 on one thread. Each checker of
+``make model-replay``, ``make model-variants`` and ``make model-replay-resume``
+runs in less than 0.2 s, and each target, with generation and compilation,
+in about 2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - states
+     - rules fired
+     - result
+   * - ``replay``
+     - none, the rules as stated
+     - 322
+     - 681
+     - fails: frame traced twice (S2 below)
+   * - ``replay-resume``
+     - candidate fix
+     - 10,902
+     - 34,642
+     - passes, every cover reached
+   * - ``replay-old-afc``
+     - candidate fix with a bad ``AFC`` passed on
+     - 1,860
+     - 7,140
+     - fails: frame without a gap flag (S4)
+   * - ``replay-kept-afc``
+     - candidate fix with a dropped control frame changing nothing
+     - 1,432
+     - 4,245
+     - fails: frame without a gap flag (S3)
+
+The rules as stated fail, so ``make model`` fails at ``model-replay``, and
+this stands as an open item (see Replay status). Further runs were made by
+hand with the build changed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - states
+     - result
+   * - ``replay``
+     - error budget 1
+     - 265
+     - fails: frame traced twice (S1)
+   * - ``replay``
+     - the check of a frame traced twice removed
+     - 1,390
+     - fails: frame without a gap flag (S3)
+   * - ``replay``
+     - numbers modulo 8, window 4, error budget 1
+     - 1,227
+     - fails: frame traced twice (S1 at that size)
+   * - ``replay-resume``
+     - error budget 1, 3, 4, 5
+     - 795, 68,813, 253,790, 672,880 (3 s and 10 s for 4 and 5)
+     - passes
+   * - ``replay-resume``
+     - numbers modulo 8, window 4, error budget 2 and 3
+     - 283,158 and 2,481,738 (4 s and 42 s)
+     - passes
+   * - ``replay-resume``
+     - bad ``AFC`` passed on, at 4 and 8
+     - 1,860 and 29,099
+     - fails: frame without a gap flag (S4)
+   * - ``replay-resume``
+     - last ``AFC`` kept after a drop, error budget 2, 3, 4, and at 8 with 2
+     - 12,790, 88,590, 347,876 and 337,938
+     - passes
+
+Replay counterexamples
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample is given in the model's numbers and then for the link's
+32 and 16. Frame numbers are the link's, counted without the wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name, found by
+     - counterexample
+     - bench test
+   * - S1, the rules as stated, one error
+     - Frame 0 is traced and acknowledged by ``AFC(0)``. Frames 1 and 2 are
+       traced, and the receiver acknowledges neither. The transmitter times
+       out and replays from 1. The replay of 1 is bad at the tap alone, so
+       a hold for 3 begins while ``AFC(0)`` is the last one seen. 0 reads as
+       3 + 1, the hold goes to adopt at once, and the replay of 2 is traced
+       a second time.
+     - The device's last ``AFC`` acknowledges 14, and host frames 15 to 30
+       are traced without a further ``AFC``. The host replays from 15, and
+       the replay of 15 is bad at the tap alone. The hold for 31 must not end
+       on ``AFC(14)``, and the replay of 16 must not be traced.
+   * - S2, the rules as stated and both variants, two errors
+     - Frame 0 is traced. Frame 1 is bad at the tap alone and a hold for 1
+       begins. The transmitter times out with 0 and 1 unacknowledged and
+       replays from 0. The receiver's ``AFC(1)`` is good at the tap and bad
+       at the transmitter. The hold goes to adopt, and the replay of 0 is
+       traced a second time.
+     - Host frame 5 is bad at the tap alone. The device's ``AFC(5)`` has a
+       bad CRC at the host only, and the host replays from 4. The replay of 4
+       must not be traced again.
+   * - S3, the rules as stated without the first check, two errors
+     - Frame 0 is traced. Frame 1 is bad at the tap alone and a hold for 1
+       begins. ``AFC(1)`` is bad at the tap alone and dropped, and the
+       transmitter frees 0 and 1. Frames 2 and 3 are held, and ``AFC(3)``
+       (1 + 2) does not end the hold. Frame 4 is held, and frame 5, number
+       1, is taken for the replay of 1. It is traced without a gap flag, and
+       frames 1 to 4 are lost unflagged.
+     - Host frame 5 is bad at the tap alone, and ``AFC(5)`` is dropped at
+       the tap alone. The device next acknowledges with ``AFC(21)``, outside
+       5 to 20, then no more until frame 37 (number 5). Frame 37 must carry
+       the gap flag.
+   * - S4, the candidate fix with a bad ``AFC`` passed on, two errors
+     - As S3, but ``AFC(1)`` is bad at the tap alone and passed on reading
+       0, which does not end the hold and is not a drop. Frame 5 is taken
+       for the replay of 1 without a gap flag.
+     - With the control-frame CRC checked this is the S3 case, since the bad
+       ``AFC`` is dropped. The bench case of a bad ``AFC`` during a hold
+       covers the check itself.
+   * - R33 loss, every build, a cover
+     - A trace passes over frame N and the clean replay of N is then dropped
+       as behind. With the rules as stated, frame 1 is bad at the tap alone,
+       ``AFC(1)`` sends the hold to adopt, frame 2 is bad at the tap alone
+       and adopt stays, frame 3 is traced with the gap flag, and after a
+       timeout the clean replay of 2 is dropped. With the candidate fix,
+       frame 1 is bad at both ends, a dropped ``AFC(0)`` ends the hold,
+       frame 2 is traced as a gap, and the clean replay of 1 is dropped.
+       Frame N is lost under a CRC-error record and the gap flag, so no
+       check fails.
+     - The case of review row R33 stays a bench case. Its loss of frame 31
+       breaks no check. Its fault is the stale ``AFC``, which S1 reaches
+       without a dropped ``AFC``.
+
+S1 and S2 show that adopt, after a hold that ends on an ``AFC``, accepts a
+replay of a frame that is already traced. With 16 frames unacknowledged the
+last ``AFC`` can be 17 frames older than N and read as acknowledging N + 15
+(S1), and the transmitter can replay frames older than N after the ``AFC``
+that ended the hold, because it did not receive it or because its replay
+timer expired first (S2). S3 shows that the sentence "after a loss of more
+than 15 frames the acknowledgements return to the range N to N + 15 within
+32 frames" holds only for a receiver that acknowledges in steps of less than
+16. A receiver may step by 16 past the range, and the hold then takes a new
+frame with number N for the replay.
+
+The candidate fix makes two changes to the rules. A hold that ends on an
+``AFC``, or at once on the last one, returns to normal for the same expected
+number N with gap pending and waits for an end of message, instead of going
+to adopt. A good frame N to N + 15 is then accepted (N + 1 to N + 15 as a
+sequence gap) and a frame 1 to 16 behind N is dropped as a replay, so no
+replay of a traced frame can be accepted. A control frame dropped at the tap
+ends a hold in progress in the same way, and marks the last ``AFC`` as lost,
+so that a hold that begins before the next good ``AFC`` ends at once. Adopt
+is then entered only after a core reset. With the fix the check of the
+control-frame CRC is still needed (S4), and clearing the last ``AFC`` on a
+drop is not, since the lost mark covers it. The cost is that after an
+``AFC`` that acknowledges the whole window (N + 15) the next frames read as
+behind N and up to 16 frames are lost, flagged, until number N comes round.
+Choosing the next expected number from the ``AFC`` instead was not checked.
+
+Replay status
+~~~~~~~~~~~~~
+
+The RTL of release 1.5 implements the rules as stated, which fail S1 and S2,
+and not the candidate fix. A build of the frame decoder with the candidate
+fix, and one with only its first change (a hold left on an ``AFC`` returns to
+normal for N, with frames 1 to 16 behind dropped as replays), were run on the
+locked bench, and both failed its ``errors``, ``lane_events`` and ``peak``
+runs. The locked bench's reference model follows the specification of
+release 1.0, in which a hold left on an ``AFC`` goes to adopt and takes the
+next good frame whatever its number, so it expects records of frames that
+the candidate fix drops as replays. The locked bench runs unchanged, so the
+candidate fix needs a change of that reference model first. Until then the
+specification states the rules as implemented, and S1, S2 and S3 are known
+weaknesses of the decoder (see the review table).
+
+Replay decisions
+~~~~~~~~~~~~~~~~
+
+Writing the model required these choices. Each must be stated in the
+specification.
+
+* The tracer counts a good ``NAC`` and drops it, and it changes no state of
+  either direction. A bad ``NAC`` is a dropped control frame.
+* An ``AFC(n)`` acknowledges N to N + 15 when (n - N) modulo 32 is less than
+  16, which at the wrap is the 16 numbers from N upwards through 31 and on
+  from 0 (for N = 20, 20 to 31 and 0 to 3). A good frame 16 behind is a
+  replay.
+* A cleared last ``AFC`` leaves a hold in progress as it is, and a hold that
+  begins with no last ``AFC`` waits for the replay or a fresh ``AFC``.
+* Under the old rule a bad ``AFC`` is passed on with any number, and a bad
+  ``NAC`` still reads as a ``NAC``.
+* A frame lost in a hold that the replay ended is covered by the CRC-error
+  record that began the hold, which comes before the replay's header. A
+  reader of the trace therefore cannot expect a CRC-error record after the
+  previous header for every gap flag.
+* "Traced at most once" and "not accepted by the receiver" are judged by
+  frame identity, not by copy.
+* The receiver may leave a full window unacknowledged and the transmitter
+  may replay on its timer alone. S1 needs both.
+
+The model leaves out the following. Frames take no time between the tap and
+either end. A replay that the transmitter starts while an ``AFC`` that has
+passed the tap is still on its way to it is therefore absent. In the link
+such a replay follows an ``AFC`` that the transmitter does receive, so S2
+can arise there from the tap-only error alone, which was not checked. Messages of more than one frame
+and the rule that after a gap or a hold left on an ``AFC`` no header is
+taken until a frame with EOM has ended the message are absent, so the model
+traces more frames than the decoder. Framing errors, aborts from the merge,
+core resets in mid-traffic, two control frames judged in one cycle, the
+decoder's pipeline timing, the counters and the other direction's own data
+are absent.
