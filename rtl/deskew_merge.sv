@@ -27,6 +27,7 @@ module deskew_merge (
   output logic [7:0]  word_k,
   output logic [2:0]  word_count,
   output logic [15:0] word_stamp,
+  output logic        end_of_burst,
   output logic        abort,
   output logic [1:0]  ev_lane_events,
   output logic [1:0]  ev_overflows,
@@ -388,7 +389,7 @@ module deskew_merge (
       quiet_cycles <= '0;
     end else if (!aligned || (|in_valid) || quiet_flush) begin
       quiet_cycles <= '0;
-    end else if (!quiet_cycles[5]) begin
+    end else begin
       quiet_cycles <= quiet_cycles + 6'd1;
     end
   end
@@ -440,12 +441,14 @@ module deskew_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      end_of_burst <= 1'b0;
       abort <= 1'b0;
       ev_lane_events <= '0;
       ev_overflows <= '0;
       ev_resync <= 1'b0;
     end else begin
       word_valid <= send;
+      end_of_burst <= aligned & ~flush & (burst_end | new_marker);
       // a missed marker may have cost a burst, so the frame decoder also hears of a resynchronization
       abort <= enable & ((|(reset_event | stop_event)) | (~aligned & ~flush & (|resync)));
       ev_lane_events <= {2{enable}} & (reset_event | stop_event);

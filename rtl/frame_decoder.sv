@@ -6,11 +6,14 @@ module frame_decoder (
   input  logic [7:0]   word_k,
   input  logic [2:0]   word_count,
   input  logic [15:0]  word_stamp,
+  input  logic         end_of_burst,
   input  logic         abort,
   input  logic         afc_in_valid,
   input  logic [4:0]   afc_in_sequence,
+  input  logic         afc_in_clear,
   output logic         afc_out_valid,
   output logic [4:0]   afc_out_sequence,
+  output logic         afc_out_clear,
   output logic         hdr_valid,
   output logic [255:0] hdr_bytes,
   output logic [15:0]  hdr_stamp,
@@ -19,7 +22,8 @@ module frame_decoder (
   output logic [15:0]  crc_stamp,
   output logic [4:0]   crc_expected,
   output logic [8:0]   ev_frames,
-  output logic         ev_control_pair
+  output logic         ev_control_pair,
+  output logic [2:0]   ev_control_bad
 );
 
   // framing states, one-hot
@@ -129,15 +133,28 @@ module frame_decoder (
     end
   end
 
-  logic [3:0]  s1_present;
-  logic [3:0]  s1_data;
-  logic [3:0]  s1_sof;
-  logic [3:0]  s1_eof;
-  logic [3:0]  s1_control;
-  logic [3:0]  s1_error;
-  logic        s1_abort;
-  logic [63:0] s1_bytes;
-  logic [15:0] s1_stamp;
+  // control frame crc of each pair; the first symbol of a control pair is always ESC_DL
+  localparam data_matrix_t CONTROL_DATA = data_matrix(0, 1);
+  localparam logic [15:0] CONTROL_INITIAL = crc_serial(16'hffff, 64'h00fb, 0, 1);
+
+  logic [3:0][15:0] control_crc;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      control_crc[p] = CONTROL_INITIAL ^ data_product(CONTROL_DATA, {48'd0, word_data[16 * p + 8 +: 8], 8'h00});
+  end
+
+  logic [3:0]       s1_present;
+  logic [3:0]       s1_data;
+  logic [3:0]       s1_sof;
+  logic [3:0]       s1_eof;
+  logic [3:0]       s1_control;
+  logic [3:0]       s1_error;
+  logic             s1_end;
+  logic             s1_abort;
+  logic [63:0]      s1_bytes;
+  logic [15:0]      s1_stamp;
+  logic [3:0][15:0] s1_control_crc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,6 +164,7 @@ module frame_decoder (
       s1_eof <= '0;
       s1_control <= '0;
       s1_error <= '0;
+      s1_end <= 1'b0;
       s1_abort <= 1'b0;
     end else begin
       s1_present <= present;
@@ -155,6 +173,7 @@ module frame_decoder (
       s1_eof <= class_eof;
       s1_control <= class_control;
       s1_error <= class_error;
+      s1_end <= end_of_burst;
       s1_abort <= abort;
     end
   end
@@ -164,6 +183,7 @@ module frame_decoder (
     if (word_valid) begin
       s1_bytes <= word_data;
       s1_stamp <= word_stamp;
+      s1_control_crc <= control_crc;
     end
   end
 
@@ -180,7 +200,8 @@ module frame_decoder (
   logic [3:0]      role_first;
   logic [3:0]      role_eof;
   logic [3:0]      role_check;
-  logic [3:0]      role_control;
+  logic [3:0]      role_judge;
+  logic [3:0]      role_cut;
   logic [3:0]      role_error;
 
   always_comb begin
@@ -196,24 +217,31 @@ module frame_decoder (
       role_first[p] = s1_data[p] && scan_state[p][OPENED];
       role_eof[p] = s1_eof[p] && scan_state[p][PAYLOAD];
       role_check[p] = s1_data[p] && scan_state[p][CRC_DATA];
-      role_control[p] = s1_control[p] && !scan_state[p][CRC_CONTROL];
+      role_judge[p] = s1_data[p] && scan_state[p][CRC_CONTROL];
+      role_cut[p] = !scan_hold[p] && !s1_data[p] && scan_state[p][CRC_CONTROL];
       role_error[p] = s1_error[p]
                     || (s1_data[p] && scan_state[p][OUTSIDE])
-                    || ((s1_sof[p] || s1_control[p]) && (scan_inside[p] || scan_pending[p]))
+                    || ((s1_sof[p] || s1_control[p]) && (scan_inside[p] || scan_state[p][CRC_DATA]))
                     || (s1_eof[p] && !scan_state[p][PAYLOAD] && !scan_state[p][DISCARD]);
 
       scan_end[OUTSIDE] = (s1_data[p] && scan_pending[p]) || (scan_hold[p] && scan_state[p][OUTSIDE]);
       scan_end[OPENED] = s1_sof[p] || (scan_hold[p] && scan_state[p][OPENED]);
       scan_end[PAYLOAD] = (s1_data[p] && scan_inside[p]) || (scan_hold[p] && scan_state[p][PAYLOAD]);
       scan_end[CRC_DATA] = (s1_eof[p] && scan_state[p][PAYLOAD]) || (scan_hold[p] && scan_state[p][CRC_DATA]);
-      scan_end[CRC_CONTROL] = (s1_control[p] && !scan_state[p][CRC_CONTROL]) || (scan_hold[p] && scan_state[p][CRC_CONTROL]);
+      scan_end[CRC_CONTROL] = s1_control[p] || (scan_hold[p] && scan_state[p][CRC_CONTROL]);
       scan_end[DISCARD] = s1_error[p]
                         || (s1_eof[p] && !scan_state[p][PAYLOAD])
-                        || (s1_control[p] && scan_state[p][CRC_CONTROL])
                         || (s1_data[p] && (scan_state[p][OUTSIDE] || scan_state[p][DISCARD]))
                         || (scan_hold[p] && scan_state[p][DISCARD]);
     end
   end
+
+  // a control frame still waiting for its crc pair at a burst end or an abort is dropped
+  logic waiting;
+  logic lost;
+
+  assign waiting = scan_end[CRC_CONTROL];
+  assign lost = (s1_end || s1_abort) && waiting;
 
   // after a reset or an abort, pairs are dropped up to the next control symbol
   always_ff @(posedge clk) begin
@@ -221,8 +249,59 @@ module frame_decoder (
       frame_state <= 6'b1 << DISCARD;
     end else if (s1_abort) begin
       frame_state <= 6'b1 << DISCARD;
+    end else if (s1_end && waiting) begin
+      frame_state <= 6'b1 << OUTSIDE;
     end else begin
       frame_state <= scan_end;
+    end
+  end
+
+  // crc pair of each control frame: the next pair, or pair 0 of the next word for the word's last pair
+  logic [15:0]      pending_crc;
+  logic [7:0]       pending_code;
+  logic [3:0][15:0] control_received;
+  logic [3:0][15:0] control_expected;
+  logic [3:0][7:0]  control_code;
+  logic [3:0]       control_match;
+  logic [3:0]       judged_good;
+  logic [3:0]       judged_bad;
+  logic [3:0]       judged_afc;
+  logic [15:0]      last_crc;
+  logic [7:0]       last_code;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      control_received[p] = {s1_bytes[16 * p +: 8], s1_bytes[16 * p + 8 +: 8]};
+
+    control_expected[0] = pending_crc;
+    control_code[0] = pending_code;
+    for (int p = 1; p < 4; p++) begin
+      control_expected[p] = s1_control_crc[p - 1];
+      control_code[p] = s1_bytes[16 * (p - 1) + 8 +: 8];
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      control_match[p] = control_received[p] == control_expected[p];
+      judged_good[p] = role_judge[p] && control_match[p];
+      judged_bad[p] = (role_judge[p] && !control_match[p]) || role_cut[p];
+      judged_afc[p] = judged_good[p] && (control_code[p][7:5] == 3'b011);
+    end
+
+    last_crc = s1_control_crc[0];
+    last_code = s1_bytes[15:8];
+    for (int p = 1; p < 4; p++) begin
+      if (s1_present[p]) begin
+        last_crc = s1_control_crc[p];
+        last_code = s1_bytes[16 * p + 8 +: 8];
+      end
+    end
+  end
+
+  // read only while a control frame waits, which the word's last pair has then started
+  always_ff @(posedge clk) begin
+    if (s1_present[0]) begin
+      pending_crc <= last_crc;
+      pending_code <= last_code;
     end
   end
 
@@ -232,12 +311,17 @@ module frame_decoder (
   logic [3:0]  s2_first;
   logic [3:0]  s2_eof;
   logic [3:0]  s2_check;
-  logic [3:0]  s2_control;
   logic        s2_error;
+  logic [3:0]  s2_error_at;
   logic        s2_open;
   logic        s2_abort;
+  logic [3:0]  s2_good;
+  logic [3:0]  s2_bad;
+  logic [3:0]  s2_afc;
+  logic        s2_lost;
   logic [63:0] s2_bytes;
   logic [15:0] s2_stamp;
+  logic [4:0]  s2_pending_sequence;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,10 +331,14 @@ module frame_decoder (
       s2_first <= '0;
       s2_eof <= '0;
       s2_check <= '0;
-      s2_control <= '0;
       s2_error <= 1'b0;
+      s2_error_at <= '0;
       s2_open <= 1'b0;
       s2_abort <= 1'b0;
+      s2_good <= '0;
+      s2_bad <= '0;
+      s2_afc <= '0;
+      s2_lost <= 1'b0;
     end else begin
       s2_present <= s1_present;
       s2_start <= role_start;
@@ -258,10 +346,14 @@ module frame_decoder (
       s2_first <= role_first;
       s2_eof <= role_eof;
       s2_check <= role_check;
-      s2_control <= role_control;
       s2_error <= |role_error;
+      s2_error_at <= role_error;
       s2_open <= scan_end[OPENED] || scan_end[PAYLOAD] || scan_end[CRC_DATA];
       s2_abort <= s1_abort;
+      s2_good <= judged_good;
+      s2_bad <= judged_bad;
+      s2_afc <= judged_afc;
+      s2_lost <= lost;
     end
   end
 
@@ -269,6 +361,7 @@ module frame_decoder (
     if (s1_present[0]) begin
       s2_bytes <= s1_bytes;
       s2_stamp <= s1_stamp;
+      s2_pending_sequence <= pending_code[4:0];
     end
   end
 
@@ -541,34 +634,58 @@ module frame_decoder (
     end
   end
 
-  // control frames: up to two per word, both counted in the next cycle, and the word's last AFC passed on
+  // control frames judged at their crc pair: up to two good and four dropped per word, counted in the
+  // next cycle, and the word's last good AFC passed on
   logic [1:0] control_new;
+  logic [2:0] control_bad_new;
   logic       afc_new;
   logic [4:0] afc_new_sequence;
+  logic [3:0] afc_after;
+  logic       clear_new;
   logic       control_event;
 
   always_comb begin
     control_new = '0;
+    control_bad_new = 3'(s2_lost);
     afc_new = 1'b0;
     afc_new_sequence = '0;
     for (int p = 0; p < 4; p++) begin
-      control_new = control_new + 2'(s2_control[p]);
-      if (s2_control[p] && (second_byte[p][7:5] == 3'b011)) begin
+      control_new = control_new + 2'(s2_good[p]);
+      control_bad_new = control_bad_new + 3'(s2_bad[p]);
+    end
+
+    if (s2_afc[0]) begin
+      afc_new = 1'b1;
+      afc_new_sequence = s2_pending_sequence;
+    end
+    for (int p = 1; p < 4; p++) begin
+      if (s2_afc[p]) begin
         afc_new = 1'b1;
-        afc_new_sequence = second_byte[p][4:0];
+        afc_new_sequence = second_byte[p - 1][4:0];
       end
     end
+
+    // a drop or framing error clears the other direction's last AFC unless a good AFC follows it
+    afc_after[3] = 1'b0;
+    afc_after[2] = s2_afc[3];
+    afc_after[1] = s2_afc[3] || s2_afc[2];
+    afc_after[0] = s2_afc[3] || s2_afc[2] || s2_afc[1];
+    clear_new = s2_lost || s2_abort || (|((s2_bad | s2_error_at) & ~afc_after));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       afc_out_valid <= 1'b0;
+      afc_out_clear <= 1'b0;
       control_event <= 1'b0;
       ev_control_pair <= 1'b0;
+      ev_control_bad <= '0;
     end else begin
       afc_out_valid <= afc_new;
+      afc_out_clear <= clear_new;
       control_event <= control_new != 2'd0;
       ev_control_pair <= control_new == 2'd2;
+      ev_control_bad <= control_bad_new;
     end
   end
 
@@ -582,6 +699,7 @@ module frame_decoder (
   logic [1:0] message;
   logic       gap_pending;
   logic       afc_seen;
+  logic       afc_cleared;
   logic [4:0] afc_sequence;
   logic       afc_last_valid;
   logic [4:0] afc_last_sequence;
@@ -589,8 +707,10 @@ module frame_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       afc_seen <= 1'b0;
+      afc_cleared <= 1'b0;
     end else begin
       afc_seen <= afc_in_valid;
+      afc_cleared <= afc_in_clear;
     end
   end
 
@@ -598,9 +718,12 @@ module frame_decoder (
     afc_sequence <= afc_in_sequence;
   end
 
-  // the last acknowledgement seen, for a hold that begins after it
+  // the last acknowledgement seen, for a hold that begins after it; the sender's clear comes later in
+  // link order than any AFC of the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      afc_last_valid <= 1'b0;
+    end else if (afc_cleared) begin
       afc_last_valid <= 1'b0;
     end else if (afc_seen) begin
       afc_last_valid <= 1'b1;
@@ -680,7 +803,7 @@ module frame_decoder (
     // expected does not move while in hold, so the acknowledgement is checked against it directly; an
     // acknowledgement that came before the hold began counts as well
     leave_hold = (afc_seen && (mode_after == HOLD) && (acknowledged < 5'd16))
-               || (entering_hold && afc_last_valid && (last_acknowledged < 5'd16));
+               || (entering_hold && afc_last_valid && !afc_cleared && (last_acknowledged < 5'd16));
   end
 
   always_ff @(posedge clk) begin

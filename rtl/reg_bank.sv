@@ -5,6 +5,7 @@ module reg_bank
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ready,
   input  logic        hs_req,
   input  logic        hs_write,
@@ -24,7 +25,9 @@ module reg_bank
   input  logic [15:0] ev_h2d,
   input  logic [15:0] ev_d2h,
   input  logic [8:0]  ev_global,
-  input  logic [1:0]  ev_control_pairs
+  input  logic [1:0]  ev_control_pairs,
+  input  logic [2:0]  ev_h2d_control_bad,
+  input  logic [2:0]  ev_d2h_control_bad
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h55465452;
@@ -168,11 +171,22 @@ module reg_bank
     return pair ? {upper[30:0], value[0]} : increment(value, enable);
   endfunction
 
+  // up to four control frames with a bad crc in one cycle: the low bits add, their carry increments the rest
+  function automatic logic [31:0] advance(logic [31:0] value, logic [2:0] amount);
+    logic [3:0]  low;
+    logic [31:0] upper;
+    low = {1'b0, value[2:0]} + {1'b0, amount};
+    upper = increment({3'd0, value[31:3]}, low[3]);
+    return {upper[28:0], low[2:0]};
+  endfunction
+
   // events come from units across the block, so they are registered before the adders
   logic [15:0] h2d_event;
   logic [15:0] d2h_event;
   logic [8:0]  global_event;
   logic [1:0]  pair_event;
+  logic [2:0]  h2d_bad_event;
+  logic [2:0]  d2h_bad_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,11 +194,15 @@ module reg_bank
       d2h_event <= '0;
       global_event <= '0;
       pair_event <= '0;
+      h2d_bad_event <= '0;
+      d2h_bad_event <= '0;
     end else begin
       h2d_event <= ev_h2d;
       d2h_event <= ev_d2h;
       global_event <= ev_global;
       pair_event <= ev_control_pairs;
+      h2d_bad_event <= ev_h2d_control_bad;
+      d2h_bad_event <= ev_d2h_control_bad;
     end
   end
 
@@ -198,33 +216,126 @@ module reg_bank
     d2h_pair[EV_CONTROL] = pair_event[1];
   end
 
+  // global counter indices of the control frames with a bad crc
+  localparam int BAD_H2D = 9;
+  localparam int BAD_D2H = 10;
+
+  // clears by a register write
+  logic [15:0] h2d_clear;
+  logic [15:0] d2h_clear;
+  logic [10:0] global_clear;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      h2d_clear[i] = access_write && select_h2d && (counter_index == 4'(i));
+      d2h_clear[i] = access_write && select_d2h && (counter_index == 4'(i));
+    end
+    for (int i = 0; i < 11; i++)
+      global_clear[i] = access_write && select_global && (counter_index == 4'(i));
+  end
+
+  // counters, each on its own clock gate, which opens for the counter's event, its clear and the reset
   logic [15:0][31:0] h2d_count;
   logic [15:0][31:0] d2h_count;
-  logic [8:0][31:0]  global_count;
+  logic [10:0][31:0] global_count;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      h2d_count <= '0;
-      d2h_count <= '0;
-      global_count <= '0;
-    end else begin
-      for (int i = 0; i < 16; i++) begin
-        if (access_write && select_h2d && (counter_index == 4'(i)))
-          h2d_count[i] <= {30'd0, h2d_pair[i], h2d_event[i] && !h2d_pair[i]};
-        else
-          h2d_count[i] <= step(h2d_count[i], h2d_event[i], h2d_pair[i]);
-        if (access_write && select_d2h && (counter_index == 4'(i)))
-          d2h_count[i] <= {30'd0, d2h_pair[i], d2h_event[i] && !d2h_pair[i]};
-        else
-          d2h_count[i] <= step(d2h_count[i], d2h_event[i], d2h_pair[i]);
-      end
-      for (int i = 0; i < 9; i++) begin
-        if (access_write && select_global && (counter_index == 4'(i)))
-          global_count[i] <= 32'(global_event[i]);
-        else
-          global_count[i] <= increment(global_count[i], global_event[i]);
-      end
+  for (genvar i = 0; i < 16; i++) begin : g_h2d_counter
+    logic        gated_clock;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (h2d_event[i] || h2d_pair[i] || h2d_clear[i] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      if (!rst_n)
+        value <= '0;
+      else if (h2d_clear[i])
+        value <= {30'd0, h2d_pair[i], h2d_event[i] && !h2d_pair[i]};
+      else
+        value <= step(value, h2d_event[i], h2d_pair[i]);
     end
+
+    assign h2d_count[i] = value;
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_d2h_counter
+    logic        gated_clock;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (d2h_event[i] || d2h_pair[i] || d2h_clear[i] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      if (!rst_n)
+        value <= '0;
+      else if (d2h_clear[i])
+        value <= {30'd0, d2h_pair[i], d2h_event[i] && !d2h_pair[i]};
+      else
+        value <= step(value, d2h_event[i], d2h_pair[i]);
+    end
+
+    assign d2h_count[i] = value;
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_global_counter
+    logic        gated_clock;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (global_event[i] || global_clear[i] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      if (!rst_n)
+        value <= '0;
+      else if (global_clear[i])
+        value <= 32'(global_event[i]);
+      else
+        value <= increment(value, global_event[i]);
+    end
+
+    assign global_count[i] = value;
+  end
+
+  // control frames with a bad crc, h2d at 0224h and d2h at 0228h
+  logic [1:0][2:0] bad_event;
+
+  assign bad_event[0] = h2d_bad_event;
+  assign bad_event[1] = d2h_bad_event;
+
+  for (genvar d = 0; d < 2; d++) begin : g_bad_counter
+    localparam int INDEX = (d == 0) ? BAD_H2D : BAD_D2H;
+    logic        gated_clock;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((bad_event[d] != 3'd0) || global_clear[INDEX] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      if (!rst_n)
+        value <= '0;
+      else if (global_clear[INDEX])
+        value <= 32'(bad_event[d]);
+      else
+        value <= advance(value, bad_event[d]);
+    end
+
+    assign global_count[INDEX] = value;
   end
 
   // read data; the selects are exclusive, so the values are merged with an or
@@ -241,7 +352,7 @@ module reg_bank
       read_value = read_value | ({32{select_h2d && (counter_index == 4'(i))}} & h2d_count[i]);
       read_value = read_value | ({32{select_d2h && (counter_index == 4'(i))}} & d2h_count[i]);
     end
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 11; i++)
       read_value = read_value | ({32{select_global && (counter_index == 4'(i))}} & global_count[i]);
   end
 

@@ -164,6 +164,7 @@ module ufs_tracer #(
   logic [7:0]  h2d_word_k, d2h_word_k;
   logic [2:0]  h2d_word_count, d2h_word_count;
   logic [15:0] h2d_word_stamp, d2h_word_stamp;
+  logic        h2d_end_of_burst, d2h_end_of_burst;
   logic        h2d_abort, d2h_abort;
   logic [15:0] h2d_events, d2h_events;
   logic [1:0]  h2d_lane_events, d2h_lane_events;
@@ -196,6 +197,7 @@ module ufs_tracer #(
     .word_k           (h2d_word_k),
     .word_count       (h2d_word_count),
     .word_stamp       (h2d_word_stamp),
+    .end_of_burst     (h2d_end_of_burst),
     .abort            (h2d_abort),
     .ev_lane_events   (h2d_lane_events),
     .ev_overflows     (h2d_overflows),
@@ -228,6 +230,7 @@ module ufs_tracer #(
     .word_k           (d2h_word_k),
     .word_count       (d2h_word_count),
     .word_stamp       (d2h_word_stamp),
+    .end_of_burst     (d2h_end_of_burst),
     .abort            (d2h_abort),
     .ev_lane_events   (d2h_lane_events),
     .ev_overflows     (d2h_overflows),
@@ -236,6 +239,7 @@ module ufs_tracer #(
 
   logic         h2d_afc_valid, d2h_afc_valid;
   logic [4:0]   h2d_afc_sequence, d2h_afc_sequence;
+  logic         h2d_afc_clear, d2h_afc_clear;
   logic         h2d_hdr_valid, d2h_hdr_valid;
   logic [255:0] h2d_hdr_bytes, d2h_hdr_bytes;
   logic [15:0]  h2d_hdr_stamp, d2h_hdr_stamp;
@@ -245,6 +249,7 @@ module ufs_tracer #(
   logic [4:0]   h2d_crc_expected, d2h_crc_expected;
   logic [8:0]   h2d_frame_events, d2h_frame_events;
   logic [1:0]   control_pairs;
+  logic [2:0]   h2d_control_bad, d2h_control_bad;
 
   frame_decoder u_frame_h2d (
     .clk            (clk_core),
@@ -254,11 +259,14 @@ module ufs_tracer #(
     .word_k         (h2d_word_k),
     .word_count     (h2d_word_count),
     .word_stamp     (h2d_word_stamp),
+    .end_of_burst   (h2d_end_of_burst),
     .abort          (h2d_abort),
     .afc_in_valid   (d2h_afc_valid),
     .afc_in_sequence(d2h_afc_sequence),
+    .afc_in_clear   (d2h_afc_clear),
     .afc_out_valid  (h2d_afc_valid),
     .afc_out_sequence(h2d_afc_sequence),
+    .afc_out_clear  (h2d_afc_clear),
     .hdr_valid      (h2d_hdr_valid),
     .hdr_bytes      (h2d_hdr_bytes),
     .hdr_stamp      (h2d_hdr_stamp),
@@ -267,7 +275,8 @@ module ufs_tracer #(
     .crc_stamp      (h2d_crc_stamp),
     .crc_expected   (h2d_crc_expected),
     .ev_frames      (h2d_frame_events),
-    .ev_control_pair(control_pairs[0])
+    .ev_control_pair(control_pairs[0]),
+    .ev_control_bad (h2d_control_bad)
   );
 
   frame_decoder u_frame_d2h (
@@ -278,11 +287,14 @@ module ufs_tracer #(
     .word_k         (d2h_word_k),
     .word_count     (d2h_word_count),
     .word_stamp     (d2h_word_stamp),
+    .end_of_burst   (d2h_end_of_burst),
     .abort          (d2h_abort),
     .afc_in_valid   (h2d_afc_valid),
     .afc_in_sequence(h2d_afc_sequence),
+    .afc_in_clear   (h2d_afc_clear),
     .afc_out_valid  (d2h_afc_valid),
     .afc_out_sequence(d2h_afc_sequence),
+    .afc_out_clear  (d2h_afc_clear),
     .hdr_valid      (d2h_hdr_valid),
     .hdr_bytes      (d2h_hdr_bytes),
     .hdr_stamp      (d2h_hdr_stamp),
@@ -291,7 +303,8 @@ module ufs_tracer #(
     .crc_stamp      (d2h_crc_stamp),
     .crc_expected   (d2h_crc_expected),
     .ev_frames      (d2h_frame_events),
-    .ev_control_pair(control_pairs[1])
+    .ev_control_pair(control_pairs[1]),
+    .ev_control_bad (d2h_control_bad)
   );
 
   logic          h2d_event_valid, d2h_event_valid;
@@ -442,6 +455,7 @@ module ufs_tracer #(
   reg_bank #(.WINDOW_ENTRIES(WINDOW_ENTRIES)) u_reg_bank (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ready          (core_ready),
     .hs_req         (hs_req),
     .hs_write       (hs_write),
@@ -461,7 +475,9 @@ module ufs_tracer #(
     .ev_h2d         (h2d_events),
     .ev_d2h         (d2h_events),
     .ev_global      (global_events),
-    .ev_control_pairs(control_pairs)
+    .ev_control_pairs(control_pairs),
+    .ev_h2d_control_bad(h2d_control_bad),
+    .ev_d2h_control_bad(d2h_control_bad)
   );
 
   // chains are stitched in the layout
