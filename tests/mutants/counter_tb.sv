@@ -120,11 +120,14 @@ module counter_tb;
   // counters of a direction, by offset
   localparam bit [15:0] H2D_BLOCK = 16'h0100;
   localparam bit [15:0] D2H_BLOCK = 16'h0140;
+  localparam bit [15:0] WORDS = 16'h00;
   localparam bit [15:0] FRAMES = 16'h04;
   localparam bit [15:0] CRC_ERRORS = 16'h08;
   localparam bit [15:0] FRAMING = 16'h1C;
   localparam bit [15:0] HEADERS = 16'h20;
   localparam bit [15:0] DROPPED_HEADERS = 16'h24;
+  localparam bit [15:0] EVENTS_LANE0 = 16'h28;
+  localparam bit [15:0] EVENTS_LANE1 = 16'h2C;
   localparam bit [15:0] OVERFLOWS_LANE0 = 16'h30;
   localparam bit [15:0] OVERFLOWS_LANE1 = 16'h34;
   localparam bit [15:0] RESYNCS = 16'h38;
@@ -136,11 +139,21 @@ module counter_tb;
   // most lane words queued in a lane port
   localparam int QUEUE_WORDS = 64;
 
+  // h1 words of an overflow burst; the fill is three times what h1 holds, and the tail outlasts the last
+  // entry that h0 frees
+  localparam int FILL_WORDS = 48;
+  localparam int TAIL_WORDS = 32;
+  localparam int DRAIN_WORDS = 32;
+
   string  test_name;
   longint events;
   longint core_cycles = 0;
   longint port_records = 0;
   real    watchdog_ns = 10.0e6;
+  int     spacing = 3;
+  real    h0_phase_ns;
+  longint h0_words = 0;
+  longint bursts = 0;
 
   initial begin
     scan_en = 0;
@@ -158,6 +171,8 @@ module counter_tb;
     u_d0.period_ns = LANE_PERIOD_NS;
     u_d1.period_ns = LANE_PERIOD_NS;
     u_h0.phase_ns = 0.11;
+    if ($value$plusargs("h0_phase_ns=%f", h0_phase_ns))
+      u_h0.phase_ns = h0_phase_ns;
     u_h1.phase_ns = 0.52;
     u_d0.phase_ns = 0.23;
     u_d1.phase_ns = 0.71;
@@ -250,6 +265,14 @@ module counter_tb;
 
   function automatic bit [17:0] idle_pair();
     return {1'b0, 8'h00, SYM_FLR};
+  endfunction
+
+  function automatic bit [35:0] idle_word();
+    return lane_word(idle_pair(), idle_pair());
+  endfunction
+
+  function automatic bit [35:0] data_word();
+    return lane_word(data_pair(8'h3C, 8'hC3), data_pair(8'h5A, 8'hA5));
   endfunction
 
   task automatic push_word(int lane, bit [35:0] word);
@@ -355,6 +378,75 @@ module counter_tb;
     counter_expect(H2D_BLOCK + RESYNCS, events, "h2d resynchronizations");
   endtask
 
+  // one lane cycle of h2d; both lanes run at one period, so their words keep their offset
+  task automatic push_h2d(bit [35:0] lane0, bit [35:0] lane1);
+    wait_room(1);
+    push_word(0, lane0);
+    push_word(1, lane1);
+  endtask
+
+  // an aligned burst with an h1 data word in every lane cycle; with no pair on h0 no merged word forms, so
+  // h1 stays full and loses writes, and each h0 data word frees one h1 entry for the next h1 word
+  task automatic overflow_burst(longint frees);
+    push_h2d(lane_word(marker_pair(), idle_pair()), lane_word(marker_pair(), idle_pair()));
+    for (int k = 0; k < FILL_WORDS; k++)
+      push_h2d(idle_word(), data_word());
+    for (longint n = 0; n < frees; n++) begin
+      push_h2d(data_word(), data_word());
+      for (int k = 1; k < spacing; k++)
+        push_h2d(idle_word(), data_word());
+    end
+    for (int k = 0; k < TAIL_WORDS; k++)
+      push_h2d(idle_word(), data_word());
+
+    // h1 stops before the EOB, so that no entry ends the last run of lost writes
+    for (int k = 0; k < 8; k++)
+      push_h2d(idle_word(), idle_word());
+    push_h2d(lane_word(end_pair(), idle_pair()), idle_word());
+    for (int k = 0; k < DRAIN_WORDS; k++)
+      push_h2d(idle_word(), idle_word());
+    wait_sent(0);
+    wait_sent(1);
+    #100.0;
+    h0_words += frees;
+    bursts++;
+  endtask
+
+  // one overflow for each h0 data word, and one for the marker of each burst after the first, which ends
+  // the run of lost writes that the burst before left
+  task automatic test_overflows();
+    longint checkpoints [5];
+    longint counted;
+    void'($value$plusargs("spacing=%d", spacing));
+    if (spacing < 3)
+      fail($sformatf("spacing %0d: h0 words must be at least 3 lane cycles apart", spacing));
+    watchdog_ns = 1.0e5 + 2.0 * LANE_PERIOD_NS
+                * real'(events * spacing + 5 * (FILL_WORDS + TAIL_WORDS + DRAIN_WORDS));
+    power_on();
+    checkpoints = '{events / 4, events / 2, 3 * events / 4, events - 1, events};
+    counted = 0;
+    foreach (checkpoints[i]) begin
+      if (checkpoints[i] <= counted)
+        continue;
+      overflow_burst(checkpoints[i] - counted - ((bursts > 0) ? 1 : 0));
+      counted = checkpoints[i];
+      if (counted != events)
+        counter_expect(H2D_BLOCK + OVERFLOWS_LANE1, counted, "h2d lane 1 overflows");
+    end
+    $display("%s: %0d bursts, %0d h0 data words, h0 words %0d lane cycles apart", test_name, bursts, h0_words,
+             spacing);
+    counter_expect(H2D_BLOCK + OVERFLOWS_LANE0, 0, "h2d lane 0 overflows");
+    counter_expect(H2D_BLOCK + EVENTS_LANE0, 0, "h2d lane 0 events");
+    counter_expect(H2D_BLOCK + EVENTS_LANE1, 0, "h2d lane 1 events");
+    counter_expect(H2D_BLOCK + RESYNCS, 0, "h2d resynchronizations");
+    counter_expect(H2D_BLOCK + WORDS, h0_words, "h2d merged words");
+    counter_expect(H2D_BLOCK + FRAMING, 0, "h2d framing errors");
+    counter_expect(H2D_BLOCK + FRAMES, 0, "h2d data frames accepted");
+    counter_expect(D2H_BLOCK + OVERFLOWS_LANE0, 0, "d2h lane 0 overflows");
+    counter_expect(D2H_BLOCK + OVERFLOWS_LANE1, 0, "d2h lane 1 overflows");
+    counter_expect(H2D_BLOCK + OVERFLOWS_LANE1, events, "h2d lane 1 overflows");
+  endtask
+
   function automatic void finish_run();
     if (errors == 0)
       $display("BENCH PASS");
@@ -369,6 +461,7 @@ module counter_tb;
     case (test_name)
       "headers": events = 123392;
       "resyncs": events = 384;
+      "overflows": events = 4194304;
       default: events = 0;
     endcase
     void'($value$plusargs("events=%d", events));
@@ -376,6 +469,7 @@ module counter_tb;
     case (test_name)
       "headers": test_headers();
       "resyncs": test_resyncs();
+      "overflows": test_overflows();
       default: fail($sformatf("no test %s", test_name));
     endcase
     $display("%s: %0.0f ns simulated", test_name, $realtime);
