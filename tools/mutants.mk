@@ -41,17 +41,27 @@ $(MUTANTS_BUILD)/mutated/obj/bench: $(MUTATED_FILES) $(MODEL_FILES) $(BENCH_FILE
 	$(call verilate,$(MUTANTS_BUILD)/mutated,$(MUTATED_FILES))
 
 # the test that reaches each survivor's first wrong count
+test_of_26 := overflows
 test_of_28 := headers
 test_of_35 := resyncs
-TESTS := headers resyncs
+TESTS := headers resyncs overflows
+
+# mutant 26 first reads wrong at 4,194,304 overflows, about 43 ms of simulated time, so mutants_check runs
+# the overflow test at OVERFLOW_EVENTS and leaves 26 out of SURVIVORS, and mutant26_full runs the full count
+OVERFLOW_EVENTS ?= 10000
+OVERFLOW_MUTANT ?= 26
+OVERFLOW_FIRST_WRONG := 4194304
+MUTANT26_EVENTS ?= $(OVERFLOW_FIRST_WRONG)
+MUTANT26_RUNS ?= rtl $(OVERFLOW_MUTANT)
 
 # $(call run_bench,BENCH,LOG,ARGUMENTS)
 run_bench = $(MUTANT_PINNED) $(1) +verilator+seed+1 $(3) > $(2) 2>&1
 
-.PHONY: mutants_rtl mutants_survivors mutants_check
+.PHONY: mutants_rtl mutants_survivors mutants_check mutant26_full
 mutants_rtl: $(MUTANTS_BUILD)/rtl/obj/bench
 	@for test in $(TESTS); do \
-	  $(call run_bench,$<,$(MUTANTS_BUILD)/rtl/$$test.log,+test=$$test); \
+	  case $$test in overflows) count=+events=$(OVERFLOW_EVENTS);; *) count=;; esac; \
+	  $(call run_bench,$<,$(MUTANTS_BUILD)/rtl/$$test.log,+test=$$test $$count); \
 	  grep -h 'ERROR\|BENCH\|walltime' $(MUTANTS_BUILD)/rtl/$$test.log | sed "s/^/rtl $$test: /"; \
 	  grep -q '^BENCH PASS' $(MUTANTS_BUILD)/rtl/$$test.log || exit 1; \
 	done
@@ -59,7 +69,8 @@ mutants_rtl: $(MUTANTS_BUILD)/rtl/obj/bench
 # each survivor must fail its test with an ERROR line
 mutants_survivors: $(MUTANTS_BUILD)/mutated/obj/bench
 	@for number in $(SURVIVORS); do \
-	  case $$number in 28) test=$(test_of_28);; 35) test=$(test_of_35);; *) echo "no test for $$number"; exit 1;; esac; \
+	  case $$number in 26) test=$(test_of_26);; 28) test=$(test_of_28);; 35) test=$(test_of_35);; \
+	    *) echo "no test for $$number"; exit 1;; esac; \
 	  log=$(MUTANTS_BUILD)/mutated/$$number.$$test.log; \
 	  $(call run_bench,$<,$$log,+test=$$test +signoff_mutant=$$number); \
 	  grep -h 'ERROR\|BENCH\|walltime' $$log | sed "s/^/mutant $$number $$test: /"; \
@@ -67,3 +78,35 @@ mutants_survivors: $(MUTANTS_BUILD)/mutated/obj/bench
 	done
 
 mutants_check: mutants_rtl mutants_survivors
+
+# the runs of MUTANT26_RUNS (rtl, none for the mutated netlist with no mutant, or a mutant's number) go
+# side by side, each with its wall time in mutant26_full.times; the RTL and the netlist with no mutant must
+# pass, and the mutant must fail from its first wrong count on and pass below it
+mutant26_full: $(MUTANTS_BUILD)/rtl/obj/bench $(MUTANTS_BUILD)/mutated/obj/bench
+	@rm -f $(MUTANTS_BUILD)/mutant26_full.times
+	@for run in $(MUTANT26_RUNS); do \
+	  case $$run in \
+	    rtl) bench=$(MUTANTS_BUILD)/rtl/obj/bench; select=;; \
+	    none) bench=$(MUTANTS_BUILD)/mutated/obj/bench; select=;; \
+	    *) bench=$(MUTANTS_BUILD)/mutated/obj/bench; select=+signoff_mutant=$$run;; \
+	  esac; \
+	  log=$(MUTANTS_BUILD)/mutant26_full.$$run.log; \
+	  { start=$$(date +%s.%N); \
+	    $(call run_bench,$$bench,$$log,+test=$(test_of_26) +events=$(MUTANT26_EVENTS) $$select); \
+	    echo "$$run $(MUTANT26_EVENTS) $$start $$(date +%s.%N)" \
+	      | awk '{ printf "%s: %d overflows, %.1f s wall\n", $$1, $$2, $$4 - $$3 }' >> $(MUTANTS_BUILD)/mutant26_full.times; } & \
+	done; \
+	wait
+	@cat $(MUTANTS_BUILD)/mutant26_full.times
+	@for run in $(MUTANT26_RUNS); do \
+	  log=$(MUTANTS_BUILD)/mutant26_full.$$run.log; \
+	  grep -h 'ERROR\|BENCH\|simulated' $$log | sed "s/^/$$run: /"; \
+	  case $$run in \
+	    rtl|none) grep -q '^BENCH PASS' $$log || { echo "$$run fails the overflow test"; exit 1; };; \
+	    *) if [ $(MUTANT26_EVENTS) -ge $(OVERFLOW_FIRST_WRONG) ]; then \
+	         grep -q '^BENCH FAIL' $$log && grep -q ' ERROR ' $$log || { echo "mutant $$run survives $(MUTANT26_EVENTS) overflows"; exit 1; }; \
+	       else \
+	         grep -q '^BENCH PASS' $$log || { echo "mutant $$run fails below its first wrong count"; exit 1; }; \
+	       fi;; \
+	  esac; \
+	done

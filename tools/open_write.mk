@@ -1,5 +1,5 @@
-# the open-task write bench of tests/open_write, on the patched RTL, on a final netlist, on release 1.4's
-# final netlist and on the unpatched RTL, where it must fail
+# the open-task write bench of tests/open_write, on the RTL, on a final netlist, and on release 1.4's RTL
+# from its commit, where it must fail
 
 OPEN_WRITE_VERILATE ?= poppy verilate
 OPEN_WRITE_POPPY ?= poppy
@@ -8,9 +8,8 @@ OPEN_WRITE_THREADS ?= 2
 OPEN_WRITE_PINNED := taskset -c $(OPEN_WRITE_CPUS)
 
 OPEN_WRITE_BUILD ?= build/open_write_tb
-OPEN_WRITE_PATCH ?= eco/rtl.patch
-OPEN_WRITE_NETLIST ?= build/eco/final.v
-OPEN_WRITE_RELEASED ?= $(or $(BUILD),build/flow)/8_final.v
+OPEN_WRITE_NETLIST ?= $(or $(BUILD),build/flow)/8_final.v
+OPEN_WRITE_PREVIOUS ?= d10f700
 
 OPEN_WRITE_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPEN_WRITE_MODELS := ICGx1_ASAP7_75t_L.sv fakeram7_64x256.sv fakeram7_256x32.sv fakeram_256x64.sv fakeram_256x128.sv
@@ -22,7 +21,7 @@ OPEN_WRITE_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
   --prefix Vbench --top-module open_write_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
   --output-split-cfuncs 1000
 
-# $(call open_write_verilate,FOLDER,SOURCE): the RTL and bench files of SOURCE, a checkout or a patched copy
+# $(call open_write_verilate,FOLDER,SOURCE): the RTL and bench files of SOURCE, a checkout or an earlier release's copy
 define open_write_verilate
 	rm -rf $(1)/obj
 	mkdir -p $(1)
@@ -56,32 +55,29 @@ open_write_expect_fail = grep -q '^BENCH FAIL' $(1) && grep -q ' ERROR RESPONSE 
   || { echo "$(2): the bench does not fail on a response's write"; exit 1; }; \
   echo "$(2): the bench fails on a response's write, as it must"
 
-# the patched copy is made anew on every run, so that it follows rtl/, tb/ and the patch
-$(OPEN_WRITE_BUILD)/patched/obj/bench: FORCE_OPEN_WRITE
-	@test -f $(OPEN_WRITE_PATCH) || { echo "open_write_rtl: no patch $(OPEN_WRITE_PATCH)"; exit 1; }
-	rm -rf $(OPEN_WRITE_BUILD)/patched
-	mkdir -p $(OPEN_WRITE_BUILD)/patched/source
-	cp -r rtl tb $(OPEN_WRITE_BUILD)/patched/source/
-	patch -p1 -d $(OPEN_WRITE_BUILD)/patched/source --no-backup-if-mismatch < $(OPEN_WRITE_PATCH) \
-	  > $(OPEN_WRITE_BUILD)/patched/patch.log
-	$(call open_write_verilate,$(OPEN_WRITE_BUILD)/patched,$(OPEN_WRITE_BUILD)/patched/source)
-
-$(OPEN_WRITE_BUILD)/unpatched/obj/bench: $(OPEN_WRITE_DESIGN_FILES) $(addprefix tb/models/,$(OPEN_WRITE_MODELS)) \
+$(OPEN_WRITE_BUILD)/rtl/obj/bench: $(OPEN_WRITE_DESIGN_FILES) $(addprefix tb/models/,$(OPEN_WRITE_MODELS)) \
   $(addprefix tb/,$(OPEN_WRITE_TB)) $(OPEN_WRITE_BENCH) design.json
-	$(call open_write_verilate,$(OPEN_WRITE_BUILD)/unpatched,.)
+	$(call open_write_verilate,$(OPEN_WRITE_BUILD)/rtl,.)
+
+# release 1.4's RTL and bench files, taken from its commit on every run
+$(OPEN_WRITE_BUILD)/previous/obj/bench: FORCE_OPEN_WRITE
+	rm -rf $(OPEN_WRITE_BUILD)/previous
+	mkdir -p $(OPEN_WRITE_BUILD)/previous/source
+	git archive $(OPEN_WRITE_PREVIOUS) rtl tb | tar -x -C $(OPEN_WRITE_BUILD)/previous/source
+	$(call open_write_verilate,$(OPEN_WRITE_BUILD)/previous,$(OPEN_WRITE_BUILD)/previous/source)
 
 # the kit's cell models in four states, with the project's own models, as scripts/checks.mk builds them
 $(OPEN_WRITE_BUILD)/models/cells.f: scripts/cell_models.py $(wildcard tb/models/*.sv)
 	python3 scripts/cell_models.py $(@D) $(wildcard tb/models/*.sv) > /dev/null
 
-.PHONY: open_write_rtl open_write_netlist open_write_released open_write_unpatched open_write_check FORCE_OPEN_WRITE
+.PHONY: open_write_rtl open_write_netlist open_write_previous open_write_check FORCE_OPEN_WRITE
 FORCE_OPEN_WRITE:
 
-open_write_rtl: $(OPEN_WRITE_BUILD)/patched/obj/bench
-	@log=$(OPEN_WRITE_BUILD)/patched/run.log; start=$$(date +%s); \
+open_write_rtl: $(OPEN_WRITE_BUILD)/rtl/obj/bench
+	@log=$(OPEN_WRITE_BUILD)/rtl/run.log; start=$$(date +%s); \
 	  $(OPEN_WRITE_PINNED) $< +verilator+seed+1 > $$log 2>&1; \
 	  echo "wall time $$(( $$(date +%s) - start )) s" >> $$log; \
-	  $(call open_write_show,$$log,patched rtl); \
+	  $(call open_write_show,$$log,rtl); \
 	  grep -q '^BENCH PASS' $$log
 
 open_write_netlist: $(OPEN_WRITE_BUILD)/models/cells.f $(wildcard $(OPEN_WRITE_NETLIST)) $(OPEN_WRITE_BENCH)
@@ -89,20 +85,13 @@ open_write_netlist: $(OPEN_WRITE_BUILD)/models/cells.f $(wildcard $(OPEN_WRITE_N
 	@$(call open_write_show,$(OPEN_WRITE_BUILD)/netlist/run.log,netlist); \
 	  grep -q '^BENCH PASS' $(OPEN_WRITE_BUILD)/netlist/run.log
 
-# release 1.4 writes the table on a response, so the bench must fail its final netlist
-open_write_released: $(OPEN_WRITE_BUILD)/models/cells.f $(wildcard $(OPEN_WRITE_RELEASED)) $(OPEN_WRITE_BENCH)
-	$(call open_write_netlist_run,$(OPEN_WRITE_BUILD)/released,$(OPEN_WRITE_RELEASED))
-	@log=$(OPEN_WRITE_BUILD)/released/run.log; \
-	  grep -h ' ERROR ' $$log | head -8 | sed 's/^/release 1.4: /'; \
-	  $(call open_write_show,$$log,release 1.4) | grep -v ' ERROR '; \
-	  $(call open_write_expect_fail,$$log,release 1.4)
-
-open_write_unpatched: $(OPEN_WRITE_BUILD)/unpatched/obj/bench
-	@log=$(OPEN_WRITE_BUILD)/unpatched/run.log; start=$$(date +%s); \
+# release 1.4 writes the table on a response, so the bench must fail its RTL
+open_write_previous: $(OPEN_WRITE_BUILD)/previous/obj/bench
+	@log=$(OPEN_WRITE_BUILD)/previous/run.log; start=$$(date +%s); \
 	  $(OPEN_WRITE_PINNED) $< +verilator+seed+1 > $$log 2>&1; \
 	  echo "wall time $$(( $$(date +%s) - start )) s" >> $$log; \
-	  grep -h ' ERROR ' $$log | head -8 | sed 's/^/unpatched rtl: /'; \
-	  $(call open_write_show,$$log,unpatched rtl) | grep -v ' ERROR '; \
-	  $(call open_write_expect_fail,$$log,unpatched rtl)
+	  grep -h ' ERROR ' $$log | head -8 | sed 's/^/release 1.4 rtl: /'; \
+	  $(call open_write_show,$$log,release 1.4 rtl) | grep -v ' ERROR '; \
+	  $(call open_write_expect_fail,$$log,release 1.4 rtl)
 
-open_write_check: open_write_rtl open_write_unpatched open_write_released open_write_netlist
+open_write_check: open_write_rtl open_write_previous open_write_netlist
