@@ -240,9 +240,9 @@ was frozen.
    * - C11
      - An ``AFC`` with a bit error can end a hold early.
      - low
-     - None: control frame CRCs are not checked, to keep the decoder's per-word CRC networks to data
-       frames. The weakness is stated in the specification.
-     - open
+     - Closed in release 1.5: every control frame is judged on its CRC pair, and a bad one is dropped,
+       counted at 0224h or 0228h and never passed on.
+     - ``tests/control_frames``: ``bad_afc_hold``, ``crc_next_word`` (both fail on release 1.4.1)
    * - C12
      - An ``AFC`` that arrived before its frame's bad CRC was seen never ended the hold.
      - low
@@ -309,19 +309,19 @@ part in it, with cases simulated on the 1.0 and 1.1 RTL.
        later one, which is outside the window. On a link without errors the later ``AFC``
        acknowledges at least what the earlier does, so the case needs a bit error in an ``AFC``.
      - low
-     - None in the RTL: the case belongs to row C11 (control-frame CRCs are not checked). The hold
-       table and the frame decoder section now name the last ``AFC`` of a word. The bench model
-       still takes every ``AFC``, and no bench run sends such a word.
-     - none, as for C11
+     - Closed in release 1.5 with row C11: the later good ``AFC`` of a cycle is passed on, and a bad
+       one is dropped, so acknowledgements that reach the other direction are cumulative again.
+     - ``tests/control_frames``: ``afc_pair_wrap`` (fails on release 1.4.1)
    * - E2
      - An ``AFC`` that ends a hold and the end of a data frame of the held direction close together
        give a frame accepted or held, by the alignment of the two directions' pipelines, and 1.1
        moves that boundary by a cycle. The bench kept such pairs 80 ns apart, which no document
        stated.
      - medium
-     - The interface's table of requests that meet now states that within 80 ns the outcome is
-       free. The 80 ns are the bench's bound and are not derived from the pipelines' latencies.
-     - every bench run keeps the 80 ns
+     - Closed in release 1.5: the interface derives the window from both directions' latencies
+       (46.9 ns and 44.4 ns at 851 ps, 43.7 ns and 41.4 ns at 769 ps), inside the bench's 80 ns, and
+       states the outcome on each side of it.
+     - ``tests/control_frames``: ``e2_afc_first``, ``e2_frame_first`` at both periods
    * - E3
      - The specification said that both frames are counted in the cycle after the word. The RTL
        counts them five cycles after the word enters the decoder.
@@ -394,8 +394,8 @@ final layouts are those of release 1.1.
        the top either the idle flush fires or an input pair is present, and both clear it. The branch
        holds coverage at 448 of 450 branches.
      - low
-     - None in this release, which changes no RTL.
-     - coverage, ``release111``
+     - Closed in release 1.5: the branch is removed.
+     - coverage in the sign-off run of release 1.5
    * - F3
      - The ECO's configuration repeated about 115 lines of release 1.0's (modes, port budgets,
        drivers, SRAM models, inserted ports, unread inputs, crossings, power), so a change to one
@@ -750,3 +750,80 @@ register port are unaffected. Figures are from run ``record141`` unless a row na
        their nets and their number is bounded by the edit's. This edit met hold without a spare buffer.
      - own check ``spare_cells`` on the ECO layout, and its failing case with an unused spare on a scan
        net in ``tests/cases/spare_cells``
+
+Review of release 1.5
+=====================
+
+Release 1.5 is a base-layer build that judges control frames on their CRC, gates the register bank's
+counters and closes rows C11, E1, E2 and F7. Its plan, the specification's section Release 1.5 with
+the frame decoder, merge and register bank of release 1.4.1, was reviewed by one reader who had no
+part in it and saw the requirements, the plan, the specification and the interface. The reader found
+sound the frame-end window (about 50 ns at 851 ps, inside the bench's 80 ns), the unreachable deskew
+branch of row F7, the equal abstract, and the locked bench's control frames, whose CRCs pass the new
+check. Row R36 was found by the replay model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R31
+     - Each direction's counter block holds 16 counters, so a new counter there would move the other
+       direction's. A word of ``AFC``, bad CRC pair, ``NAC``, bad CRC pair ends two bad frames in one
+       cycle, and a counter that counts one a cycle reads 1.
+     - medium
+     - The counters stand at the free global addresses 0224h and 0228h and count up to four in one
+       cycle, since a word can also end frames cut short by control symbols.
+     - ``tests/control_frames``: ``two_in_word`` reads 2 after that word and 6 after a word of four
+       control symbols
+   * - R32
+     - A control frame whose CRC pair is lost at a burst end waits for the next burst, whose first
+       ``AFC`` then reads as the K symbol that cuts it: a framing error, and that ``AFC`` is neither
+       counted nor passed on. A lane reset between the two pairs does the same.
+     - medium
+     - The merge flags every burst end; a control frame still waiting for its CRC pair then, at an
+       abort or at a K symbol is dropped and counted at once, and the next control symbol starts its
+       own frame.
+     - ``tests/control_frames``: ``cut_short`` (K symbol, burst end, lane reset, each followed by a
+       good ``AFC`` that ends a hold)
+   * - R33
+     - A dropped ``AFC(30)`` leaves ``AFC(14)`` as the last one seen. A hold for 31 then reads it as
+       acknowledging N + 15, ends at once, and the clean replay of 31 is dropped as behind.
+     - medium
+     - A dropped control frame, a framing error or an abort of one direction clears the last ``AFC``
+       that the other keeps, so the hold waits for the replay or a fresh ``AFC``.
+     - ``tests/control_frames``: ``dropped_afc_hold``, ``kept_afc``; the replay model's
+       ``model-replay-kept-afc``
+   * - R34
+     - Frame 5 is bad at the tap only and accepted by the device. No clean copy reaches the tap, so
+       the property that every accepted frame is traced fails on any design.
+     - low
+     - The replay model checks that each frame is traced at most once and in order, that an accepted
+       frame that is not traced is covered by a CRC-error record and the next gap flag, that nothing
+       the receiver did not accept is traced, and that every hold can end.
+     - ``make model-replay``, ``make model-replay-resume``, ``make model-variants``
+   * - R35
+     - The ``h2d`` lane 1 overflow counter's carry into bit 22 needs 2^22 counted overflows, at least
+       28.8 ms of simulated time, so the plan's half hour on the RTL was too short.
+     - low
+     - The bench of ``tests/mutants`` drives that count at the fastest specified lane clock; it is
+       timed at 10,000 overflows and run in full outside CI.
+     - ``make mutant26_full``, run ``mutant26_15``
+   * - R36
+     - The replay model fails with the rules as the specification states them. The device's last
+       ``AFC`` acknowledges 14 and host frames 15 to 30 go unacknowledged; the host replays from 15
+       and the replay of 15 is bad at the tap alone, so a hold for 31 ends at once on ``AFC(14)``
+       (read as 31 + 15) and adopt traces the replay of 16 a second time (S1). A replay that follows
+       an ``AFC`` lost at the host does the same (S2), and a dropped ``AFC`` followed by one 16 frames
+       on lets a hold take frame 37 for the replay of 5 without a gap flag (S3).
+     - medium
+     - None in this release. A hold left on an ``AFC`` that returns to normal for N, and a dropped
+       control frame that ends a hold, pass the model at every size tried, but the locked bench's
+       reference model takes adopt after such a hold, and both forms failed its ``errors``,
+       ``lane_events`` and ``peak`` runs. The weaknesses are stated in the specification.
+     - open: ``make model-replay`` fails; ``make control_frames_model`` (S1, S2, S3) fails
+

@@ -350,7 +350,8 @@ Where requests meet
    * - a write to a filter register during traffic
      - takes effect for every record written into the trace buffer from the next core cycle on
    * - a counter clear and an event in the same cycle
-     - the counter reads 1, or 2 where the event is a merged word with two control frames
+     - the counter reads 1, or 2 where the event is a merged word with two good control frames, or up
+       to 4 for a counter of dropped control frames (0224h, 0228h)
    * - an ``AFC`` that ends a hold, and the end of a data frame of the held direction, within the
        window below
      - the frame is accepted or dropped as held, and counted so; which is free, since the two directions

@@ -146,13 +146,15 @@ up to 16 symbols (8 pairs, about 18 core cycles) of lane-to-lane skew.
   cycles, the pending pairs that are in order are sent as a partial word and the burst continues
   with the lane that is next.
   The last frame before an idle gap is therefore not held back.
-* A lane reset, or a lane that stops while its direction is aligned, empties both FIFOs, returns the
-  direction to search, aborts the frame in progress in the frame decoder and is counted as a lane
-  event. A resynchronization also aborts the frame decoder, since a burst may have been lost. A lane that sends only fillers keeps its clock and its alignment.
+* A lane reset in any state, or a lane that stops while its direction is aligned, empties both FIFOs,
+  returns the direction to search, aborts the frame in progress in the frame decoder and is counted as
+  a lane event. A resynchronization also aborts the frame decoder, since a burst may have been lost. A lane that sends only fillers keeps its clock and its alignment.
 
 The merge tells the frame decoder of every burst end (``EOB`` as above, or ``MK0`` in the aligned state)
 with a flag that comes with the burst's last word, or alone when no pair was pending, and of every
-abort. A control frame still waiting for its CRC pair is then dropped.
+abort. A control frame still waiting for its CRC pair is then dropped. A burst-end flag that comes
+alone is not a merged word and is not counted as one. A data frame is not ended by
+a burst end, and goes on in the next burst.
 
 A merged word has 1 to 4 valid pairs, always from position 0, so the frame decoder takes 2, 4, 6 or
 8 bytes a cycle. Byte 2p is the first symbol of pair p. Each word carries the arrival stamp of its
@@ -238,8 +240,11 @@ the later good one acknowledges all that an earlier one does. The other directio
 ``AFC`` seen, for a hold that begins after it. A dropped control frame (an ``AFC`` that the link's
 transmitter may still have received), a framing error or an abort clears the last ``AFC`` seen that
 the other direction keeps, from the same cycle on, unless a good ``AFC`` follows it in link order in
-that cycle. A hold that begins afterwards waits for the replay or for a fresh ``AFC``. A hold in
-progress is not changed by the clear. No ``AFC`` counts as seen after a core reset.
+that cycle. A hold that begins afterwards, or in the cycle in which the clear arrives, waits for the
+replay or for a fresh ``AFC``. A good ``AFC`` that arrives with the clear still ends a hold that is in
+progress or begins in that cycle, since only the ``AFC`` kept from earlier is cleared. No ``AFC``
+counts as seen after a core reset. A good ``NAC`` is counted and changes no state of either direction.
+An ``AFC(n)`` acknowledges N to N + 15 when (n - N) modulo 32 is less than 16.
 
 An ``AFC`` whose CRC pair is in the same word as its control pair reaches the other direction two
 core cycles after the word is decoded. One whose CRC pair is in the next word is judged with that
@@ -296,8 +301,12 @@ only its byte count continues. The verdict follows these rules.
      - go to adopt, set gap pending, wait for an end of message
 
 A CRC error is thus recovered by the replay when the link's receiver also saw it, and by the
-receiver's acknowledgement when only the tap saw it. After a loss of more than 15 frames the
-acknowledgements return to the range N to N + 15 within 32 frames.
+receiver's acknowledgement when only the tap saw it. These rules have known weaknesses that the
+replay model shows (review row R36). A last ``AFC`` that is 17 frames older than N reads as
+acknowledging N + 15 and ends a hold at once, and adopt then traces a replay of an older frame a second
+time. The same happens when the link's transmitter replays older frames after the ``AFC`` that ended the
+hold. A hold whose acknowledgement was dropped, followed by one 16 frames on, takes the next frame
+numbered N for the replay without a gap flag.
 
 A UPIU can span several frames. The first accepted frame of a message releases its 32 header bytes
 to the parser, together with the stamp of the merged word that holds its ``SOF``. Later frames of
@@ -512,7 +521,8 @@ record. Header bytes keep their order, so big-endian header fields stay big-endi
 
 For DATA IN, DATA OUT, RTT and RESPONSE in their own direction, bits 255:160 (header bytes 20 to 31,
 reserved in those UPIUs) are replaced, and are zero when the tag is not open. In the other direction
-they keep the header bytes. Flags 89 to 95 are zero on uncorrelated records. Flag 92 is set only on a
+they keep the header bytes. Flags 89 to 93 and 95 are zero on uncorrelated records, and flag 94 is set on
+every record whose header carries the gap flag. Flag 92 is set only on a
 COMMAND. A DATA segment on a tag that is not open has flag 89 set. The cycle counts are differences
 of record timestamps, modulo 2^32 unless stated as saturating.
 
@@ -1492,9 +1502,16 @@ Replay model
 ------------
 
 The hold, adopt and replay rules of the decoder are model-checked in a Murphi model of one direction
-as the tap sees it, with the link's transmitter, receiver and bit errors (see the model document). It
-fails with release 1.4.1's rules (a bad ``AFC`` passed on, and the last ``AFC`` kept after a dropped
-control frame), and its counterexamples are cases of the control-frame bench.
+as the tap sees it, with the link's transmitter, receiver and bit errors (see the model document). The
+model fails with the rules as this specification states them. A stale last ``AFC`` can read as
+acknowledging N + 15 and end a hold at once, and a transmitter can replay older frames after the
+``AFC`` that ended a hold, so adopt can trace a replay a second time. A dropped ``AFC`` followed by an
+acknowledgement 16 frames on can leave a hold that takes a later frame of the same number for the
+replay without a gap flag. A candidate rule passes the model: a hold left on an ``AFC`` returns to
+normal for N, so that frames 1 to 16 behind stay replays, and a dropped control frame ends a hold. It
+changes outcomes that the locked bench checks, whose reference model takes adopt after such a hold,
+and is not in this release. The three counterexamples are cases of the control-frame bench that fail
+on this release and stand as known weaknesses (review row R36).
 
 Verification
 ------------
