@@ -643,7 +643,13 @@ next good frame whatever its number, so it expects records of frames that
 the candidate fix drops as replays. The locked bench runs unchanged, so the
 candidate fix needs a change of that reference model first. Until then the
 specification states the rules as implemented, and S1, S2 and S3 are known
-weaknesses of the decoder (see the review table).
+weaknesses of the decoder (see the review table). The control-frame bench holds the three
+as cases that fail on this release (``make control_frames_model``). Since the
+decoder takes no header after a hold left on an ``AFC`` until a frame with EOM
+has ended the message, which the model leaves out, the first frame after such
+a hold is never traced, and the bench sees each fault one frame later than the
+model: in S1 the replays of 17 to 30 are traced a second time, and S2 shows
+once the host replays from 3.
 
 Replay decisions
 ~~~~~~~~~~~~~~~~
