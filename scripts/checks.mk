@@ -36,7 +36,8 @@ check_show = sed -n '/^$(1)/,$$p' $(2) | grep -v '^\[' || tail -20 $(2)
 # one check at a time, each within its own thread limit
 .NOTPARALLEL: own_checks own_checks_test
 
-own_checks: gray_bus clock_tree slvt_share layers spare_cells scan_shift xprop_reset timing_851 window_check mutants_check window_mutants
+own_checks: gray_bus clock_tree slvt_share layers spare_cells scan_shift xprop_reset timing_851 window_check mutants_check window_mutants \
+  open_write_check control_frames_check
 
 own_checks_test: gray_bus_test clock_tree_test slvt_share_test layers_test spare_cells_test scan_shift_test xprop_reset_test timing_classes_test
 

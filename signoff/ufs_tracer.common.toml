@@ -1,4 +1,4 @@
-# release 1.4's own settings and goals, shared by its configuration and that of its metal-only ECO
+# the block's own settings and goals, kept apart from the configuration's design and files
 
 [[mode]]
 name = "func"
