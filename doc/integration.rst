@@ -9,6 +9,46 @@ controller on its east edge, and is set up over a register port on its north edg
 as its layout, abstract, netlist, parasitics, constraints of both modes, a timing model for each
 corner and its pin order.
 
+Release 1.5
+===========
+
+Release 1.5 is a base-layer build of release 1.4.1's function with control frames judged on their
+CRC and the register bank's counters gated (the specification's section Release 1.5). The chip takes
+it in place of release 1.4.1 with the same floorplan: the outline, pins, pin order, M7 bands, bump
+points and LEF abstract are unchanged, and every mask is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.5
+   * - LEF abstract, pin order, M7 bands, bump points (``signoff/bumps.toml``)
+     - unchanged, the LEF byte for byte equal to release 1.4.1's
+   * - netlist, SPEF, GDS
+     - new
+   * - SDC of both modes
+     - new from the new netlist; the constraints themselves are unchanged
+   * - timing models (SS, TT, FF)
+     - new
+
+- Two registers are added to the map, 0224h and 0228h, the ``h2d`` and ``d2h`` counts of control
+  frames with a bad CRC, cut short or left without a CRC pair. They read and clear like every other
+  counter, count up to four in one core cycle, and no other address moves. The control-frame counters
+  at 0118h and 0158h now count good control frames only.
+- An ``AFC`` or ``NAC`` is now checked against its CRC pair. One with a bad CRC is dropped and never
+  passed to the other direction. An ``AFC`` whose CRC pair falls into the next merged word takes
+  effect with that word, up to 33 core cycles later than in release 1.4.1; the interface's section
+  Acknowledgement against a frame end gives the window in which an ``AFC`` and a frame end give a
+  free outcome (46.9 ns and 44.4 ns at 851 ps).
+- Setup in ``func`` at SS is +33.2 ps at 769 ps, hold at FF +10.7 ps against the 10 ps goal, and at
+  the chip's 1.175 GHz the layout keeps +107.6 ps of setup and +14.0 ps of hold. Sign-off power in the
+  bench's ``workload`` run is 49.90 mW (release 1.4.1: 52.47 mW), and the static drop 1.00% on VDD and
+  0.99% on VSS.
+- The 124 spare clusters of release 1.4 are built again by the same rules, every spare unused.
+
+Release 1.4.1's metal-only ECO is retired from the tree. ``make release RELEASE=1.4.1`` rebuilds it
+from its commit with its own scripts.
+
 Release 1.4.1
 =============
 
@@ -54,9 +94,9 @@ release 1.4 from V5 up are reused.
   ``spare_71_tie_high``), and the other 2,192 stay as release 1.4 left them, every input tied and every
   output open. ``make spare_cells`` on the ECO's layout lists the used ones with their nets.
 
-``make eco`` builds release 1.4.1 from release 1.4's final database in ``build/eco``, and
-``make eco_views`` writes its views into ``build/views_eco``. ``make signoff`` runs release 1.4's
-sign-off configuration and then the ECO's, ``signoff/ufs_tracer_eco.toml``.
+In release 1.4.1's commit, ``make eco`` builds release 1.4.1 from release 1.4's final database in
+``build/eco``, and ``make eco_views`` writes its views into ``build/views_eco``; ``make release
+RELEASE=1.4.1`` runs both there.
 
 Release 1.4
 ===========

@@ -876,5 +876,82 @@ flow are in this folder.
      - 0
      - 15,572
      - this table
+   * - ``rebuild141b``
+     - 32
+     - ``make release RELEASE=1.4.1`` on the tree of release 1.5's work, three threads: release 1.4's
+       layout, the metal-only change and both sets of views equal to ``release141``'s by SHA-256, in
+       10 minutes; its ECO's LEF is the abstract that release 1.5 is compared with
+     - +20.3 (sign-off, ``release141``)
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 15,572
+     - ``release_1.4.1.sha256``
+   * - ``model15``
+     - 32
+     - the replay model: the rules as stated fail (a replay traced twice), the candidate rules pass
+       at 10,902 states, both variants fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``respin15.rst``, model document
+   * - ``bench15b``
+     - 32
+     - the locked bench on the RTL with the model's candidate rules in the frame decoder: 17 of 20,
+       ``errors``, ``lane_events`` and ``peak`` fail; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``respin15.rst``
+   * - ``bench15c``
+     - 32
+     - the same with only the candidate's first rule (a hold left on an ``AFC`` returns to normal):
+       the same three runs fail; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``respin15.rst``
+   * - ``flow15a``
+     - 32
+     - release 1.5's RTL through the flow of release 1.4 to GDS and views, six threads, 7 minutes
+     - +22.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,919
+     - ``respin15.rst``
+   * - ``signoff15a``
+     - 32
+     - sign-off on ``flow15a``'s layout: every check passed but ``record`` (cell area and power moved
+       beyond release 1.4.1's recorded figures); 57 minutes
+     - +33.2 (sign-off)
+     - 0
+     - +10.7
+     - 0
+     - 0 (no deck marker)
+     - 15,919
+     - ``respin15.rst``
+   * - ``checks15a``, ``checks15b``
+     - 32
+     - every own check on ``flow15a``'s layout, the open-task write and control-frame benches among
+       them: passed
+     - +107.6 at 851 ps
+     - 0
+     - +14.0 at 851 ps
+     - -
+     - -
+     - -
+     - ``respin15.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
