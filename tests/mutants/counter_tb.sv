@@ -111,11 +111,12 @@ module counter_tb;
     .rdata      (reg_rdata)
   );
 
-  // specified clocks, lanes at +300 ppm
+  // specified clocks, lanes at +300 ppm, and the shortest lane reset
   localparam real CORE_PERIOD_NS = 0.851;
   localparam real REG_PERIOD_NS = 8.0;
   localparam real LANE_PERIOD_NS = 3.429;
   localparam int  SWEEP_CYCLES = 260;
+  localparam real LANE_RESET_NS = 14.0;
 
   // counters of a direction, by offset
   localparam bit [15:0] H2D_BLOCK = 16'h0100;
@@ -133,17 +134,27 @@ module counter_tb;
   localparam bit [15:0] RESYNCS = 16'h38;
 
   // global counters
+  localparam bit [15:0] GLOBAL_BLOCK = 16'h0200;
   localparam bit [15:0] RECORDS_WRITTEN = 16'h0200;
   localparam bit [15:0] RECORDS_DROPPED = 16'h0204;
+
+  // both directions' blocks and the global counters
+  localparam int COUNTERS = 43;
 
   // most lane words queued in a lane port
   localparam int QUEUE_WORDS = 64;
 
-  // h1 words of an overflow burst; the fill is three times what h1 holds, and the tail outlasts the last
-  // entry that h0 frees
+  // words of the full lane in an overflow burst; the fill is three times what the lane holds, and the tail
+  // outlasts the last entry that the other lane frees
   localparam int FILL_WORDS = 48;
   localparam int TAIL_WORDS = 32;
   localparam int DRAIN_WORDS = 32;
+
+  // idle lane cycles after the lone lane 0 pair, twice the 32 quiet core cycles of the flush
+  localparam int QUIET_WORDS = 16;
+
+  // K28.0, a K code that the specification leaves invalid
+  localparam bit [8:0] INVALID_K = 9'h11C;
 
   string  test_name;
   longint events;
@@ -152,7 +163,7 @@ module counter_tb;
   real    watchdog_ns = 10.0e6;
   int     spacing = 3;
   real    h0_phase_ns;
-  longint h0_words = 0;
+  longint freeing_words = 0;
   longint bursts = 0;
 
   initial begin
@@ -303,18 +314,23 @@ module counter_tb;
       @(posedge clk_core);
   endtask
 
-  // the 20 pairs of a NOP IN in one frame: SOF, the L3 and L4 headers with EOM, 32 header bytes, EOF and CRC
-  function automatic void nop_frame(bit [4:0] sequence_number, ref bit [17:0] pairs [20]);
-    bit [7:0]  payload [34];
+  // a data frame of a NOP IN header cut to payload_bytes: SOF, the L3 and L4 headers with EOM, the header
+  // bytes, EOF and CRC
+  function automatic void append_frame(ref bit [17:0] pairs [$], input bit [4:0] sequence_number,
+                                       input int payload_bytes, input bit crc_error);
+    bit [7:0]  payload [];
     bit [7:0]  sof_code;
     bit [7:0]  eof_code;
     bit [15:0] crc;
+    payload = new[payload_bytes];
     foreach (payload[i])
       payload[i] = 8'h00;
     payload[0] = 8'h80;
     payload[1] = 8'h81;
-    payload[2] = TC_NOP_IN;
-    payload[5] = 8'd250;
+    if (payload_bytes > 5) begin
+      payload[2] = TC_NOP_IN;
+      payload[5] = 8'd250;
+    end
     sof_code = {CTRL_SOF, 5'd0};
     eof_code = {CTRL_EOF_EVEN, sequence_number};
     crc = 16'hFFFF;
@@ -324,11 +340,35 @@ module counter_tb;
       crc = crc16_byte(crc, payload[i]);
     crc = crc16_byte(crc, SYM_ESC[7:0]);
     crc = crc16_byte(crc, eof_code);
-    pairs[0] = {1'b0, sof_code, SYM_ESC};
-    for (int i = 0; i < 17; i++)
-      pairs[1 + i] = data_pair(payload[2 * i], payload[2 * i + 1]);
-    pairs[18] = {1'b0, eof_code, SYM_ESC};
-    pairs[19] = data_pair(crc[15:8], crc[7:0]);
+    if (crc_error)
+      crc = ~crc;
+    pairs.push_back({1'b0, sof_code, SYM_ESC});
+    for (int i = 0; i < payload_bytes / 2; i++)
+      pairs.push_back(data_pair(payload[2 * i], payload[2 * i + 1]));
+    pairs.push_back({1'b0, eof_code, SYM_ESC});
+    pairs.push_back(data_pair(crc[15:8], crc[7:0]));
+  endfunction
+
+  // the 20 pairs of a NOP IN in one frame
+  function automatic void nop_frame(bit [4:0] sequence_number, ref bit [17:0] pairs [20]);
+    bit [17:0] frame [$];
+    append_frame(frame, sequence_number, 34, 0);
+    foreach (pairs[i])
+      pairs[i] = frame[i];
+  endfunction
+
+  // an AFC or NAC frame, its control pair and the CRC pair
+  function automatic void append_control(ref bit [17:0] pairs [$], input bit [2:0] code,
+                                         input bit [4:0] parameter_bits, input bit crc_error);
+    bit [17:0] control;
+    bit [15:0] crc;
+    control = control_pair(code, parameter_bits);
+    crc = crc16_byte(16'hFFFF, control[7:0]);
+    crc = crc16_byte(crc, control[16:9]);
+    if (crc_error)
+      crc = ~crc;
+    pairs.push_back(control);
+    pairs.push_back(data_pair(crc[15:8], crc[7:0]));
   endfunction
 
   // d2h NOP IN frames back to back in one burst, one header every five lane cycles
@@ -361,7 +401,7 @@ module counter_tb;
     counter_expect(D2H_BLOCK + HEADERS, events, "d2h UPIU headers released");
   endtask
 
-  // lone markers on h0, each dropped after its wait of 40 core cycles and counted as a resynchronization;
+  // lone markers on h0, each dropped after its wait of 44 core cycles and counted as a resynchronization;
   // one every 12 lane cycles (48 core cycles) keeps the waits apart
   task automatic test_resyncs();
     power_on();
@@ -378,73 +418,256 @@ module counter_tb;
     counter_expect(H2D_BLOCK + RESYNCS, events, "h2d resynchronizations");
   endtask
 
-  // one lane cycle of h2d; both lanes run at one period, so their words keep their offset
-  task automatic push_h2d(bit [35:0] lane0, bit [35:0] lane1);
-    wait_room(1);
-    push_word(0, lane0);
-    push_word(1, lane1);
+  // one lane cycle of a direction, first lane 0 (h0) or 2 (d0); both lanes run at one period, so their words
+  // keep their offset
+  task automatic push_lanes(int first, bit [35:0] lane0, bit [35:0] lane1);
+    wait_room(first + 1);
+    push_word(first, lane0);
+    push_word(first + 1, lane1);
   endtask
 
-  // an aligned burst with an h1 data word in every lane cycle; with no pair on h0 no merged word forms, so
-  // h1 stays full and loses writes, and each h0 data word frees one h1 entry for the next h1 word
-  task automatic overflow_burst(longint frees);
-    push_h2d(lane_word(marker_pair(), idle_pair()), lane_word(marker_pair(), idle_pair()));
+  // the same, with the word of the lane that overflows and the word of the lane that frees its entries
+  task automatic push_roles(int first, int full_lane, bit [35:0] full, bit [35:0] freeing);
+    if (full_lane == 0)
+      push_lanes(first, full, freeing);
+    else
+      push_lanes(first, freeing, full);
+  endtask
+
+  // an aligned burst with a data word on the full lane in every lane cycle; with no pair on the other lane no
+  // merged word forms, so the full lane stays full and loses writes, and each data word on the other lane
+  // frees one entry for the next word. Lane 0 first sends one pair alone, which the quiet flush sends as a
+  // partial word with an odd number of pairs, so that lane 1 is the next lane and no later flush takes a
+  // pair of lane 0.
+  task automatic overflow_burst(int first, int full_lane, longint frees);
+    push_lanes(first, lane_word(marker_pair(), idle_pair()), lane_word(marker_pair(), idle_pair()));
+    if (full_lane == 0) begin
+      push_lanes(first, lane_word(data_pair(8'h3C, 8'hC3), idle_pair()), idle_word());
+      for (int k = 0; k < QUIET_WORDS; k++)
+        push_lanes(first, idle_word(), idle_word());
+    end
     for (int k = 0; k < FILL_WORDS; k++)
-      push_h2d(idle_word(), data_word());
+      push_roles(first, full_lane, data_word(), idle_word());
     for (longint n = 0; n < frees; n++) begin
-      push_h2d(data_word(), data_word());
+      push_roles(first, full_lane, data_word(), data_word());
       for (int k = 1; k < spacing; k++)
-        push_h2d(idle_word(), data_word());
+        push_roles(first, full_lane, data_word(), idle_word());
     end
     for (int k = 0; k < TAIL_WORDS; k++)
-      push_h2d(idle_word(), data_word());
+      push_roles(first, full_lane, data_word(), idle_word());
 
-    // h1 stops before the EOB, so that no entry ends the last run of lost writes
+    // the full lane stops before the EOB, so that no entry ends the last run of lost writes
     for (int k = 0; k < 8; k++)
-      push_h2d(idle_word(), idle_word());
-    push_h2d(lane_word(end_pair(), idle_pair()), idle_word());
+      push_lanes(first, idle_word(), idle_word());
+    push_roles(first, full_lane, idle_word(), lane_word(end_pair(), idle_pair()));
     for (int k = 0; k < DRAIN_WORDS; k++)
-      push_h2d(idle_word(), idle_word());
-    wait_sent(0);
-    wait_sent(1);
+      push_lanes(first, idle_word(), idle_word());
+    wait_sent(first);
+    wait_sent(first + 1);
     #100.0;
-    h0_words += frees;
+    freeing_words += frees;
     bursts++;
   endtask
 
-  // one overflow for each h0 data word, and one for the marker of each burst after the first, which ends
-  // the run of lost writes that the burst before left
-  task automatic test_overflows();
-    longint checkpoints [5];
-    longint counted;
+  // one overflow for each data word of the other lane, and one for the marker of each burst after the
+  // first, which ends the run of lost writes that the burst before left
+  task automatic test_overflows(int full_lane);
+    longint    checkpoints [5];
+    longint    counted;
+    bit [15:0] full_counter;
+    bit [15:0] other_counter;
+    string     full_name;
+    string     other_name;
+    full_counter = H2D_BLOCK + ((full_lane == 0) ? OVERFLOWS_LANE0 : OVERFLOWS_LANE1);
+    other_counter = H2D_BLOCK + ((full_lane == 0) ? OVERFLOWS_LANE1 : OVERFLOWS_LANE0);
+    full_name = $sformatf("h2d lane %0d overflows", full_lane);
+    other_name = $sformatf("h2d lane %0d overflows", 1 - full_lane);
     void'($value$plusargs("spacing=%d", spacing));
     if (spacing < 3)
-      fail($sformatf("spacing %0d: h0 words must be at least 3 lane cycles apart", spacing));
+      fail($sformatf("spacing %0d: freeing words must be at least 3 lane cycles apart", spacing));
     watchdog_ns = 1.0e5 + 2.0 * LANE_PERIOD_NS
-                * real'(events * spacing + 5 * (FILL_WORDS + TAIL_WORDS + DRAIN_WORDS));
+                * real'(events * spacing + 5 * (QUIET_WORDS + FILL_WORDS + TAIL_WORDS + DRAIN_WORDS));
     power_on();
     checkpoints = '{events / 4, events / 2, 3 * events / 4, events - 1, events};
     counted = 0;
     foreach (checkpoints[i]) begin
       if (checkpoints[i] <= counted)
         continue;
-      overflow_burst(checkpoints[i] - counted - ((bursts > 0) ? 1 : 0));
+      overflow_burst(0, full_lane, checkpoints[i] - counted - ((bursts > 0) ? 1 : 0));
       counted = checkpoints[i];
       if (counted != events)
-        counter_expect(H2D_BLOCK + OVERFLOWS_LANE1, counted, "h2d lane 1 overflows");
+        counter_expect(full_counter, counted, full_name);
     end
-    $display("%s: %0d bursts, %0d h0 data words, h0 words %0d lane cycles apart", test_name, bursts, h0_words,
+    $display("%s: %0d bursts, %0d freeing data words, %0d lane cycles apart", test_name, bursts, freeing_words,
              spacing);
-    counter_expect(H2D_BLOCK + OVERFLOWS_LANE0, 0, "h2d lane 0 overflows");
+    counter_expect(other_counter, 0, other_name);
     counter_expect(H2D_BLOCK + EVENTS_LANE0, 0, "h2d lane 0 events");
     counter_expect(H2D_BLOCK + EVENTS_LANE1, 0, "h2d lane 1 events");
     counter_expect(H2D_BLOCK + RESYNCS, 0, "h2d resynchronizations");
-    counter_expect(H2D_BLOCK + WORDS, h0_words, "h2d merged words");
+
+    // a burst that fills lane 0 adds its partial word of one pair
+    counter_expect(H2D_BLOCK + WORDS, freeing_words + ((full_lane == 0) ? bursts : 0), "h2d merged words");
     counter_expect(H2D_BLOCK + FRAMING, 0, "h2d framing errors");
     counter_expect(H2D_BLOCK + FRAMES, 0, "h2d data frames accepted");
     counter_expect(D2H_BLOCK + OVERFLOWS_LANE0, 0, "d2h lane 0 overflows");
     counter_expect(D2H_BLOCK + OVERFLOWS_LANE1, 0, "d2h lane 1 overflows");
-    counter_expect(H2D_BLOCK + OVERFLOWS_LANE1, events, "h2d lane 1 overflows");
+    counter_expect(full_counter, events, full_name);
+  endtask
+
+  // pairs in link order on the lanes of a direction, pair k on lane k mod 2, and fillers in the same slots
+  // of both lanes up to a whole lane word
+  task automatic send_pairs(int first, bit [17:0] pairs [$]);
+    if (pairs.size() % 2 != 0)
+      pairs.push_back(data_pair(8'h00, 8'h00));
+    while (pairs.size() % 4 != 0)
+      pairs.push_back(idle_pair());
+    for (int k = 0; k < pairs.size(); k += 4)
+      push_lanes(first, lane_word(pairs[k], pairs[k + 2]), lane_word(pairs[k + 1], pairs[k + 3]));
+  endtask
+
+  // an event for every counter of a direction but the headers dropped at a full queue
+  task automatic direction_events(int first);
+    bit [17:0] pairs [$];
+
+    // frames 0 and 1 are accepted, 1 again is a replay, 2 is a short first frame, 7 is a sequence gap,
+    // 8 with a bad crc starts a hold, 9 is held and 8 again ends it; an invalid K code is a framing error.
+    // Headers come from 0, 1 and the replayed 8, since 7 ends the message that the gap left open.
+    append_frame(pairs, 5'd0, 34, 0);
+    append_frame(pairs, 5'd1, 34, 0);
+    append_frame(pairs, 5'd1, 34, 0);
+    append_frame(pairs, 5'd2, 4, 0);
+    append_frame(pairs, 5'd7, 34, 0);
+    append_control(pairs, CTRL_AFC, 5'd0, 0);
+    append_control(pairs, CTRL_AFC, 5'd0, 1);
+    append_frame(pairs, 5'd8, 34, 1);
+    append_frame(pairs, 5'd9, 34, 0);
+    append_frame(pairs, 5'd8, 34, 0);
+    pairs.push_back({1'b0, 8'h00, INVALID_K});
+    push_lanes(first, lane_word(marker_pair(), idle_pair()), lane_word(marker_pair(), idle_pair()));
+    send_pairs(first, pairs);
+    push_lanes(first, lane_word(end_pair(), idle_pair()), lane_word(end_pair(), idle_pair()));
+    for (int k = 0; k < 16; k++)
+      push_lanes(first, idle_word(), idle_word());
+
+    // a lone marker on lane 0
+    push_lanes(first, lane_word(marker_pair(), idle_pair()), idle_word());
+    for (int k = 0; k < 23; k++)
+      push_lanes(first, idle_word(), idle_word());
+
+    // a run of lost writes on each lane, each ended by the marker of the next burst
+    overflow_burst(first, 1, 0);
+    overflow_burst(first, 0, 0);
+    push_lanes(first, lane_word(marker_pair(), idle_pair()), lane_word(marker_pair(), idle_pair()));
+    push_lanes(first, lane_word(end_pair(), idle_pair()), lane_word(end_pair(), idle_pair()));
+    for (int k = 0; k < 16; k++)
+      push_lanes(first, idle_word(), idle_word());
+    wait_sent(first);
+    wait_sent(first + 1);
+  endtask
+
+  // a lane reset of the specified minimum length
+  task automatic lane_reset(int lane);
+    case (lane)
+      0: rst_h0_n = 0;
+      1: rst_h1_n = 0;
+      2: rst_d0_n = 0;
+      default: rst_d1_n = 0;
+    endcase
+    #(LANE_RESET_NS);
+    case (lane)
+      0: rst_h0_n = 1;
+      1: rst_h1_n = 1;
+      2: rst_d0_n = 1;
+      default: rst_d1_n = 1;
+    endcase
+    #100.0;
+  endtask
+
+  function automatic bit [15:0] counter_address(int index);
+    if (index < 16)
+      return H2D_BLOCK + 16'(4 * index);
+    else if (index < 32)
+      return D2H_BLOCK + 16'(4 * (index - 16));
+    else
+      return GLOBAL_BLOCK + 16'(4 * (index - 32));
+  endfunction
+
+  // counts of the traffic of both directions; a merged word count depends on the flush, so only its
+  // presence is checked (-1)
+  function automatic longint traffic_count(int index);
+    if (index < 32) begin
+      case (index % 16)
+        0: return -1;
+        1: return 5;
+        8: return 3;
+        9: return 0;
+        default: return 1;
+      endcase
+    end
+    case (index)
+      32: return 8;
+      41: return 1;
+      42: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic read_counter(int index, output bit [31:0] value);
+    bit ok;
+    u_reg.access(0, counter_address(index), 0, value, ok);
+    if (!ok)
+      fail($sformatf("counter %04hh not read", counter_address(index)));
+  endtask
+
+  // a write clears only the addressed counter, so every counter still reads its value from before the clears
+  // or 0 once cleared
+  task automatic clear_round(bit descending);
+    bit [31:0] values [COUNTERS];
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit        ok;
+    int        index;
+    power_on();
+    direction_events(2);
+    direction_events(0);
+    for (int lane = 0; lane < 4; lane++)
+      lane_reset(lane);
+    #1000.0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_counter(i, values[i]);
+      $display("%s: %04hh reads %0d", test_name, counter_address(i), values[i]);
+      if (traffic_count(i) < 0 ? values[i] == 0 : values[i] != 32'(traffic_count(i)))
+        fail($sformatf("counter %04hh reads %0d after the traffic, expected %s", counter_address(i), values[i],
+                       traffic_count(i) < 0 ? "more than 0" : $sformatf("%0d", traffic_count(i))));
+    end
+    for (int n = 0; n < COUNTERS; n++) begin
+      index = descending ? (COUNTERS - 1 - n) : n;
+      u_reg.access(1, counter_address(index), 32'hFFFF_FFFF, unused, ok);
+      if (!ok)
+        fail($sformatf("counter %04hh not written", counter_address(index)));
+      values[index] = 0;
+      for (int i = 0; i < COUNTERS; i++) begin
+        read_counter(i, value);
+        if (value != values[i]) begin
+          fail($sformatf("after the write to %04hh, %04hh reads %0d (%08hh), expected %0d", counter_address(index),
+                         counter_address(i), value, value, values[i]));
+          values[i] = value;
+        end
+      end
+    end
+    if (descending)
+      $display("%s: %0d counters cleared from the last", test_name, COUNTERS);
+    else
+      $display("%s: %0d counters cleared from the first", test_name, COUNTERS);
+  endtask
+
+  // the counters are cleared from the last to the first, then after a core reset and the same traffic from the
+  // first to the last, so that a write that also clears counter i is seen for every i
+  task automatic test_clears();
+    watchdog_ns = 2.0e6;
+    clear_round(1);
+    rst_core_n = 0;
+    clear_round(0);
   endtask
 
   function automatic void finish_run();
@@ -462,6 +685,7 @@ module counter_tb;
       "headers": events = 123392;
       "resyncs": events = 384;
       "overflows": events = 4194304;
+      "overflows_h0": events = 1048576;
       default: events = 0;
     endcase
     void'($value$plusargs("events=%d", events));
@@ -469,7 +693,9 @@ module counter_tb;
     case (test_name)
       "headers": test_headers();
       "resyncs": test_resyncs();
-      "overflows": test_overflows();
+      "overflows": test_overflows(1);
+      "overflows_h0": test_overflows(0);
+      "clears": test_clears();
       default: fail($sformatf("no test %s", test_name));
     endcase
     $display("%s: %0.0f ns simulated", test_name, $realtime);
