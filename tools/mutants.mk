@@ -8,7 +8,7 @@ MUTANT_PINNED := taskset -c $(MUTANT_CPUS)
 
 MUTANT_DIR ?= build/signoff/ufs_tracer/mutants
 MUTANTS_BUILD ?= build/mutants_tb
-SURVIVORS ?= 28 35
+SURVIVORS ?= 5 97
 
 RTL_FILES := $(addprefix rtl/,ufs_pkg.sv sync_cell.sv reset_sync.sv clock_gate.sv sram_task.sv \
   sram_lun_queue.sv sram_rtt.sv sram_trace.sv timestamp.sv lane_rx.sv deskew_merge.sv frame_decoder.sv \
@@ -40,14 +40,18 @@ $(MUTANTS_BUILD)/rtl/obj/bench: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 $(MUTANTS_BUILD)/mutated/obj/bench: $(MUTATED_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	$(call verilate,$(MUTANTS_BUILD)/mutated,$(MUTATED_FILES))
 
-# the test that reaches each survivor's first wrong count
-test_of_26 := overflows
-test_of_28 := headers
-test_of_35 := resyncs
-TESTS := headers resyncs overflows
+# the test that catches each survivor of the release 1.5 draw
+test_of_5 := overflows_h0
+test_of_97 := clears
+TESTS := headers resyncs overflows overflows_h0 clears
 
-# mutant 26 first reads wrong at 4,194,304 overflows, about 43 ms of simulated time, so mutants_check runs
-# the overflow test at OVERFLOW_EVENTS and leaves 26 out of SURVIVORS, and mutant26_full runs the full count
+# mutant 5 first reads wrong at 1,048,576 lane 0 overflows, which the RTL runs in full
+OVERFLOW_H0_EVENTS ?= 1048576
+
+# mutant 26 of the release 1.4 draw (MUTANT_DIR at that run's mutants) first reads wrong at 4,194,304
+# overflows, about 43 ms of simulated time, so mutants_check runs the lane 1 overflow test at OVERFLOW_EVENTS,
+# and mutant26_full runs the full count
+test_of_26 := overflows
 OVERFLOW_EVENTS ?= 10000
 OVERFLOW_MUTANT ?= 26
 OVERFLOW_FIRST_WRONG := 4194304
@@ -60,7 +64,8 @@ run_bench = $(MUTANT_PINNED) $(1) +verilator+seed+1 $(3) > $(2) 2>&1
 .PHONY: mutants_rtl mutants_survivors mutants_check mutant26_full
 mutants_rtl: $(MUTANTS_BUILD)/rtl/obj/bench
 	@for test in $(TESTS); do \
-	  case $$test in overflows) count=+events=$(OVERFLOW_EVENTS);; *) count=;; esac; \
+	  case $$test in overflows) count=+events=$(OVERFLOW_EVENTS);; overflows_h0) count=+events=$(OVERFLOW_H0_EVENTS);; \
+	    *) count=;; esac; \
 	  $(call run_bench,$<,$(MUTANTS_BUILD)/rtl/$$test.log,+test=$$test $$count); \
 	  grep -h 'ERROR\|BENCH\|walltime' $(MUTANTS_BUILD)/rtl/$$test.log | sed "s/^/rtl $$test: /"; \
 	  grep -q '^BENCH PASS' $(MUTANTS_BUILD)/rtl/$$test.log || exit 1; \
@@ -69,7 +74,7 @@ mutants_rtl: $(MUTANTS_BUILD)/rtl/obj/bench
 # each survivor must fail its test with an ERROR line
 mutants_survivors: $(MUTANTS_BUILD)/mutated/obj/bench
 	@for number in $(SURVIVORS); do \
-	  case $$number in 26) test=$(test_of_26);; 28) test=$(test_of_28);; 35) test=$(test_of_35);; \
+	  case $$number in 5) test=$(test_of_5);; 97) test=$(test_of_97);; \
 	    *) echo "no test for $$number"; exit 1;; esac; \
 	  log=$(MUTANTS_BUILD)/mutated/$$number.$$test.log; \
 	  $(call run_bench,$<,$$log,+test=$$test +signoff_mutant=$$number); \
