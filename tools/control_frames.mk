@@ -135,7 +135,7 @@ control_frames_netlist: $(CONTROL_FRAMES_BUILD)/models/cells.f $(CONTROL_FRAMES_
 	$(call control_frames_summary,$(CONTROL_FRAMES_BUILD)/netlist,netlist)
 	@$(call control_frames_all_pass,$(CONTROL_FRAMES_BUILD)/netlist,netlist)
 
-control_frames_check: control_frames_rtl control_frames_previous
+control_frames_check: control_frames_rtl control_frames_netlist control_frames_previous
 
 # the model's cases on the RTL, every one run and reported; the target fails while any of them fails
 control_frames_model: $(CONTROL_FRAMES_BUILD)/rtl/obj/bench
