@@ -953,5 +953,96 @@ flow are in this folder.
      - -
      - -
      - ``respin15.rst``
+   * - ``mut26a``
+     - 32
+     - ``signoff run --only mutants`` on the working tree while release 1.5's RTL was being written,
+       its register bank still release 1.4.1's: survivors 10, 26, 28 and 35, 26 the ``h2d`` lane 1
+       overflow carry into bit 22; its mutated netlist serves ``mutant26_15``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``tests/mutants/README.rst``
+   * - ``record15``
+     - 32
+     - ``signoff run --record`` on ``flow15a``'s layout: SIGNOFF PASS, 28 passed, figures renewed in
+       ``signoff.csv``; the same draw of mutants as ``signoff15a``
+     - +33.2 (sign-off)
+     - 0
+     - +10.7
+     - 0
+     - 0 (no deck marker)
+     - 15,919
+     - ``signoff.csv``
+   * - ``release15``
+     - 32
+     - release sign-off with ``--release`` in a fresh clone of 1164086: release 1.4.1 rebuilt equal to
+       ``release141`` and its abstract equal, SIGNOFF PASS (29 passed, goals 6 of 6, record 17 of 17),
+       final files equal to ``flow15a``'s; own checks passed (``make signoff`` status 0), 80
+       minutes
+     - +33.2 (sign-off)
+     - 0
+     - +10.7
+     - 0
+     - 0 (no deck marker)
+     - 15,919
+     - ``release15.rst``, ``release_1.5.sha256``
+   * - ``ci15``
+     - 32
+     - ``.ci/run`` in a fresh clone of 1164086 with an empty environment, seven CPUs beside the release
+       run: passed in 929 s
+     - +22.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,919
+     - this table
+   * - ``rebuild14b``
+     - 32
+     - ``make release RELEASE=1.4``, five threads: every final DEF, netlist and SPEF equal to
+       ``release14``'s, 7 minutes
+     - +20.3 (sign-off, ``release14``)
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 15,572
+     - ``release_1.4.sha256``
+   * - ``rebuild15``
+     - 32
+     - ``make release RELEASE=1.5``, four threads: every final DEF, netlist and SPEF equal to
+       ``release15``'s, 6 minutes
+     - +33.2 (sign-off, ``release15``)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 15,919
+     - ``release_1.5.sha256``
+   * - ``ctl15n``, ``ctl15m``
+     - 32
+     - in ``release15``'s clone: ``make control_frames_netlist`` on its final netlist, 10 of 10 pass;
+       ``make control_frames_model``, the three model cases fail as listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release15.rst``
+   * - ``mutant26_15``
+     - 32
+     - ``make mutant26_full`` with ``mut26a``'s mutated netlist, two CPUs beside the release run: 4,194,304
+       overflows pass on the RTL in 1,089 s and fail with mutant 26 in 2,065 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release15.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
