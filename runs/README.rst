@@ -1044,5 +1044,15 @@ flow are in this folder.
      - -
      - -
      - ``release15.rst``
+   * - ``ci15b``
+     - 32
+     - ``.ci/run`` in a fresh clone of 75b295a with an empty environment, eight CPUs: passed in 1,003 s
+     - +22.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,919
+     - this table
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

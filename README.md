@@ -21,7 +21,7 @@ other direction keeps. The register bank's 43 counters run on clock gates, which
 sign-off power. Release 1.4.1's change (a response no longer writes its open-task entry) is part of
 the RTL, and review rows C11, E1, E2 and F7 are closed. The outline, pins, pin order, M7 bands, bump
 points and LEF abstract are release 1.3's, so the chip's floorplan does not change. Releases 1.0,
-1.1.1, 1.2, 1.3, 1.4 and 1.4.1 are rebuilt from their commits by `make release`.
+1.1.1, 1.2, 1.3, 1.4, 1.4.1 and 1.5 are rebuilt from their commits by `make release`.
 
 The rules by which the decoder holds, adopts and accepts replays were model-checked for this release
 (`model/replay.m`), and the model shows that they can trace a replayed frame twice and, after a
@@ -33,8 +33,8 @@ The release run `release15`, `make signoff SIGNOFF_ARGS=--release` from a clean 
 1164086 with an empty environment, built every stage to GDS and the hand-off views, rebuilt release
 1.4.1 from its commit and found this layout's abstract equal to its ECO's, and gave SIGNOFF PASS with
 the release bars and nothing open, and the project's own checks passed on the final layout (the
-control-frame bench's run on the final netlist was made by hand in the same clone, run `ctl15n`). A run with `--record` of its own (`record15`) wrote the
-figures beforehand. The table gives each target against the figure that the release run measured.
+control-frame bench's run on the final netlist was made by hand in the same clone, run `ctl15n`). A
+run with `--record` of its own (`record15`) wrote the figures beforehand. The table gives each target against the figure that the release run measured.
 The commits after 1164086 change only this file, the release and run records, the READMEs of the
 mutant and control-frame benches, the Makefile's release table, and the control-frame target, which
 now runs the bench on the final netlist as well. The chip team's reference is `doc/integration.rst`, whose
@@ -98,7 +98,7 @@ What is closed and what stays open at release 1.5, with figures from run `releas
 | lane stress test (+/-300 ppm, 16 symbols of skew, no overflow, records match the model) | closed | bench `workload` in `release15` |
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
 | thin margins: hold +10.7 ps at FF against the 10 ps goal, on a scan chain's entry from `scan_in[7]`; the flow read 14.0 ps there | open | `runs/respin15.rst` |
-| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci15` on 1164086, 929 s on seven CPUs beside the release run |
+| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci15` on 1164086, 929 s on seven CPUs beside the release run; run `ci15b` on 75b295a, the last commit before this line's, 1,003 s on eight CPUs |
 
 ## Layout of the repository
 
