@@ -240,10 +240,13 @@ the later good one acknowledges all that an earlier one does. The other directio
 ``AFC`` seen, for a hold that begins after it. A dropped control frame (an ``AFC`` that the link's
 transmitter may still have received), a framing error or an abort clears the last ``AFC`` seen that
 the other direction keeps, from the same cycle on, unless a good ``AFC`` follows it in link order in
-that cycle. A hold that begins afterwards, or in the cycle in which the clear arrives, waits for the
-replay or for a fresh ``AFC``. A good ``AFC`` that arrives with the clear still ends a hold that is in
-progress or begins in that cycle, since only the ``AFC`` kept from earlier is cleared. No ``AFC``
-counts as seen after a core reset. A good ``NAC`` is counted and changes no state of either direction.
+that cycle. The clear also marks the last ``AFC`` as lost until the next good ``AFC`` arrives, since
+the acknowledgement that it stands for may have reached the link's transmitter. A clear that reaches
+a hold in progress ends it, and so does a clear that arrives in the cycle in which a hold begins. A
+hold that begins while the last ``AFC`` is marked lost ends at once. A good ``AFC`` that arrives with
+the clear also ends a hold that acknowledges, and the lost mark is set, since the clear comes later in
+link order. After a core reset no ``AFC`` counts as seen and none as lost, so a hold then waits for
+the replay or a fresh ``AFC``. A good ``NAC`` is counted and changes no state of either direction.
 An ``AFC(n)`` acknowledges N to N + 15 when (n - N) modulo 32 is less than 16.
 
 An ``AFC`` whose CRC pair is in the same word as its control pair reaches the other direction two
@@ -298,21 +301,35 @@ only its byte count continues. The verdict follows these rules.
    * - hold
      - a good ``AFC`` of the other direction acknowledging N to N + 15, or such an ``AFC`` still the
        last one seen when hold begins
-     - go to adopt, set gap pending, wait for an end of message
+     - go to normal for N, set gap pending, wait for an end of message
+   * - hold
+     - a clear from the other direction, in the hold or in the cycle in which it begins, or a last
+       ``AFC`` marked lost when hold begins
+     - go to normal for N, set gap pending, wait for an end of message
 
 A CRC error is thus recovered by the replay when the link's receiver also saw it, and by the
-receiver's acknowledgement when only the tap saw it. These rules have known weaknesses that the
-replay model shows (review row R36). A last ``AFC`` that is 17 frames older than N reads as
-acknowledging N + 15 and ends a hold at once, and adopt then traces a replay of an older frame a second
-time. The same happens when the link's transmitter replays older frames after the ``AFC`` that ended the
-hold. A hold whose acknowledgement was dropped, followed by one 16 frames on, takes the next frame
-numbered N for the replay without a gap flag.
+receiver's acknowledgement when only the tap saw it. Adopt is entered only after a core reset. After
+a hold the decoder expects N again, so a good frame N to N + 15 is accepted (N + 1 to N + 15 as a
+sequence gap) and a frame 1 to 16 behind N is dropped as a replay. No replay of a traced frame can
+then be accepted, whether the ``AFC`` that ended the hold was 17 frames older than N and read as
+acknowledging N + 15, or the link's transmitter replays older frames after it. A hold whose
+acknowledgement was lost at the tap ends on the clear that the loss gave, so no later frame numbered N
+is taken for the replay without a gap flag. An abort begins a hold that always waits for the replay
+or a fresh ``AFC``, since it already sets gap pending. The replay model checks these rules (review
+rows R36 to R38).
+
+The rules cost frames only where the tap missed the acknowledgement's meaning. After an ``AFC`` that
+acknowledges the whole window (N + 15), the next new frames are N + 16 to N + 31, which read as 16 to
+1 behind N and are dropped as replays, until number N comes round. At most 16 frames are lost in this
+way after each such hold. They follow a CRC-error record, and the next released header carries the
+gap flag. A clear that ends a hold, and a hold that ends at once on a lost mark, lose in the same way
+the frames that the transmitter sends past N + 15 before number N comes round, with the same bound.
 
 A UPIU can span several frames. The first accepted frame of a message releases its 32 header bytes
 to the parser, together with the stamp of the merged word that holds its ``SOF``. Later frames of
 the message are counted as data and release nothing. A frame with EOM set ends the message. After a
-core reset the first accepted frame starts a message. After a sequence gap, an abort or a hold left
-on an ``AFC``, no header is taken until an accepted frame with EOM set has ended the message in
+core reset the first accepted frame starts a message. After a sequence gap, an abort or the end of a
+hold other than by the replay, no header is taken until an accepted frame with EOM set has ended the message in
 progress. Gap pending stays set until a header is released, and that header carries it as its gap
 flag. A message's first frame with fewer than 34 payload bytes is counted as malformed and releases
 nothing. A bad frame gives a CRC-error record with the stamp of its ``SOF`` and the expected sequence
@@ -1531,6 +1548,104 @@ The respin is built from synthesis with the flow of release 1.4 and its spare-ce
 at 769 ps. The new logic is small (the control CRC networks and compares, the burst-end input and two
 counters) and sits in the frame decoder's and register bank's regions. The LEF is compared with
 release 1.4.1's and must be equal.
+
+Release 1.5.1
+=============
+
+Release 1.5.1 changes the frame decoder's hold rules in the metal and via layers of release 1.5, as
+release 1.4.1 changed the open-task write enable in those of release 1.4. Release 1.5's base layers,
+cells, places, fill, pins, outline and clock trees stand, and the masks from V5 up are reused. Every
+target of release 1.5 stands, ``clk_core`` at 769 ps and the timing at 851 ps among them.
+
+Function
+--------
+
+The rules are those of the frame decoder section: a hold left on an ``AFC``, or at once on the last
+one seen, returns to normal for N with gap pending and waits for an end of message; a clear from the
+other direction ends a hold in progress or one that begins in its cycle, and marks the last ``AFC``
+lost until the next good one; a hold that begins while it is marked lost ends at once; adopt is
+entered only after a core reset. Release 1.5 went to adopt instead, which traced a replay a second
+time after a stale or early ``AFC`` (S1, S2 of the replay model), and a hold whose acknowledgement
+was lost at the tap took a new frame for the replay without a gap flag (S3, review row R37).
+
+The function change is a patch in ``eco/`` against release 1.5's RTL, which stays in ``rtl/`` so that
+``make`` still rebuilds release 1.5's database. It adds one register to each decoder, the lost mark,
+and widens the condition that ends a hold. The locked bench's change and the control-frame bench's
+change are patches in ``eco/`` as well, applied to the same copy.
+
+Replay model
+------------
+
+The replay model states the rule taken, and ``make model`` passes at modulo 4 with a window of 2 and
+an error budget of 2, and by hand at budgets 1 to 5 and at modulo 8 with a window of 4 (see the model
+document). Release 1.5's rules become a variant that fails (a frame traced twice), beside the variants
+with a bad ``AFC`` passed on and with the last ``AFC`` kept after a drop, which fail without a gap
+flag.
+
+The alternative, in which a fresh ``AFC(n)`` that ends a hold in progress sets the expected number
+to n + 1, passes every property of the model at the same sizes. At budget 1 the checker reports its
+one cover of a clean replay dropped as behind as not reached, since the alternative traces the frames
+that the rule taken loses after an ``AFC`` that acknowledges the whole window. It is not taken. Its
+edit needs, in each decoder, the test of the fresh ``AFC`` against the registered N (a 5-bit
+difference that the released netlist holds only merged into the hold's end), a 5-bit increment of the
+``AFC``'s number and a 5-bit select in front of the expected-number register, about 30 spares more
+per decoder than the rule taken, 12 of them XOR or XNOR gates, of which the clusters within 25 um of
+the two decoders hold 16. It was not mapped onto the spares, and the loss that it avoids is bounded,
+flagged and counted, so it stays a candidate for the next base-layer build (review row R41).
+
+Netlist edit
+------------
+
+The edit is derived from release 1.5's final netlist by ``flow/eco_metal.tcl``, with the same steps
+in each decoder. It finds by name the decoder's mode, message and gap-pending registers, whose data
+inputs it takes over, and the registers whose values it reads (the verdict's accepted and bad events,
+the framing error, the abort, the clear and the ``AFC`` seen), and the core reset's tree from the
+reset synchronizer's last flop. Every one of these registers stores its next state and gives its
+inverse at QN, which ``flow/eco_reset_values.py`` checks on the released netlist by propagating the
+reset's constants through the cells' Liberty functions: each register's data input must be low while
+the core reset is asserted.
+
+The released logic stays as it is, and the spares add, in front of each of the five registers, the
+case that the change adds: the hold ends on a clear or on the lost mark. The next mode is a hold
+when a frame is accepted with a framing error, or else in hold, in normal with a framing error, or in
+normal on a bad frame. The first three are built from the accepted verdict before its reset gate and
+the registers, and the last from the bad-frame event, whose reset gate it passes last. The hold's end
+is gated once by the core reset and by the abort. It sets gap pending and the message state's wait
+for an end of message, clears mode bit 1, and sets mode bit 0, which is also set when the next mode
+is a hold that the released logic leaves on an ``AFC``, since that logic then clears the data input
+of mode bit 1. Each register's released data input enters its new gate directly, at the last stage,
+since it arrives last. The lost mark is a spare flop on ``clk_core`` that holds the inverse of the
+mark.
+
+Each decoder takes 24 spare gates and one spare flop, chosen in order from the gates before the
+registers to the lost mark, each the nearest free spare of its kind to the cells that it connects.
+Inputs that a function leaves free are doubled rather than tied, and a NOR2 with its inputs joined
+serves as an inverter. No cell is added, removed, moved, resized or swapped in threshold, and no gate
+of the released logic is left without a load.
+
+Wiring
+------
+
+The wiring follows release 1.4.1's four steps: the cut, the scratch design with every other wire
+within 30 um held, the router on M2 to M5, and the splice and comparison with release 1.5's final
+DEF. A branch to new pins starts at the changed net's driver, since a load pin can be shut in by the
+wiring held round it. Three choices keep the router's rules met beside the spares: no input is tied
+to a cluster's tie net beside a moved input, a net takes two inputs of an AO32 only within one of its
+terms, and the AO32 beside each cluster's set-clear flop takes only a gate whose B inputs share a net,
+since its B2 input lies within the line-end rules of that flop's tie wiring.
+
+Checks and sign-off
+-------------------
+
+The ECO's configuration ``signoff/ufs_tracer_eco.toml`` has release 1.4.1's structure: the locked
+limits, ``signoff/ufs_tracer.common.toml`` with release 1.5's own settings and goals, the patched
+copy as the design, with the patched locked bench, its synthesis as ``files.synth``, a ``[frozen]``
+table from release 1.5's final DEF, and the goals of zero cells added, removed, moved and resized
+and of no more rerouted nets than the edit changed. Equivalence proves the patched RTL against its
+synthesis and that synthesis against the ECO's final netlist, and a proof of the ECO's final netlist
+against release 1.5's synthesis must fail. The project's own checks run on the ECO's layout, the
+control-frame bench with its patch among them.
+
 
 Verification
 ============
