@@ -386,10 +386,12 @@ The decoder follows the specification's verdict table with 4 and 2 in place
 of 32 and 16: adopt, normal with expected, behind (1 to 2) and gap verdicts,
 hold for the expected number N, left by the replay of N, by a good ``AFC``
 acknowledging N to N + 1, or at once by such an ``AFC`` that is the last one
-seen when the hold begins. A bad frame gives a CRC-error record in every
-state. Every frame is a message of one frame, and every accepted frame is
-traced at once. A gap pending flag is carried by the next traced frame. The
-constants below select the rules.
+seen when the hold begins. In the rules of release 1.5.1 a dropped control
+frame also ends a hold in progress, and a hold that begins while the last
+``AFC`` is marked lost ends at once. A bad frame gives a CRC-error record in
+every state. Every frame is a message of one frame, and every accepted frame
+is traced at once. A gap pending flag is carried by the next traced frame.
+The constants below select the rules.
 
 .. list-table::
    :header-rows: 1
@@ -399,21 +401,30 @@ constants below select the rules.
      - meaning
    * - ``check_control_crc``
      - true
-     - a control frame's CRC is checked, and a bad one is dropped. When
-       false, as up to release 1.4.1, a bad ``AFC`` is passed on with any
-       number.
+     - a control frame's CRC is checked, and a bad one is dropped, as from
+       release 1.5. When false, as up to release 1.4.1, a bad ``AFC`` is
+       passed on with any number.
    * - ``clear_on_drop``
      - true
-     - a control frame dropped by the tracer clears the last ``AFC`` seen.
-       When false, it is kept.
+     - a control frame dropped by the tracer clears the last ``AFC`` seen,
+       as from release 1.5. When false, it is kept.
    * - ``resume_for_expected``
-     - false
-     - candidate fix (see Replay counterexamples). A hold that ends on an
-       ``AFC`` returns to normal for N instead of adopt.
+     - true
+     - a hold that ends other than by the replay returns to normal for N
+       with gap pending, as from release 1.5.1. When false, as in release
+       1.5, it goes to adopt.
    * - ``drop_ends_hold``
+     - true
+     - a dropped control frame ends a hold in progress and marks the last
+       ``AFC`` lost until the next good one, and a hold that begins while it
+       is marked ends at once, as from release 1.5.1. When false, as in
+       release 1.5, a drop leaves a hold as it is.
+   * - ``expect_from_afc``
      - false
-     - candidate fix. A dropped control frame ends a hold in progress, and
-       a hold that begins before the next good ``AFC`` ends at once.
+     - the alternative (see Replay counterexamples). When true, a fresh
+       ``AFC(n)`` that ends a hold in progress sets the expected number to
+       n + 1. A hold that ends at once on the last ``AFC`` or on a drop still
+       returns to normal for N.
 
 A frame is named by its distance from the transmitter's oldest
 unacknowledged frame, beside its sequence number, and the names move down on
@@ -452,23 +463,26 @@ sequence gap, a control frame dropped at the tap, and the clean replay of a
 frame that a trace passed over dropped as behind (the loss of review row
 R33).
 
-``make model-replay`` checks the rules as stated, and ``make
-model-replay-resume`` the candidate fix. ``make model-variants`` builds two
-variants of the candidate fix from the same file with constants changed, and
-each passes only when the checker exits with a failed assertion or liveness
-property: ``model-replay-old-afc`` passes a bad ``AFC`` on
-(``check_control_crc`` false), and ``model-replay-kept-afc`` lets a dropped
-control frame change nothing, as release 1.4.1 did (``drop_ends_hold`` and
-``clear_on_drop`` false). A build whose change leaves the file unchanged
-fails.
+``make model-replay`` checks the rules of release 1.5.1, as the file holds
+them. ``make model-variants`` builds three variants from the same file with
+constants changed, and each passes only when the checker exits with a failed
+assertion or liveness property. ``model-replay-release15`` has the rules of
+release 1.5 (``resume_for_expected`` and ``drop_ends_hold`` false).
+``model-replay-old-afc`` passes a bad ``AFC`` on (``check_control_crc``
+false), and ``model-replay-kept-afc`` lets a dropped control frame change
+nothing, as release 1.4.1 did (``drop_ends_hold`` and ``clear_on_drop``
+false). ``make model-replay-alternative`` checks the alternative
+(``expect_from_afc`` true) and is not part of ``make model``. Each change
+must alter exactly one line of the file, so a build whose pattern matches
+nothing fails.
 
 Replay results
 ~~~~~~~~~~~~~~
 
 Measured with rumur 2025.02.02 and gcc 12.4 on one thread. Each checker of
-``make model-replay``, ``make model-variants`` and ``make model-replay-resume``
-runs in less than 0.2 s, and each target, with generation and compilation,
-in about 2 s.
+``make model-replay``, ``make model-variants`` and ``make
+model-replay-alternative`` runs in less than 0.2 s, and each target, with
+generation and compilation, in about 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -479,29 +493,148 @@ in about 2 s.
      - rules fired
      - result
    * - ``replay``
-     - none, the rules as stated
-     - 322
-     - 681
-     - fails: frame traced twice (S2 below)
-   * - ``replay-resume``
-     - candidate fix
+     - none, the rules of release 1.5.1
      - 10,902
      - 34,642
      - passes, every cover reached
+   * - ``replay-release15``
+     - the rules of release 1.5
+     - 322
+     - 681
+     - fails: frame traced twice (S2 below)
    * - ``replay-old-afc``
-     - candidate fix with a bad ``AFC`` passed on
+     - a bad ``AFC`` passed on
      - 1,860
      - 7,140
      - fails: frame without a gap flag (S4)
    * - ``replay-kept-afc``
-     - candidate fix with a dropped control frame changing nothing
+     - a dropped control frame changing nothing
      - 1,432
      - 4,245
      - fails: frame without a gap flag (S3)
+   * - ``replay-alternative``
+     - the expected number taken from the ``AFC`` that ends a hold
+     - 10,122
+     - 32,450
+     - passes, every cover reached
 
-The rules as stated fail, so ``make model`` fails at ``model-replay``, and
-this stands as an open item (see Replay status). Further runs were made by
-hand with the build changed as below.
+``make model`` therefore passes at ``model-replay``. The rules of release
+1.5.1 and the alternative were also run by hand at the sizes below, each on
+one thread. The size gives the sequence numbers, the window and the error
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - ``replay`` states
+     - rules fired
+     - time
+     - ``replay-alternative`` states
+     - rules fired
+     - time
+   * - 4, 2, 1
+     - 795
+     - 2,142
+     - 0.01 s
+     - 747
+     - 2,030
+     - 0.01 s
+   * - 4, 2, 2
+     - 10,902
+     - 34,642
+     - 0.10 s
+     - 10,122
+     - 32,450
+     - 0.09 s
+   * - 4, 2, 3
+     - 68,813
+     - 279,465
+     - 0.8 s
+     - 64,707
+     - 261,718
+     - 0.7 s
+   * - 4, 2, 4
+     - 253,790
+     - 1,286,830
+     - 3.4 s
+     - 253,578
+     - 1,241,262
+     - 3.2 s
+   * - 4, 2, 5
+     - 672,880
+     - 3,996,663
+     - 9.5 s
+     - 736,348
+     - 4,119,661
+     - 10.1 s
+   * - 8, 4, 2
+     - 283,158
+     - 899,298
+     - 4.4 s
+     - 262,110
+     - 840,626
+     - 4.0 s
+   * - 8, 4, 3
+     - 2,481,738
+     - 9,964,853
+     - 44 s
+     - 2,249,388
+     - 9,084,218
+     - 41 s
+
+Every run passes with every cover reached, except the alternative at error
+budget 1. There its properties hold, but the cover of the clean replay of a
+lost frame dropped as behind is never reached, and the checker reports this
+as its one error. With the rules of release 1.5.1 one error reaches that
+cover through the frames lost after an ``AFC`` that acknowledges the whole
+window (see Replay counterexamples), which the alternative traces. At error
+budget 2 both reach it through a hold that a dropped ``AFC`` ends.
+
+The three variants were run at the same sizes. Each fails as in the first
+table from error budget 2 on. At error budget 1 ``replay-release15`` fails
+with S1, ``replay-old-afc`` fails only because no control frame is ever
+dropped, so its cover of a dropped control frame is not reached, and
+``replay-kept-afc`` passes, since S3 takes two errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - ``replay-release15`` states
+     - ``replay-old-afc`` states
+     - ``replay-kept-afc`` states
+   * - 4, 2, 1
+     - 265
+     - 811
+     - 819
+   * - 4, 2, 2
+     - 322
+     - 1,860
+     - 1,432
+   * - 4, 2, 3
+     - 504
+     - 4,877
+     - 3,167
+   * - 4, 2, 4
+     - 577
+     - 8,729
+     - 5,052
+   * - 4, 2, 5
+     - 577
+     - 12,415
+     - 6,726
+   * - 8, 4, 2
+     - 554
+     - 29,099
+     - 17,942
+   * - 8, 4, 3
+     - 901
+     - 125,762
+     - 57,975
+
+Further runs were made by hand with a build changed as below, at size
+4, 2, 2 unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -510,33 +643,22 @@ hand with the build changed as below.
      - change
      - states
      - result
-   * - ``replay``
-     - error budget 1
-     - 265
-     - fails: frame traced twice (S1)
-   * - ``replay``
+   * - ``replay-release15``
      - the check of a frame traced twice removed
      - 1,390
      - fails: frame without a gap flag (S3)
-   * - ``replay``
-     - numbers modulo 8, window 4, error budget 1
+   * - ``replay-release15``
+     - size 8, 4, 1
      - 1,227
      - fails: frame traced twice (S1 at that size)
-   * - ``replay-resume``
-     - error budget 1, 3, 4, 5
-     - 795, 68,813, 253,790, 672,880 (3 s and 10 s for 4 and 5)
-     - passes
-   * - ``replay-resume``
-     - numbers modulo 8, window 4, error budget 2 and 3
-     - 283,158 and 2,481,738 (4 s and 42 s)
-     - passes
-   * - ``replay-resume``
-     - bad ``AFC`` passed on, at 4 and 8
-     - 1,860 and 29,099
-     - fails: frame without a gap flag (S4)
-   * - ``replay-resume``
-     - last ``AFC`` kept after a drop, error budget 2, 3, 4, and at 8 with 2
+   * - ``replay``
+     - last ``AFC`` kept after a drop (``clear_on_drop`` false), error budget
+       2, 3 and 4, and at size 8, 4, 2
      - 12,790, 88,590, 347,876 and 337,938
+     - passes
+   * - ``replay-alternative``
+     - last ``AFC`` kept after a drop
+     - 11,886
      - passes
 
 Replay counterexamples
@@ -551,7 +673,7 @@ Each counterexample is given in the model's numbers and then for the link's
    * - name, found by
      - counterexample
      - bench test
-   * - S1, the rules as stated, one error
+   * - S1, ``replay-release15`` at error budget 1, one error
      - Frame 0 is traced and acknowledged by ``AFC(0)``. Frames 1 and 2 are
        traced, and the receiver acknowledges neither. The transmitter times
        out and replays from 1. The replay of 1 is bad at the tap alone, so
@@ -562,7 +684,7 @@ Each counterexample is given in the model's numbers and then for the link's
        are traced without a further ``AFC``. The host replays from 15, and
        the replay of 15 is bad at the tap alone. The hold for 31 must not end
        on ``AFC(14)``, and the replay of 16 must not be traced.
-   * - S2, the rules as stated and both variants, two errors
+   * - S2, ``replay-release15``, two errors
      - Frame 0 is traced. Frame 1 is bad at the tap alone and a hold for 1
        begins. The transmitter times out with 0 and 1 unacknowledged and
        replays from 0. The receiver's ``AFC(1)`` is good at the tap and bad
@@ -571,7 +693,8 @@ Each counterexample is given in the model's numbers and then for the link's
      - Host frame 5 is bad at the tap alone. The device's ``AFC(5)`` has a
        bad CRC at the host only, and the host replays from 4. The replay of 4
        must not be traced again.
-   * - S3, the rules as stated without the first check, two errors
+   * - S3, ``replay-kept-afc``, and ``replay-release15`` without the first
+       check, two errors
      - Frame 0 is traced. Frame 1 is bad at the tap alone and a hold for 1
        begins. ``AFC(1)`` is bad at the tap alone and dropped, and the
        transmitter frees 0 and 1. Frames 2 and 3 are held, and ``AFC(3)``
@@ -582,7 +705,7 @@ Each counterexample is given in the model's numbers and then for the link's
        the tap alone. The device next acknowledges with ``AFC(21)``, outside
        5 to 20, then no more until frame 37 (number 5). Frame 37 must carry
        the gap flag.
-   * - S4, the candidate fix with a bad ``AFC`` passed on, two errors
+   * - S4, ``replay-old-afc``, two errors
      - As S3, but ``AFC(1)`` is bad at the tap alone and passed on reading
        0, which does not end the hold and is not a drop. Frame 5 is taken
        for the replay of 1 without a gap flag.
@@ -591,14 +714,14 @@ Each counterexample is given in the model's numbers and then for the link's
        covers the check itself.
    * - R33 loss, every build, a cover
      - A trace passes over frame N and the clean replay of N is then dropped
-       as behind. With the rules as stated, frame 1 is bad at the tap alone,
-       ``AFC(1)`` sends the hold to adopt, frame 2 is bad at the tap alone
-       and adopt stays, frame 3 is traced with the gap flag, and after a
-       timeout the clean replay of 2 is dropped. With the candidate fix,
-       frame 1 is bad at both ends, a dropped ``AFC(0)`` ends the hold,
-       frame 2 is traced as a gap, and the clean replay of 1 is dropped.
-       Frame N is lost under a CRC-error record and the gap flag, so no
-       check fails.
+       as behind. With the rules of release 1.5, frame 1 is bad at the tap
+       alone, ``AFC(1)`` sends the hold to adopt, frame 2 is bad at the tap
+       alone and adopt stays, frame 3 is traced with the gap flag, and after
+       a timeout the clean replay of 2 is dropped. With the rules of release
+       1.5.1 and with the alternative, frame 1 is bad at both ends, a dropped
+       ``AFC(0)`` ends the hold, frame 2 is traced as a gap, and the clean
+       replay of 1 is dropped. Frame N is lost under a CRC-error record and
+       the gap flag, so no check fails.
      - The case of review row R33 stays a bench case. Its loss of frame 31
        breaks no check. Its fault is the stale ``AFC``, which S1 reaches
        without a dropped ``AFC``.
@@ -614,42 +737,49 @@ than 15 frames the acknowledgements return to the range N to N + 15 within
 16. A receiver may step by 16 past the range, and the hold then takes a new
 frame with number N for the replay.
 
-The candidate fix makes two changes to the rules. A hold that ends on an
-``AFC``, or at once on the last one, returns to normal for the same expected
-number N with gap pending and waits for an end of message, instead of going
-to adopt. A good frame N to N + 15 is then accepted (N + 1 to N + 15 as a
-sequence gap) and a frame 1 to 16 behind N is dropped as a replay, so no
-replay of a traced frame can be accepted. A control frame dropped at the tap
-ends a hold in progress in the same way, and marks the last ``AFC`` as lost,
-so that a hold that begins before the next good ``AFC`` ends at once. Adopt
-is then entered only after a core reset. With the fix the check of the
-control-frame CRC is still needed (S4), and clearing the last ``AFC`` on a
-drop is not, since the lost mark covers it. The cost is that after an
-``AFC`` that acknowledges the whole window (N + 15) the next frames read as
-behind N and up to 16 frames are lost, flagged, until number N comes round.
-Choosing the next expected number from the ``AFC`` instead was not checked.
+The rules of release 1.5.1 make two changes to those of release 1.5. A hold
+that ends on an ``AFC``, or at once on the last one, returns to normal for
+the same expected number N with gap pending and waits for an end of
+message, instead of going to adopt. A good frame N to N + 15 is then
+accepted (N + 1 to N + 15 as a sequence gap) and a frame 1 to 16 behind N is
+dropped as a replay, so no replay of a traced frame can be accepted. A
+control frame dropped at the tap ends a hold in progress in the same way,
+and marks the last ``AFC`` as lost, so that a hold that begins before the
+next good ``AFC`` ends at once. Adopt is then entered only after a core
+reset. The check of the control-frame CRC is still needed (S4), and
+clearing the last ``AFC`` on a drop is not, since the lost mark covers it.
+``replay-release15`` fails with S2, and with S1 at error budget 1.
+
+The cost is that after an ``AFC`` that acknowledges the whole window
+(N + 15) the next frames read as behind N and up to 16 frames are lost,
+flagged, until number N comes round. The model reaches this loss, the R33
+cover, with one error. Frame 1 is bad at the tap alone and a hold for 1
+begins, frame 2 is held, and ``AFC(2)`` ends the hold. Frames 3 and 4
+(numbers 3 and 0) read as behind and are dropped, frame 5 (number 1) is
+traced with the gap flag, and the clean replay of 4 after a timeout is
+dropped as behind.
+
+The alternative (``expect_from_afc``) differs only where a fresh ``AFC(n)``
+ends a hold in progress. It then expects n + 1, so the frames after an
+``AFC`` that acknowledges the whole window are traced in order and that
+loss does not occur. A hold that ends at once on the last ``AFC`` or on a
+drop still returns to normal for N, because the last ``AFC`` can be stale
+(S1) and a dropped one gives no number. The alternative passes every check
+at every size tried (see Replay results). It is not the rule of release
+1.5.1.
 
 Replay status
 ~~~~~~~~~~~~~
 
-The RTL of release 1.5 implements the rules as stated, which fail S1 and S2,
-and not the candidate fix. A build of the frame decoder with the candidate
-fix, and one with only its first change (a hold left on an ``AFC`` returns to
-normal for N, with frames 1 to 16 behind dropped as replays), were run on the
-locked bench, and both failed its ``errors``, ``lane_events`` and ``peak``
-runs. The locked bench's reference model follows the specification of
-release 1.0, in which a hold left on an ``AFC`` goes to adopt and takes the
-next good frame whatever its number, so it expects records of frames that
-the candidate fix drops as replays. The locked bench runs unchanged, so the
-candidate fix needs a change of that reference model first. Until then the
-specification states the rules as implemented, and S1, S2 and S3 are known
-weaknesses of the decoder (see the review table). The control-frame bench holds the three
-as cases that fail on this release (``make control_frames_model``). Since the
-decoder takes no header after a hold left on an ``AFC`` until a frame with EOM
-has ended the message, which the model leaves out, the first frame after such
-a hold is never traced, and the bench sees each fault one frame later than the
-model: in S1 the replays of 17 to 30 are traced a second time, and S2 shows
-once the host replays from 3.
+Release 1.5 implements the rules of ``replay-release15``, which fail S1 and
+S2, and S3 when the first check is removed. Release 1.5.1 implements the
+rules that ``make model-replay`` checks, as a metal-only change of release
+1.5's layout. The RTL patch of release 1.5.1 adds the lost mark of the last
+``AFC``, ends a hold on a clear that arrives in the hold or in the cycle in
+which it begins, ends at once a hold that begins while the mark is set, and
+takes a hold left other than by the replay to normal for N instead of adopt.
+The control-frame bench holds S1, S2 and S3 as its cases
+(``make control_frames_model``).
 
 Replay decisions
 ~~~~~~~~~~~~~~~~
@@ -663,8 +793,10 @@ specification.
   16, which at the wrap is the 16 numbers from N upwards through 31 and on
   from 0 (for N = 20, 20 to 31 and 0 to 3). A good frame 16 behind is a
   replay.
-* A cleared last ``AFC`` leaves a hold in progress as it is, and a hold that
-  begins with no last ``AFC`` waits for the replay or a fresh ``AFC``.
+* A clear ends a hold in progress and marks the last ``AFC`` lost, and a
+  hold that begins while it is marked ends at once. A hold that begins with
+  no last ``AFC`` and no lost mark, as after a core reset, waits for the
+  replay or a fresh ``AFC``.
 * Under the old rule a bad ``AFC`` is passed on with any number, and a bad
   ``NAC`` still reads as a ``NAC``.
 * A frame lost in a hold that the replay ended is covered by the CRC-error
@@ -679,11 +811,18 @@ specification.
 The model leaves out the following. Frames take no time between the tap and
 either end. A replay that the transmitter starts while an ``AFC`` that has
 passed the tap is still on its way to it is therefore absent. In the link
-such a replay follows an ``AFC`` that the transmitter does receive, so S2
-can arise there from the tap-only error alone, which was not checked. Messages of more than one frame
-and the rule that after a gap or a hold left on an ``AFC`` no header is
-taken until a frame with EOM has ended the message are absent, so the model
-traces more frames than the decoder. Framing errors, aborts from the merge,
-core resets in mid-traffic, two control frames judged in one cycle, the
-decoder's pipeline timing, the counters and the other direction's own data
-are absent.
+such a replay follows an ``AFC`` that the transmitter does receive, so with
+the rules of release 1.5 S2 can arise there from the tap-only error alone,
+which was not checked. The model's only clear is a dropped control frame,
+which stands for the framing errors and aborts of the other direction that
+clear the last ``AFC`` in the same way. A clear that arrives in the cycle in
+which a hold begins (review row R38) is finer than the model's step, in
+which each frame and each control frame is a step of its own. The abort
+from the merge in the data direction is absent. Every message is one frame,
+and the rule that after a gap or the end of a hold other than by the replay
+no header is taken until a frame with EOM has ended the message is absent,
+so the model traces more frames than the decoder. The first frame after
+such a hold is never traced, and the bench sees each fault one frame later
+than the model. Core resets in mid-traffic, two control frames judged in one
+cycle, the decoder's pipeline timing, the counters and the other direction's
+own data are absent.

@@ -7,9 +7,12 @@ const
   check_control_crc: true;
   clear_on_drop: true;
 
-  -- candidate fixes, off in the rules as stated
-  resume_for_expected: false;
-  drop_ends_hold: false;
+  -- release 1.5.1 rules, both off in release 1.5
+  resume_for_expected: true;
+  drop_ends_hold: true;
+
+  -- the alternative: a fresh AFC that ends a hold sets the expected number past it
+  expect_from_afc: false;
 
   -- oldest traced frame the model can still name, counted back from the oldest unacknowledged one
   lag_limit: seq_count * (error_budget + 1);
@@ -190,6 +193,9 @@ begin
   tap.afc_lost := false;
   if tap.mode = hold & acknowledges(a) then
     leave_hold();
+    if expect_from_afc then
+      tap.expected := (a + 1) % seq_count;
+    end;
     cover "hold left by an afc" true;
   end;
 end;
