@@ -1,5 +1,6 @@
 # the control-frame bench of tests/control_frames: on the RTL, on release 1.4.1's RTL, where every case
-# of the control-frame change must fail, and on a final netlist; and the replay model's cases on the RTL
+# of the control-frame change must fail, and on a final netlist; the replay model's cases on the RTL; and
+# release 1.5.1's bench, patched in the ECO's copy, on that copy's RTL, on its netlist and on release 1.5's RTL
 
 CONTROL_FRAMES_VERILATE ?= poppy verilate
 CONTROL_FRAMES_POPPY ?= poppy
@@ -41,13 +42,15 @@ CONTROL_FRAMES_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
   --prefix Vbench --top-module control_frames_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
   --output-split-cfuncs 1000 -Itb/models -Itb
 
-# $(call control_frames_verilate,FOLDER,DESIGN_FILES)
+# $(call control_frames_verilate,FOLDER,DESIGN_FILES[,SOURCE]): the bench's files from the tree SOURCE, by
+# default the checkout
 define control_frames_verilate
 	rm -rf $(1)/obj
 	mkdir -p $(1)
-	$(CONTROL_FRAMES_PINNED) $(CONTROL_FRAMES_VERILATE) $(CONTROL_FRAMES_VERILATOR_FLAGS) --Mdir $(1)/obj $(2) \
-	  $(CONTROL_FRAMES_MODELS) $(CONTROL_FRAMES_TB) $(CONTROL_FRAMES_BENCH) > $(1)/build.log 2>&1 \
-	  || { tail -20 $(1)/build.log; exit 1; }
+	$(CONTROL_FRAMES_PINNED) $(CONTROL_FRAMES_VERILATE) $(if $(3),-I$(strip $(3))/tb/models -I$(strip $(3))/tb) \
+	  $(CONTROL_FRAMES_VERILATOR_FLAGS) --Mdir $(1)/obj $(2) \
+	  $(addprefix $(if $(3),$(strip $(3))/),$(CONTROL_FRAMES_MODELS) $(CONTROL_FRAMES_TB) $(CONTROL_FRAMES_BENCH)) \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 	$(CONTROL_FRAMES_PINNED) $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(CONTROL_FRAMES_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 	  OBJCACHE= > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
 endef
@@ -142,3 +145,62 @@ control_frames_model: $(CONTROL_FRAMES_BUILD)/rtl/obj/bench
 	$(call control_frames_cases,$(CONTROL_FRAMES_BUILD)/model,$< +verilator+seed+1,$(CONTROL_FRAMES_MODEL_CASES))
 	$(call control_frames_summary,$(CONTROL_FRAMES_BUILD)/model,model,$(CONTROL_FRAMES_MODEL_CASES))
 	@$(call control_frames_all_pass,$(CONTROL_FRAMES_BUILD)/model,model,$(CONTROL_FRAMES_MODEL_CASES))
+
+# Release 1.5.1: the bench with every patch of eco/ applied, in the copy of rtl/, tb/ and tests/ that the
+# Makefile's $(ECO)/src.applied makes. It runs on the copy's RTL, on the ECO's netlist and on release 1.5's
+# RTL, which is the checkout's frozen rtl/. Every case must fail on release 1.5: a hold left other than by
+# the replay now goes to normal for N, so each case counts a sequence gap that release 1.5 does not.
+CONTROL_FRAMES_ECO ?= $(or $(ECO),build/eco)
+CONTROL_FRAMES_ECO_SOURCE := $(CONTROL_FRAMES_ECO)/src
+CONTROL_FRAMES_ECO_NETLIST ?= $(CONTROL_FRAMES_ECO)/final.v
+CONTROL_FRAMES_ECO_BUILD := $(CONTROL_FRAMES_BUILD)/eco
+CONTROL_FRAMES_ECO_NEW_CASES := framing_afc_hold aborted_afc_hold clear_at_verdict window_loss
+CONTROL_FRAMES_ECO_CASES ?= $(CONTROL_FRAMES_CHANGE_CASES) $(CONTROL_FRAMES_WINDOW_CASES) \
+  $(CONTROL_FRAMES_ECO_NEW_CASES) $(CONTROL_FRAMES_MODEL_CASES)
+CONTROL_FRAMES_ECO_DESIGN_FILES := $(addprefix $(CONTROL_FRAMES_ECO_SOURCE)/,$(CONTROL_FRAMES_DESIGN_FILES))
+CONTROL_FRAMES_ECO_BENCH_FILES := $(addprefix $(CONTROL_FRAMES_ECO_SOURCE)/,$(CONTROL_FRAMES_TB) \
+  $(CONTROL_FRAMES_BENCH))
+
+$(CONTROL_FRAMES_ECO_BUILD)/rtl/obj/bench: $(CONTROL_FRAMES_ECO)/src.applied
+	$(call control_frames_verilate,$(CONTROL_FRAMES_ECO_BUILD)/rtl,$(CONTROL_FRAMES_ECO_DESIGN_FILES), \
+	  $(CONTROL_FRAMES_ECO_SOURCE))
+
+# release 1.5's RTL and file list, the checkout's own
+$(CONTROL_FRAMES_ECO_BUILD)/previous/obj/bench: $(CONTROL_FRAMES_ECO)/src.applied $(CONTROL_FRAMES_DESIGN_FILES) \
+  design.json
+	$(call control_frames_verilate,$(CONTROL_FRAMES_ECO_BUILD)/previous,$(CONTROL_FRAMES_DESIGN_FILES), \
+	  $(CONTROL_FRAMES_ECO_SOURCE))
+
+.PHONY: control_frames_eco_rtl control_frames_eco_netlist control_frames_eco_previous control_frames_eco_check
+
+control_frames_eco_rtl: $(CONTROL_FRAMES_ECO_BUILD)/rtl/obj/bench
+	$(call control_frames_cases,$(CONTROL_FRAMES_ECO_BUILD)/rtl,$< +verilator+seed+1,$(CONTROL_FRAMES_ECO_CASES))
+	$(call control_frames_summary,$(CONTROL_FRAMES_ECO_BUILD)/rtl,release 1.5.1,$(CONTROL_FRAMES_ECO_CASES))
+	@$(call control_frames_all_pass,$(CONTROL_FRAMES_ECO_BUILD)/rtl,release 1.5.1,$(CONTROL_FRAMES_ECO_CASES))
+
+# four states from X, as control_frames_netlist runs the released netlist
+control_frames_eco_netlist: $(CONTROL_FRAMES_BUILD)/models/cells.f $(CONTROL_FRAMES_ECO)/src.applied
+	@test -f $(CONTROL_FRAMES_ECO_NETLIST) \
+	  || { echo "control_frames_eco_netlist: no netlist $(CONTROL_FRAMES_ECO_NETLIST)"; exit 1; }
+	@mkdir -p $(CONTROL_FRAMES_ECO_BUILD)/netlist
+	@{ cat $(CONTROL_FRAMES_BUILD)/models/cells.f; printf '%s\n' $(CONTROL_FRAMES_ECO_NETLIST) \
+	  $(CONTROL_FRAMES_ECO_BENCH_FILES); } > $(CONTROL_FRAMES_ECO_BUILD)/netlist/files.f
+	@echo "control_frames_eco_netlist: $(CONTROL_FRAMES_ECO_NETLIST)"
+	$(call control_frames_cases,$(CONTROL_FRAMES_ECO_BUILD)/netlist,$(CONTROL_FRAMES_POPPY) sim -nospecify \
+	  --threads $(CONTROL_FRAMES_THREADS) --build-threads $(CONTROL_FRAMES_THREADS) --seed 1 \
+	  --cache $(CONTROL_FRAMES_ECO_BUILD)/netlist/cache -f $(CONTROL_FRAMES_ECO_BUILD)/netlist/files.f \
+	  --top control_frames_tb,$(CONTROL_FRAMES_ECO_CASES))
+	$(call control_frames_summary,$(CONTROL_FRAMES_ECO_BUILD)/netlist,release 1.5.1 netlist,$(CONTROL_FRAMES_ECO_CASES))
+	@$(call control_frames_all_pass,$(CONTROL_FRAMES_ECO_BUILD)/netlist,release 1.5.1 netlist,$(CONTROL_FRAMES_ECO_CASES))
+
+control_frames_eco_previous: $(CONTROL_FRAMES_ECO_BUILD)/previous/obj/bench
+	$(call control_frames_cases,$(CONTROL_FRAMES_ECO_BUILD)/previous,$< +verilator+seed+1,$(CONTROL_FRAMES_ECO_CASES))
+	$(call control_frames_summary,$(CONTROL_FRAMES_ECO_BUILD)/previous,release 1.5,$(CONTROL_FRAMES_ECO_CASES))
+	@for name in $(CONTROL_FRAMES_ECO_CASES); do \
+	  log=$(CONTROL_FRAMES_ECO_BUILD)/previous/$$name.log; \
+	  grep -q '^BENCH FAIL' $$log && grep -q ' ERROR ' $$log \
+	    || { echo "release 1.5: $$name does not fail"; failed=1; }; \
+	done; \
+	test -z "$$failed" && echo "release 1.5: every case of release 1.5.1 fails, as it must"
+
+control_frames_eco_check: control_frames_eco_rtl control_frames_eco_netlist control_frames_eco_previous
