@@ -79,3 +79,49 @@ equiv:
 	$(call equiv_job,$(EQUIV_DIR)/layout,'in/synth.v','in/routed.v',)
 	cd $(EQUIV_DIR)/layout && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 	@tail -1 $(EQUIV_DIR)/layout/eqcheck.out
+
+# Equivalence of the ECO's routed netlist with the patched RTL, in the same two proofs: the patched RTL
+# against its synthesized netlist, guided by that synthesis's inner stages, and that netlist against
+# the ECO's final netlist, which is release 1.5's final netlist with the metal-only edit.
+EQUIV_ECO_DIR = $(shell realpath -m build)/equiv_eco
+
+.PHONY: equiv_eco
+equiv_eco:
+	rm -rf $(EQUIV_ECO_DIR)
+	mkdir -p $(EQUIV_ECO_DIR)/rtl/in $(EQUIV_ECO_DIR)/layout/in $(LOGS)
+	$(PINNED) $(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_ECO_DIR)/rtl/findings.txt -o $(EQUIV_ECO_DIR)/rtl/in/ref.v $(ECO_FILES) > $(LOGS)/equiv_eco_ref.log 2>&1 \
+	  || { tail -20 $(LOGS)/equiv_eco_ref.log; exit 1; }
+	cp -r $(ECO)/synth_stages $(EQUIV_ECO_DIR)/rtl/in/stages
+	$(call drop_scan_out,$(ECO)/synth.v,$(EQUIV_ECO_DIR)/rtl/in/synth.v)
+	$(call equiv_job,$(EQUIV_ECO_DIR)/rtl,'in/ref.v' 'in/ref.v.boxes','in/synth.v' 'in/ref.v.boxes',"coarse_cells: true" "hints: ['in/stages']")
+	cd $(EQUIV_ECO_DIR)/rtl && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@tail -1 $(EQUIV_ECO_DIR)/rtl/eqcheck.out
+	cp $(EQUIV_ECO_DIR)/rtl/in/synth.v $(EQUIV_ECO_DIR)/layout/in/synth.v
+	$(call drop_scan_out,$(ECO)/final.v,$(EQUIV_ECO_DIR)/layout/in/routed.v)
+	$(call equiv_job,$(EQUIV_ECO_DIR)/layout,'in/synth.v','in/routed.v',)
+	cd $(EQUIV_ECO_DIR)/layout && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@tail -1 $(EQUIV_ECO_DIR)/layout/eqcheck.out
+
+# The ECO's final netlist against release 1.5's synthesis must fail, at the frame decoders' registers
+# that the change gives a new next state, which shows that the change is in the layout. Registers are
+# paired by name from the first frame, since the free pairing of the other proofs searches for a
+# relation that the changed registers do not have and ends undecided. eqcheck's exit 1 is a proven
+# difference; 0 or any other code fails this target.
+EQUIV_RELEASE_DIR = $(shell realpath -m build)/equiv_eco_release
+
+.PHONY: equiv_eco_release
+equiv_eco_release:
+	rm -rf $(EQUIV_RELEASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_DIR)/in $(LOGS)
+	$(call drop_scan_out,$(SYNTH_NETLIST),$(EQUIV_RELEASE_DIR)/in/synth.v)
+	$(call drop_scan_out,$(ECO)/final.v,$(EQUIV_RELEASE_DIR)/in/routed.v)
+	$(call equiv_job,$(EQUIV_RELEASE_DIR),'in/synth.v','in/routed.v',)
+	sed -i -e 's/^mode: replace$$/mode: strict/' -e '/^reset/d' $(EQUIV_RELEASE_DIR)/job.yaml
+	printf "%s\n" "registers: paired" "max_reported_differences: 1000" >> $(EQUIV_RELEASE_DIR)/job.yaml
+	cd $(EQUIV_RELEASE_DIR) && { $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+	@tail -1 $(EQUIV_RELEASE_DIR)/eqcheck.out
+	@test "$$(cat $(EQUIV_RELEASE_DIR)/status)" = 1 || { echo "equiv_eco_release: eqcheck ended with $$(cat $(EQUIV_RELEASE_DIR)/status), not a proven difference"; exit 1; }
+	@python3 -c 'import json, re, collections; d = json.load(open("$(EQUIV_RELEASE_DIR)/report.json"))["diagnosis"]; \
+	  print("points that differ:", d["failing_found"]); \
+	  print(collections.Counter(re.sub(r"\[\d+\]|\$$.*", "", point["golden"]) for point in d["failing"]).most_common())'
