@@ -805,7 +805,7 @@ check. Row R36 was found by the replay model.
      - The replay model checks that each frame is traced at most once and in order, that an accepted
        frame that is not traced is covered by a CRC-error record and the next gap flag, that nothing
        the receiver did not accept is traced, and that every hold can end.
-     - ``make model-replay``, ``make model-replay-resume``, ``make model-variants``
+     - ``make model-replay``, ``make model-variants``
    * - R35
      - The ``h2d`` lane 1 overflow counter's carry into bit 22 needs 2^22 counted overflows, at least
        28.8 ms of simulated time, so the plan's half hour on the RTL was too short.
@@ -821,9 +821,78 @@ check. Row R36 was found by the replay model.
        an ``AFC`` lost at the host does the same (S2), and a dropped ``AFC`` followed by one 16 frames
        on lets a hold take frame 37 for the replay of 5 without a gap flag (S3).
      - medium
-     - None in this release. A hold left on an ``AFC`` that returns to normal for N, and a dropped
-       control frame that ends a hold, pass the model at every size tried, but the locked bench's
-       reference model takes adopt after such a hold, and both forms failed its ``errors``,
-       ``lane_events`` and ``peak`` runs. The weaknesses are stated in the specification.
-     - open: ``make model-replay`` fails; ``make control_frames_model`` (S1, S2, S3) fails
+     - None in release 1.5, whose locked bench's reference model takes adopt after such a hold.
+       Release 1.5.1 returns a hold left on an ``AFC`` to normal for N, ends a hold on a clear and
+       marks the last ``AFC`` lost (see Review of release 1.5.1).
+     - closed in release 1.5.1: ``make model-replay`` passes, ``model-replay-release15`` fails;
+       ``make control_frames_eco_rtl`` and ``control_frames_eco_netlist`` pass S1, S2 and S3, which
+       fail on release 1.5
+
+Review of release 1.5.1
+=======================
+
+Release 1.5.1 changes the frame decoder's hold rules in the metal and via layers of release 1.5
+(row R36). Its plan, the specification's section Release 1.5.1 with the model document, the decoder
+and the locked bench, was reviewed by one reader who had no part in it. The reader found the rule
+sound: after a hold the decoder expects N again and drops frames 1 to 16 behind, so every accepted
+frame lies after the last traced one, through S1, S2, the sequence wrap and the frame-end window. The
+edit was estimated at about 8 gates and one spare flop a decoder; the mapped edit takes 24 gates and
+one flop, because the next mode and the reset reach the edit's gates late and are rebuilt from early
+signals (see the specification's section Release 1.5.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R37
+     - Host frame 5 is bad at the tap only and a hold for 5 begins. The device's ``AFC(5)`` takes a
+       tap-only error in its control symbol and decodes as a framing error, so no control frame is
+       dropped and a rule on drops alone leaves the hold. ``AFC(21)`` is 16 past 5, and frame 37
+       (number 5) is taken for the replay without a gap flag. A lane reset that flushes ``AFC(5)``
+       does the same through an abort.
+     - high
+     - Every event that clears the last ``AFC`` (a dropped control frame, a framing error or an
+       abort of the other direction) ends a hold and marks the last ``AFC`` lost.
+     - ``tests/control_frames`` with its patch: ``framing_afc_hold``, ``aborted_afc_hold``
+   * - R38
+     - A dropped ``AFC(5)`` clears in cycle t while frame 5's bad CRC is judged in t and a hold
+       begins. A lost mark set from the clear is seen only in t + 1, when the hold no longer begins,
+       so the hold stays and S3 follows.
+     - medium
+     - A clear in the cycle in which a hold begins ends it; a clear in the cycle in which the replay
+       of N is accepted changes nothing. The specification states both.
+     - ``clear_at_verdict``: the clear one cycle before, in and after the verdict, in the replay's
+       cycle and one cycle before it, in each direction
+   * - R39
+     - The locked bench reaches adopt only through a hold left on an ``AFC`` in two scenarios (a CRC
+       error in adopt in ``errors``, a missed marker in adopt in ``lane_events``). Under the new rule
+       both find normal, and deleting them would remove checks.
+     - medium
+     - The bench patch reaches adopt after a core reset in both, with the reason in the patch.
+     - the patched bench's ``errors`` and ``lane_events`` runs (run ``bench151``)
+   * - R40
+     - The bench change is a patch that the ECO's configuration runs, and the lock compares only
+       ``tb/``, so only its author guards the rule that no check is removed or eased.
+     - medium
+     - The patch is written from the specification's changed section apart from the RTL patch and
+       the edit, each hunk names the rule that it follows, and ``tb/`` is locked again when the change
+       is folded into the next base-layer build. Both rules in ``tb/`` behind a plusarg were not
+       taken, since an ECO's test change stands as a patch.
+     - the patch's hunks; the patched bench fails 6 of 12 runs on release 1.5's RTL (run
+       ``bench151``)
+   * - R41
+     - The plan named ``peak``'s drops at the full queue as a possible design fault, but the scenario
+       needs them. Its 48 tap-only bad frames end the hold on ``AFC(N + 47)``, which reads as N + 15,
+       and under the new rule frames N + 48 and N + 49 are 16 and 15 behind N and dropped as replays.
+     - low
+     - The diagnosis is recorded. The case is the rule's whole-window cost, at most 16 frames, which
+       the next expected number taken from a fresh ``AFC`` would avoid. That alternative passes the
+       replay model's properties at every size but was not mapped onto the spares, so it is not taken.
+     - ``runs/bench151.rst``; ``window_loss`` measures 16 frames lost; ``make
+       model-replay-alternative``
 
