@@ -373,9 +373,9 @@ check_eco_edit: $(ECO)/final.odb
 	  echo "FAIL nets_rerouted: $(ECO_EDIT_GOAL) differs from the edit's"; exit 1; }
 	@echo "pass nets_rerouted: $(ECO_EDIT_GOAL) is the edit's"
 
-# the layout picture of the documents, generated from the final DEF
-picture: $(BUILD)/8_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
+# the layout picture of the documents, generated from the final DEF of the metal-only change
+picture: $(ECO)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # Sign-off: every stage from the checkout to the GDS and views, release 1.4.1 rebuilt from its commit
