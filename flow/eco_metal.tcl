@@ -97,7 +97,11 @@ proc nearest_spare {point prefix {crowded {}}} {
   set best ""
   foreach spare $spares {
     if {![string match $prefix* [[$spare getMaster] getName]] || $spare in $taken || ![is_free_spare $spare]} continue
-    if {[lsearch -glob -nocase [list [$spare getName]] $crowded] >= 0 && $crowded ne ""} continue
+    set skip 0
+    foreach pattern $crowded {
+      if {[string match $pattern [$spare getName]]} { set skip 1 }
+    }
+    if {$skip} continue
     if {[string match DFF* $prefix] && ![string match *clk_core [[[$spare findITerm CLK] getNet] getName]]} continue
     if {$best eq "" || [distance $spare $point] < [distance $best $point]} { set best $spare }
   }
@@ -179,23 +183,22 @@ proc source_net {source} {
   return [list [dict get $gate_nets $source] {}]
 }
 
-# the edit, decoder by decoder
-set report_lines {}
+# the edit: each decoder's registers and new nets, then the spares gate by gate, the decoders taking
+# turns so that neither takes all the nearest ones, then each decoder's inputs and moved pins
 set used_spares {}
 set new_nets {}
 set bypassed {}
 set checked_registers {}
+set state [dict create]
 foreach decoder $eco(decoders) {
   set registers [dict create]
   foreach {name pattern} $eco(registers) {
     dict set registers $name [find_one $decoder.$pattern]
   }
-  set home [point_of [dict values $registers]]
   foreach inst [dict values $registers] { lappend checked_registers [plain [$inst getName]] }
 
   # a net for each gate's output, named after the decoder and the gate
   set gate_nets [dict create]
-  set gate_spares [dict create]
   foreach {name prefix pins} $eco(gates) {
     set net [odb::dbNet_create $block ${decoder}_eco_$name]
     dict set gate_nets $name $net
@@ -207,8 +210,21 @@ foreach decoder $eco(decoders) {
   foreach {register gate} $eco(targets) {
     dict set old_inputs $register [[[dict get $registers $register] findITerm D] getNet]
   }
+  dict set state $decoder [dict create registers $registers gate_nets $gate_nets gate_spares {} \
+    old_inputs $old_inputs home [point_of [dict values $registers]]]
+}
 
-  foreach {name prefix pins} $eco(gates) {
+proc use_state {decoder} {
+  global state registers gate_nets gate_spares
+  set registers [dict get $state $decoder registers]
+  set gate_nets [dict get $state $decoder gate_nets]
+  set gate_spares [dict get $state $decoder gate_spares]
+}
+
+foreach {name prefix pins} $eco(gates) {
+  foreach decoder $eco(decoders) {
+    use_state $decoder
+
     # the cells that a gate connects to, or the decoder's registers when none is placed yet
     set anchors {}
     foreach {pin source} $pins {
@@ -224,14 +240,18 @@ foreach decoder $eco(decoders) {
         lappend anchors [dict get $gate_spares $other]
       }
     }
-    set point [expr {[llength $anchors] ? [point_of $anchors] : $home}]
+    set point [expr {[llength $anchors] ? [point_of $anchors] : [dict get $state $decoder home]}]
     set crowded {}
     if {[dict exists $pins B2] && [dict get $pins B1] ne [dict get $pins B2]} { set crowded $eco(crowded) }
     set spare [nearest_spare $point $prefix $crowded]
-    dict set gate_spares $name $spare
+    dict set state $decoder gate_spares $name $spare
     lappend used_spares [list $decoder $name $spare [expr {double([distance $spare $point]) / $dbu}]]
     move [output_iterm $spare] [dict get $gate_nets $name]
   }
+}
+
+foreach decoder $eco(decoders) {
+  use_state $decoder
 
   # inputs: sources, the cluster's ties, and the reset net nearest the spare
   foreach {name prefix pins} $eco(gates) {
@@ -266,7 +286,7 @@ foreach decoder $eco(decoders) {
   foreach {register gate} $eco(targets) {
     move [[dict get $registers $register] findITerm D] [dict get $gate_nets $gate]
   }
-  dict for {register net} $old_inputs {
+  dict for {register net} [dict get $state $decoder old_inputs] {
     if {![llength [loads $net]]} {
       set gate [[driver_iterm $net] getInst]
       lappend bypassed [list $decoder $register [plain [$gate getName]] [[$gate getMaster] getName]]
@@ -389,6 +409,14 @@ puts $out "# the edit."
 puts $out "\[\[goal\]\]"
 puts $out "figure = \"nets_rerouted\""
 puts $out "max = [dict size $touched]"
+close $out
+
+# each spare flop of the edit with the register of the patched RTL that it stands for
+set out [open $folder/flops.txt w]
+foreach item $used_spares {
+  lassign $item decoder name spare
+  if {[dict exists $eco(flops) $name]} { puts $out "[$spare getName] $decoder.[dict get $eco(flops) $name]" }
+}
 close $out
 
 # the registers whose stored polarity the edit assumes, for the reset-value check

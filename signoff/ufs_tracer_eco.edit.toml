@@ -4,4 +4,4 @@
 # the edit.
 [[goal]]
 figure = "nets_rerouted"
-max = 90
+max = 94

@@ -37,7 +37,9 @@ set eco(reset_levels) 6
 # is the next mode, out of reset and without an abort (live), on a clear or on a lost mark when it
 # begins. Mode 0 is then set, and so it is when the next mode is a hold that the released logic
 # leaves on an AFC, which it shows by clearing the data input of mode 1; otherwise mode 0 follows
-# the released logic. Mode 1 is read at the last gate alone, since it arrives last.
+# the released logic. Mode 1 is read at the last gate alone, since it arrives last. Hold and normal
+# are decoded from both mode bits, so that the unused code 3 gives no hold, as in the released logic:
+# the equivalence proof reaches that code in its induction.
 # Inputs that a
 # function leaves free are doubled rather than tied, since the tie wiring that a spare keeps on M2
 # beside a moved input shuts its access points or crowds the new branch, and a NOR2 with its inputs
@@ -53,14 +55,15 @@ set eco(gates) {
   release       INVx2_ASAP7_75t_SL   {A release_n}
   release_n     NAND2x2_ASAP7_75t_SL {A to_hold B ends}
   to_hold_n     NAND2x2_ASAP7_75t_   {A to_hold B live}
-  to_hold       AO32x1_ASAP7_75t_R   {A1 bad_hold A2 D:bad A3 D:bad B1 framed B2 framed}
-  framed        AO32x1_ASAP7_75t_R   {A1 U:accepted A2 error A3 error B1 waiting B2 holding}
+  to_hold       AO32x1_ASAP7_75t_R   {A1 bad_hold A2 D:bad A3 Q:mode1 B1 framed B2 framed}
+  framed        OAI22x1_ASAP7_75t_R  {A1 waiting A2 Q:error B1 U:accepted B2 holding_n}
   bad_hold      NOR2x2_ASAP7_75t_SL  {A U:accepted B Q:mode0}
   waiting       INVx2_ASAP7_75t_SL   {A U:accepted}
-  holding       NAND2x2_ASAP7_75t_   {A Q:mode1 B framing_n}
-  framing_n     NAND2x2_ASAP7_75t_   {A normal B error}
+  holding_n     NOR2x2_ASAP7_75t_    {A in_hold B normal_error}
+  in_hold       NOR2x2_ASAP7_75t_    {A Q:mode1 B normal}
+  normal_error  NOR2x2_ASAP7_75t_    {A in_normal_n B Q:error}
+  in_normal_n   NAND2x2_ASAP7_75t_   {A normal B Q:mode1}
   normal        NOR2x2_ASAP7_75t_    {A Q:mode0 B Q:mode0}
-  error         NOR2x2_ASAP7_75t_    {A Q:error B Q:error}
   ends          AO32x1_ASAP7_75t_R   {A1 live A2 Q:mode1 A3 lost B1 cleared_live B2 cleared_live}
   cleared_live  NOR2x2_ASAP7_75t_    {A Q:cleared B live_n}
   live          INVx2_ASAP7_75t_     {A live_n}
@@ -71,13 +74,16 @@ set eco(gates) {
   lost_next     NAND2x2_ASAP7_75t_   {A reset B lost_set}
 }
 
-# The AO32 beside each cluster's set-clear flop has its B2 input within the line-end rules of that
-# flop's tie wiring on M2, so it takes only a gate whose B inputs share one net.
-set eco(crowded) {spare_*_g14}
+# Each AO32 of a cluster has its B2 input within the line-end rules of its right neighbour's tie
+# wiring on M2 (the set-clear flop, the XOR2), so it takes only a gate whose B inputs share one net.
+set eco(crowded) {spare_*_g10 spare_*_g14}
 
 # The spare flop holds the inverse of the lost mark, so that QN gives the mark. A core reset sets
 # the flop, since it can take no reset of its own. The verdict of a frame before its reset gate
 # arrives well before the reset tree's leaves, so the hold's end is gated by reset only once (live).
+
+# the register of the patched RTL that each flop of the edit stands for, for the equivalence proof
+set eco(flops) {lost afc_trusted}
 
 # the registers whose data input moves to a gate of the edit
 set eco(targets) {mode1 mode1 mode0 mode0 message1 message1 message0 message0 gap_pending gap_pending}
