@@ -82,7 +82,10 @@ equiv:
 
 # Equivalence of the ECO's routed netlist with the patched RTL, in the same two proofs: the patched RTL
 # against its synthesized netlist, guided by that synthesis's inner stages, and that netlist against
-# the ECO's final netlist, which is release 1.5's final netlist with the metal-only edit.
+# the ECO's final netlist, which is release 1.5's final netlist with the metal-only edit. The second
+# proof reads a copy of the ECO's netlist in which each spare flop of the edit bears the name of the
+# register that it stands for: with free registers the checker found no partner for them (a relation
+# that names do not give) and ended undecided after 594 s.
 EQUIV_ECO_DIR = $(shell realpath -m build)/equiv_eco
 
 .PHONY: equiv_eco
@@ -99,6 +102,8 @@ equiv_eco:
 	@tail -1 $(EQUIV_ECO_DIR)/rtl/eqcheck.out
 	cp $(EQUIV_ECO_DIR)/rtl/in/synth.v $(EQUIV_ECO_DIR)/layout/in/synth.v
 	$(call drop_scan_out,$(ECO)/final.v,$(EQUIV_ECO_DIR)/layout/in/routed.v)
+	python3 flow/eco_flop_names.py --flops $(ECO)/reports/eco_metal/flops.txt --golden $(EQUIV_ECO_DIR)/layout/in/synth.v \
+	  --netlist $(EQUIV_ECO_DIR)/layout/in/routed.v
 	$(call equiv_job,$(EQUIV_ECO_DIR)/layout,'in/synth.v','in/routed.v',)
 	cd $(EQUIV_ECO_DIR)/layout && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 	@tail -1 $(EQUIV_ECO_DIR)/layout/eqcheck.out
