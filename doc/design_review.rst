@@ -836,7 +836,7 @@ Release 1.5.1 changes the frame decoder's hold rules in the metal and via layers
 and the locked bench, was reviewed by one reader who had no part in it. The reader found the rule
 sound: after a hold the decoder expects N again and drops frames 1 to 16 behind, so every accepted
 frame lies after the last traced one, through S1, S2, the sequence wrap and the frame-end window. The
-edit was estimated at about 8 gates and one spare flop a decoder; the mapped edit takes 24 gates and
+edit was estimated at about 8 gates and one spare flop a decoder; the mapped edit takes 25 gates and
 one flop, because the next mode and the reset reach the edit's gates late and are rebuilt from early
 signals (see the specification's section Release 1.5.1).
 

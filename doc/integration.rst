@@ -9,6 +9,50 @@ controller on its east edge, and is set up over a register port on its north edg
 as its layout, abstract, netlist, parasitics, constraints of both modes, a timing model for each
 corner and its pin order.
 
+Release 1.5.1
+=============
+
+Release 1.5.1 is release 1.5 with the frame decoder's hold rules changed in the metal and via layers
+alone (the specification's sections Frame decoder and Release 1.5.1). The chip takes it in place of
+release 1.5: cells, places, fill, pins, outline, clock trees and the masks from V5 up are release
+1.5's, and only M2 to M5 and V1 to V4 change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.5.1
+   * - LEF abstract, pin order, M7 bands, bump points (``signoff/bumps.toml``)
+     - unchanged, the LEF byte for byte equal to release 1.5's
+   * - masks M1 and V5 to V9, M6 to M9, base layers
+     - unchanged
+   * - masks M2 to M5 and V1 to V4
+     - changed round the two frame decoders
+   * - netlist, SPEF, GDS
+     - new
+   * - SDC of both modes
+     - written from the new netlist; the constraints themselves are unchanged
+   * - timing models (SS, TT, FF)
+     - new
+
+What the trace shows after a hold changes:
+
+- A hold that ends on an ``AFC``, at once on the last one seen, or on a clear from the other
+  direction now returns to normal for the same expected number N, with the gap flag pending and no
+  header taken before an end of message. Release 1.5 went to adopt and took the next good frame
+  whatever its number. A frame N + 1 to N + 15 now gives a record with the gap flag and counts a
+  sequence gap; a frame 1 to 16 behind N is dropped and counted as a replay, so no frame is traced
+  twice.
+- A dropped control frame, a framing error or an abort in one direction now also ends a hold of the
+  other direction, in progress or beginning in that cycle, and a hold that begins before the next
+  good ``AFC`` ends at once. Such a hold used to wait, and could take a new frame numbered N for the
+  replay without the gap flag.
+- Adopt is entered only after a core reset, so a CRC-error record carries expected number 0 only
+  before the first frame after a reset.
+- After an ``AFC`` that acknowledges the whole window (N + 15) up to 16 new frames read as behind N
+  and are lost, counted as replays, after a CRC-error record and before a header with the gap flag.
+- Timing, power and drop: see the README's table of release 1.5.1 (sign-off run ``record151``).
+
 Release 1.5
 ===========
 
@@ -226,7 +270,8 @@ by SHA-256 (``runs/release_1.1.1.sha256``), and ``RELEASE=1.0`` does the same fo
 Release 1.1 changed one function of release 1.0, the control-frame counts, as an ECO on the released
 layout, and release 1.1.1 changed only its records, bench and sign-off configurations. The functional
 ECO scripts stay as the block's method for its next functional ECO, which the specification's
-section Release 1.1 describes. ``make eco`` says so when ``eco/`` holds no patch, as now.
+section Release 1.1 describes. Release 1.5.1 is such an ECO: ``make eco`` applies the patches in
+``eco/`` and fails when ``eco/`` holds none.
 
 Hand-off views
 ==============

@@ -1609,16 +1609,22 @@ The released logic stays as it is, and the spares add, in front of each of the f
 case that the change adds: the hold ends on a clear or on the lost mark. The next mode is a hold
 when a frame is accepted with a framing error, or else in hold, in normal with a framing error, or in
 normal on a bad frame. The first three are built from the accepted verdict before its reset gate and
-the registers, and the last from the bad-frame event, whose reset gate it passes last. The hold's end
+the registers, and the last from the bad-frame event, whose reset gate it passes last. Hold and
+normal are decoded from both mode bits, so that the unused mode code gives no hold, as in the
+released logic, since the equivalence proof meets that code in its induction. The hold's end
 is gated once by the core reset and by the abort. It sets gap pending and the message state's wait
 for an end of message, clears mode bit 1, and sets mode bit 0, which is also set when the next mode
 is a hold that the released logic leaves on an ``AFC``, since that logic then clears the data input
 of mode bit 1. Each register's released data input enters its new gate directly, at the last stage,
 since it arrives last. The lost mark is a spare flop on ``clk_core`` that holds the inverse of the
-mark.
+mark, set by a core reset through its data input. The RTL patch keeps the mark as its inverse too,
+and the proof's copy of the ECO's netlist names each of the two flops after the register that it
+stands for (``flow/eco_flop_names.py``, from the list that the edit writes), since the proof with
+free registers found no partner for them and ended undecided.
 
-Each decoder takes 24 spare gates and one spare flop, chosen in order from the gates before the
-registers to the lost mark, each the nearest free spare of its kind to the cells that it connects.
+Each decoder takes 25 spare gates and one spare flop, chosen in order from the gates before the
+registers to the lost mark, each the nearest free spare of its kind to the cells that it connects,
+the two decoders taking turns.
 Inputs that a function leaves free are doubled rather than tied, and a NOR2 with its inputs joined
 serves as an inverter. No cell is added, removed, moved, resized or swapped in threshold, and no gate
 of the released logic is left without a load.
@@ -1631,8 +1637,8 @@ within 30 um held, the router on M2 to M5, and the splice and comparison with re
 DEF. A branch to new pins starts at the changed net's driver, since a load pin can be shut in by the
 wiring held round it. Three choices keep the router's rules met beside the spares: no input is tied
 to a cluster's tie net beside a moved input, a net takes two inputs of an AO32 only within one of its
-terms, and the AO32 beside each cluster's set-clear flop takes only a gate whose B inputs share a net,
-since its B2 input lies within the line-end rules of that flop's tie wiring.
+terms, and an AO32 takes only a gate whose B inputs share a net, since its B2 input lies within the
+line-end rules of its right neighbour's tie wiring (the set-clear flop's or the XOR2's).
 
 Checks and sign-off
 -------------------

@@ -1054,5 +1054,52 @@ flow are in this folder.
      - 0
      - 15,919
      - this table
+   * - ``model151``
+     - 32
+     - the replay model with release 1.5.1's rule: passes at 10,902 states and at every size tried;
+       release 1.5's rules, a bad ``AFC`` passed on and a kept ``AFC`` fail; the fresh-``AFC``
+       alternative passes its properties
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model document
+   * - ``bench151``
+     - 32
+     - the locked bench on the patched RTL: 6 of 12 runs fail, each from the reference model's hold
+       exit; the patched bench: 12 of 12 on the patched RTL, 6 of 12 on release 1.5's RTL; the locked
+       bench 12 of 12 on release 1.5's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench151.rst``
+   * - ``ctl151``
+     - 32
+     - the control-frame bench with its patch: 17 of 17 cases on the patched RTL at 769 and 851 ps,
+       17 of 17 failing on release 1.5's RTL and on its final netlist; 17 of 17 on the ECO's final
+       netlist (``make control_frames_eco_netlist``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the bench's README
+   * - ``eco151``
+     - 32
+     - ``make eco``: 52 spares, 184 pins moved, 94 nets changed, 1,607 um of new wire on M2 to M5;
+       ten earlier forms failed on timing, the router's rules or the equivalence proof
+     - +1.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,919
+     - ``eco151.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -2,48 +2,47 @@ Release 1.5.1: the metal-only edit of the hold rules
 ===================================================
 
 Run ``eco151`` is the edit stage of ``make eco`` (``flow/eco_metal.tcl`` with the settings of
-``flow/settings/eco_metal.tcl``) on release 1.5's final database, four threads. Nine forms of the
+``flow/settings/eco_metal.tcl``) on release 1.5's final database, four threads. Eleven forms of the
 edit were run by hand with the same steps before the one that ``make eco`` now runs. Each takes
 about three minutes from the edit to the extracted, timed result.
 
 The edit
 --------
 
-Each frame decoder takes 24 spare gates and one spare flop, 50 spares in all, with no tie cell. The
-gates lie 0.3 to 25.5 um from the cells that they connect, the lost marks' flops 0.7 um from their
-anchors, and no released gate is left without a load.
+Each frame decoder takes 25 spare gates and one spare flop, 52 spares in all, with no tie cell. The
+gates lie 1.7 to 28.9 um from the cells that they connect, the lost marks' flops 0.7 um from their
+anchors, and no released gate is left without a load. The decoders take turns gate by gate, so that
+neither takes all the nearest spares.
 
 .. code-block:: text
 
-   core reset: 42 nets high out of reset, from u_core_reset.held_n$_DFF_PN0_
-   spares used: 50 for 2 decoders
-     u_frame_h2d mode1 on spare_56_g8 (AND2x2_ASAP7_75t_R), 7.6 um from its anchors
-     u_frame_h2d gap_pending on spare_56_g9 (OR2x2_ASAP7_75t_R), 6.3 um from its anchors
+   core reset: 18 nets high out of reset, from u_core_reset.held_n$_DFF_PN0_
+   spares used: 52 for 2 decoders
      ...
-     u_frame_d2h cleared_live on spare_64_g6 (NOR2x2_ASAP7_75t_R), 25.5 um from its anchors
+     u_frame_h2d lost on spare_56_flop (DFFHQNx1_ASAP7_75t_L), 0.7 um from its anchors
      u_frame_d2h lost on spare_57_flop (DFFHQNx1_ASAP7_75t_L), 0.7 um from its anchors
    gates left unused: 0
-   pins moved: 180
-   nets whose pins changed: 90
+   pins moved: 184
+   nets whose pins changed: 94
    registers 22, failures 0                       (reset values of the registers read at QN)
 
-The wiring added 80 branches, 1,377 um in all and 60.4 um at most, on M2 to M5 and V1 to V4. The cut
-removed the wiring of 20 nets' removed pins, and the comparison with release 1.5's final DEF found
+The wiring added 82 branches, 1,607 um in all and 60.7 um at most, on M2 to M5 and V1 to V4. The cut
+removed the wiring of 22 nets' removed pins, and the comparison with release 1.5's final DEF found
 every other net, the supply wiring and every shape from V5 up unchanged.
 
 .. code-block:: text
 
-   nets_rerouted 90
-   nets_touched 90
+   nets_rerouted 94
+   nets_touched 94
    router_violations 0
    overflow 0
-   setup slow wns 5.4 tns 0.0 failing 0
+   setup slow wns 1.9 tns 0.0 failing 0
    hold fast wns 14.0 tns 0.0 failing 0
    cells 101554  cell_area_um2 15918.5  utilization_pct 72.9
 
 These are the flow's own figures with its extraction. The worst paths through the changed nets are
-+5.4 ps of setup at SS (the ``h2d`` accepted verdict before its reset gate and the released data
-input of gap pending, both into the new OR2) and +29.9 ps of hold at FF. The design's hold at FF is
++1.9 ps of setup at SS (the ``d2h`` accepted verdict before its reset gate, through the hold's end
+into the new OR2 of message bit 1) and +33.1 ps of hold at FF. The design's hold at FF is
 release 1.5's. The sign-off run ``record151`` gives sign-off's figures.
 
 Forms that failed
@@ -83,7 +82,13 @@ Forms that failed
      - a net takes two inputs of an AO32 only within one of its terms
    * - an AO32 beside a cluster's set-clear flop with different nets on B1 and B2
      - 8 markers against that flop's tie wiring
-     - that AO32 takes only a gate whose B inputs share a net
+     - that AO32 takes only a gate whose B inputs share a net; this form gave 0 markers and +5.4 ps
+   * - hold and normal decoded from both mode bits with AO32s (for the equivalence proof, see
+       ``equiv.rst``)
+     - setup -22.1 ps in ``d2h``, whose gates lay up to 21.7 um away since ``h2d`` took the nearest
+       spares first; 7 markers at the other AO32 of a cluster, beside its XOR2
+     - the decode as NOR2, NAND2 and an OAI22, the decoders taking turns, and both AO32s of a cluster
+       kept for gates whose B inputs share a net
 
 Checks seen to fail
 -------------------

@@ -41,3 +41,37 @@ The hints describe synthesis's own steps, so they guide the proof of the netlist
 wrote; layout's repairs then rebuild cones of logic that they do not cover. ``make equiv`` now runs the
 two proofs in turn, which together give the routed netlist's equivalence with the RTL, in about three
 minutes with the reference written. Synthesis writes its inner stages with each netlist.
+
+Release 1.5.1
+-------------
+
+Runs ``equiv151a`` to ``equiv151c`` prove release 1.5.1's final netlist against the patched RTL with
+``make equiv_eco`` (eight threads), in the same two proofs. The first proof, the patched RTL against
+its synthesis, is equivalent in each. The second, that synthesis against the ECO's final netlist,
+needed two changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - change
+     - verdict
+   * - ``equiv151a``
+     - the lost mark held as itself in the RTL, the spare flop holding its inverse
+     - inconclusive after 594 s: "registers without partner (none found): golden
+       u_frame_h2d.afc_lost, candidate spare_56_flop" and the same for ``d2h``
+   * - ``equiv151b``
+     - the mark held as its inverse in the RTL too, as the spare flop holds it; the proof's copy names
+       each spare flop after its register
+     - inconclusive after 675 s: "u_frame_d2h.gap_pending differs under a pairing that names do not
+       give", with no run from reset that reaches a difference. The edit decoded hold from mode bit 1
+       alone and normal from bit 0 alone, so the unused mode code 3 gave a hold, which the released
+       logic does not; the induction reaches code 3
+   * - ``equiv151c``
+     - hold and normal decoded from both mode bits
+     - see below
+
+With free registers the checker pairs registers by the relations that it can find, and a flop whose
+name and polarity differ from the register it stands for got no partner. A search over moved
+registers alone (``search: moved``) does not apply, since the flop is no register of the golden moved
+over. The copy that the proof reads differs from the ECO's netlist in the two flops' names alone.
