@@ -358,12 +358,15 @@ ECO_CHECK_VARIABLES = CHECKS=$(ECO_CHECKS) FINAL_DEF=$(ECO)/final.def FINAL_NETL
 # the patched control-frame bench on the ECO's final netlist, a target of tools/control_frames.mk
 ECO_CONTROL_FRAMES := control_frames_eco_netlist
 
+# Each check runs whatever the others gave, and the target fails at the end if one of them failed.
 eco_checks: $(ECO)/final.odb $(ECO)/synth.v
-	$(MAKE) gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_851 $(ECO_CHECK_VARIABLES)
-	$(MAKE) spare_cells $(ECO_CHECK_VARIABLES) CHECK_SPARES_USED=$$(cat $(ECO_REPORTS)/spares_used.txt)
-	$(MAKE) window_netlist WINDOW_NETLIST=$(ECO)/final.v WINDOW_BUILD=build/window_tb_eco
-	$(MAKE) open_write_netlist OPEN_WRITE_NETLIST=$(ECO)/final.v OPEN_WRITE_BUILD=build/open_write_tb_eco
-	$(MAKE) $(ECO_CONTROL_FRAMES)
+	@failed=""; \
+	$(MAKE) gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_851 $(ECO_CHECK_VARIABLES) || failed="$$failed layout"; \
+	$(MAKE) spare_cells $(ECO_CHECK_VARIABLES) CHECK_SPARES_USED=$$(cat $(ECO_REPORTS)/spares_used.txt) || failed="$$failed spare_cells"; \
+	$(MAKE) window_netlist WINDOW_NETLIST=$(ECO)/final.v WINDOW_BUILD=build/window_tb_eco || failed="$$failed window_netlist"; \
+	$(MAKE) open_write_netlist OPEN_WRITE_NETLIST=$(ECO)/final.v OPEN_WRITE_BUILD=build/open_write_tb_eco || failed="$$failed open_write_netlist"; \
+	$(MAKE) $(ECO_CONTROL_FRAMES) || failed="$$failed $(ECO_CONTROL_FRAMES)"; \
+	test -z "$$failed" || { echo "eco_checks: failed:$$failed"; exit 1; }
 
 # the goal on rerouted nets that the ECO's configuration includes must be the edit's
 check_eco_edit: $(ECO)/final.odb
