@@ -109,7 +109,9 @@ equiv_eco:
 	@tail -1 $(EQUIV_ECO_DIR)/layout/eqcheck.out
 
 # The ECO's final netlist against release 1.5's synthesis must fail, at the frame decoders' registers
-# that the change gives a new next state, which shows that the change is in the layout. Registers are
+# that the change gives a new next state, which shows that the change is in the layout. Release 1.5
+# has no register for the lost marks, so the proof's copy takes the two spare flops out and ties the
+# marks to 'not lost'; every point that differs must lie in a frame decoder. Registers are
 # paired by name from the first frame, since the free pairing of the other proofs searches for a
 # relation that the changed registers do not have and ends undecided. eqcheck's exit 1 is a proven
 # difference; 0 or any other code fails this target.
@@ -121,12 +123,16 @@ equiv_eco_release:
 	mkdir -p $(EQUIV_RELEASE_DIR)/in $(LOGS)
 	$(call drop_scan_out,$(SYNTH_NETLIST),$(EQUIV_RELEASE_DIR)/in/synth.v)
 	$(call drop_scan_out,$(ECO)/final.v,$(EQUIV_RELEASE_DIR)/in/routed.v)
+	python3 flow/eco_flop_names.py --flops $(ECO)/reports/eco_metal/flops.txt --golden $(EQUIV_RELEASE_DIR)/in/synth.v \
+	  --netlist $(EQUIV_RELEASE_DIR)/in/routed.v --tie 0
 	$(call equiv_job,$(EQUIV_RELEASE_DIR),'in/synth.v','in/routed.v',)
 	sed -i -e 's/^mode: replace$$/mode: strict/' -e '/^reset/d' $(EQUIV_RELEASE_DIR)/job.yaml
 	printf "%s\n" "registers: paired" "max_reported_differences: 1000" >> $(EQUIV_RELEASE_DIR)/job.yaml
 	cd $(EQUIV_RELEASE_DIR) && { $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
 	@tail -1 $(EQUIV_RELEASE_DIR)/eqcheck.out
 	@test "$$(cat $(EQUIV_RELEASE_DIR)/status)" = 1 || { echo "equiv_eco_release: eqcheck ended with $$(cat $(EQUIV_RELEASE_DIR)/status), not a proven difference"; exit 1; }
-	@python3 -c 'import json, re, collections; d = json.load(open("$(EQUIV_RELEASE_DIR)/report.json"))["diagnosis"]; \
+	@python3 -c 'import json, re, collections, sys; d = json.load(open("$(EQUIV_RELEASE_DIR)/report.json"))["diagnosis"]; \
 	  print("points that differ:", d["failing_found"]); \
-	  print(collections.Counter(re.sub(r"\[\d+\]|\$$.*", "", point["golden"]) for point in d["failing"]).most_common())'
+	  print(collections.Counter(re.sub(r"\[\d+\]|\$$.*", "", point["golden"]) for point in d["failing"]).most_common()); \
+	  outside = [point["golden"] for point in d["failing"] if not point["golden"].startswith(("u_frame_h2d.", "u_frame_d2h."))]; \
+	  sys.exit("equiv_eco_release: points differ outside the frame decoders: %s" % outside[:5] if outside or not d["failing"] else 0)'
