@@ -69,9 +69,27 @@ needed two changes.
        logic does not; the induction reaches code 3
    * - ``equiv151c``
      - hold and normal decoded from both mode bits
-     - see below
+     - equivalent, in 14 s (the first proof in 50 s); run ``equiv151d`` proved the final edit, whose
+       decode is built from NOR2, NAND2 and an OAI22, equivalent in the same times
 
 With free registers the checker pairs registers by the relations that it can find, and a flop whose
 name and polarity differ from the register it stands for got no partner. A search over moved
 registers alone (``search: moved``) does not apply, since the flop is no register of the golden moved
 over. The copy that the proof reads differs from the ECO's netlist in the two flops' names alone.
+
+``make equiv_eco_release`` proves the ECO's final netlist different from release 1.5's synthesis,
+with registers paired by name. Release 1.5 has no register for the lost marks, and with the two spare
+flops in place the proof ended undecided on registers without a partner. The proof's copy takes
+them out and ties the marks to 'not lost', and the proof then ends with a proven difference at
+exactly the ten registers that the edit rewires:
+
+.. code-block:: text
+
+   Verdict: NOT-EQUIVALENT (exit 1)
+   points that differ: 10
+   [('u_frame_h2d.mode', 2), ('u_frame_d2h.mode', 2), ('u_frame_h2d.message', 2),
+    ('u_frame_d2h.message', 2), ('u_frame_d2h.gap_pending', 1), ('u_frame_h2d.gap_pending', 1)]
+
+The target fails when a point differs outside the two frame decoders, as a report with an added
+correlator register showed.
+
