@@ -1520,7 +1520,7 @@ Replay model
 
 The hold, adopt and replay rules of the decoder are model-checked in a Murphi model of one direction
 as the tap sees it, with the link's transmitter, receiver and bit errors (see the model document). The
-model fails with the rules as this specification states them. A stale last ``AFC`` can read as
+model fails with the rules of release 1.5. A stale last ``AFC`` can read as
 acknowledging N + 15 and end a hold at once, and a transmitter can replay older frames after the
 ``AFC`` that ended a hold, so adopt can trace a replay a second time. A dropped ``AFC`` followed by an
 acknowledgement 16 frames on can leave a hold that takes a later frame of the same number for the
@@ -1528,7 +1528,8 @@ replay without a gap flag. A candidate rule passes the model: a hold left on an 
 normal for N, so that frames 1 to 16 behind stay replays, and a dropped control frame ends a hold. It
 changes outcomes that the locked bench checks, whose reference model takes adopt after such a hold,
 and is not in this release. The three counterexamples are cases of the control-frame bench that fail
-on this release and stand as known weaknesses (review row R36).
+on release 1.5 and stand as its known weaknesses (review row R36); release 1.5.1 takes the rule in its
+metal layers (see Release 1.5.1).
 
 Verification
 ------------
