@@ -469,6 +469,7 @@ RELEASE_FILES_1.4.1 := $(RELEASE_FILES_1.0) eco/final.def eco/final.v eco/final.
 RELEASE_COMMIT_1.5 := 1164086
 RELEASE_TARGETS_1.5 := final views
 RELEASE_FILES_1.5 := $(RELEASE_FILES_1.0)
+RELEASE_COMMIT_1.5.1 := a35a6c0
 RELEASE_TARGETS_1.5.1 := final views eco_sources eco_synth eco eco_views
 RELEASE_FILES_1.5.1 := $(RELEASE_FILES_1.4.1)
 RELEASE_DIR := build/release/$(RELEASE)
