@@ -77,6 +77,11 @@ name and polarity differ from the register it stands for got no partner. A searc
 registers alone (``search: moved``) does not apply, since the flop is no register of the golden moved
 over. The copy that the proof reads differs from the ECO's netlist in the two flops' names alone.
 
+A single proof of the ECO's final netlist (with the flops named) against the patched RTL, with the
+stage hints of the first proof, was tried once (run ``equiv151e``, seven threads): inconclusive after
+1,341 s of search, with 979 registers left without a partner, as release 1.0's single proof was. The
+two proofs stand.
+
 ``make equiv_eco_release`` proves the ECO's final netlist different from release 1.5's synthesis,
 with registers paired by name. Release 1.5 has no register for the lost marks, and with the two spare
 flops in place the proof ended undecided on registers without a partner. The proof's copy takes

@@ -20,7 +20,10 @@ edit's count, with every shape from V5 up equal to release 1.5's. The patched be
 patched RTL, on its synthesis and on the ECO's final netlist. The mutants of the patched RTL leave
 the survivors of release 1.5's draw: 5 and 97 (register bank counters, caught by ``tests/mutants``),
 10 (an RTT history write bit, caught by ``tests/window``) and 35 (the trace buffer's written event,
-which no port can see). No mutant of the draw falls in the frame decoder's changed lines.
+which no port can see). No mutant of the draw falls in the frame decoder's changed lines. Run
+``mut151`` ran the extra benches on this run's mutated netlist: ``make mutants_survivors`` fails
+mutant 5 in ``overflows_h0`` and mutant 97 in ``clears``, and ``make window_mutants`` passes with no
+mutant on and fails mutant 10.
 
 The worst setup path at SS is the edit's: ``u_frame_d2h.s3_sequence[1]`` through the accepted
 verdict and the hold's end into ``u_frame_d2h.message[1]``, +11.9 ps, then ``h2d``'s into
