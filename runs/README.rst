@@ -1101,5 +1101,84 @@ flow are in this folder.
      - 0
      - 15,919
      - ``eco151.rst``
+   * - ``equiv151a`` to ``equiv151e``
+     - 32
+     - ``make equiv_eco`` on the ECO's netlist: undecided with the lost mark held as itself (a) and
+       with the unused mode code giving a hold (b), equivalent in two proofs (c, d); a single proof
+       undecided after 1,341 s (e); ``make equiv_eco_release``: a proven difference at the ten
+       rewired registers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``equiv.rst``
+   * - ``record151``
+     - 32
+     - ``signoff run signoff/ufs_tracer_eco.toml --record`` on ``eco151``'s layout: SIGNOFF PASS, 29
+       passed, goals 11 of 11
+     - +11.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 15,919
+     - ``record151.rst``
+   * - ``mut151``
+     - 32
+     - the extra benches on ``record151``'s mutated netlist: mutants 5 and 97 fail ``tests/mutants``,
+       mutant 10 fails ``tests/window``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``record151.rst``
+   * - ``ci151``
+     - 32
+     - ``.ci/run`` in a fresh clone of 509eeea with an empty environment, seven CPUs: passed in 1,179 s
+     - +22.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,919
+     - this table
+   * - ``ci151b``
+     - 32
+     - ``.ci/run`` in a fresh clone of 78ea55c with an empty environment, seven CPUs, beside the
+       release run: passed in 1,192 s
+     - +22.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 15,919
+     - this table
+   * - ``release151``
+     - 32
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of a35a6c0: SIGNOFF PASS with
+       ``--release`` on release 1.5 and on the ECO; own checks pass but the spare reach on the ECO's
+       layout; status 2 in 8,799 s
+     - +11.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 15,919
+     - ``release151.rst``
+   * - ``rebuild151``
+     - 32
+     - ``make release RELEASE=1.5.1`` from commit a35a6c0, seven threads: every final DEF, netlist and
+       SPEF of release 1.5 and of the ECO equal to ``release151``'s, in 531 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1.5.1.sha256``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.
