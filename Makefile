@@ -173,7 +173,7 @@ check_bumps_case: $(BUILD)/8_final.odb
 
 equiv: $(BUILD)/7_eco.odb
 
-early: $(BUILD)/5_place.odb
+early: $(BUILD)/5_place.odb bench_sources
 	signoff run signoff/ufs_tracer.toml --early $(BUILD)/5_place.def
 
 # hand-off views: abstract, netlist, parasitics and layout of the final stage, constraints of both
@@ -208,185 +208,33 @@ $(VIEWS)/timing_model.sdc: $(VIEWS)/$(DESIGN_TOP)_func.sdc
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/8_final.odb $(VIEWS)/timing_model.sdc views/liberty.tcl
 	VIEW_CORNER=$* $(PNR_TOOL) views/liberty.tcl > $(LOGS)/views_liberty_$*.log 2>&1 || { tail -20 $(LOGS)/views_liberty_$*.log; exit 1; }
 
-# A metal-only change on release 1.5's layout. The patches in eco/ go onto a copy of rtl/, tb/ and
-# tests/, and the copy is synthesized for equivalence and sign-off. The layout's edit is derived from
-# the released final database itself: the stage traces the frame decoders' hold cones, builds their
-# changed part from spare cells, and routes only the changed branches below the held masks, with every
-# other wire kept. Its files are named apart from the flow's stages, so that no stage rule reaches
-# them. The ECO's sign-off configuration is signoff/$(DESIGN_TOP)_eco.toml.
-ECO := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := rtl tb tests
-ECO_FILES := $(addprefix $(ECO)/src/,$(DESIGN_FILES))
-ECO_DESIGN_JSON := eco/design.json
-ECO_VIEWS := build/views_eco
-ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN_TOP),.lef .v .spef .gds _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
-ECO_REPORTS := $(ECO)/reports/eco_metal
-ECO_EDIT_GOAL := signoff/$(DESIGN_TOP)_eco.edit.toml
+# The locked bench in tb/ is release 1.5's. The change of its reference model for the hold rules of
+# release 1.5.1 stands as a patch that goes onto a copy, and the design's bench and model are that copy.
+BENCH := build/bench
+BENCH_PATCH := tests/locked_bench/tb.patch
 
-.PHONY: eco_sources eco_synth eco eco_views eco_checks eco_route check_route_eco check_bumps_eco check_eco_edit \
-  check_abstract_eco check_eco_design
+.PHONY: bench_sources
+bench_sources: $(BENCH)/tb.applied
 
-eco_sources: $(ECO)/src.applied
-eco_synth: $(ECO)/synth.v
-eco: $(ECO)/final.gds
-eco_views: $(ECO_VIEW_FILES)
+$(BENCH)/tb.stamp: FORCE
+	$(call stamp,$(BENCH_PATCH) $(sort $(shell find tb -type f)),)
 
-$(ECO)/src.stamp: FORCE
-	@test -n "$(ECO_PATCHES)" || { echo "eco_sources: eco/ holds no patch"; exit 1; }
-	$(call stamp,$(ECO_PATCHES) $(sort $(shell find $(ECO_SOURCES) -type f)),)
-
-# every patch in name order
-$(ECO)/src.applied: $(ECO)/src.stamp
-	rm -rf $(ECO)/src
-	mkdir -p $(ECO)/src
-	cp -r $(ECO_SOURCES) $(ECO)/src/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s --forward --no-backup-if-mismatch -d $(ECO)/src < $$patch || { echo "eco_sources: $$patch does not apply"; exit 1; }; \
-	done
+$(BENCH)/tb.applied: $(BENCH)/tb.stamp
+	rm -rf $(BENCH)/tb
+	cp -r tb $(BENCH)/tb
+	patch -p1 -s --forward --no-backup-if-mismatch -d $(BENCH) < $(BENCH_PATCH) \
+	  || { echo "bench_sources: $(BENCH_PATCH) does not apply to tb/"; exit 1; }
 	touch $@
 
-$(ECO)/synth.stamp: $(ECO)/src.applied FORCE
-	$(call stamp,$(ECO_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),"$(DESIGN_TOP)" "$(DESIGN_PARAMETERS)" "$(TOOL_VERSIONS)")
-
-$(ECO)/synth.v: $(ECO)/synth.stamp
-	DESIGN_FILES="$(ECO_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO)/reports/synth SYNTH_STAGES=$(ECO)/synth_stages \
-	  $(SYNTH_TOOL) > $(LOGS)/eco_synth.log 2>&1 || { tail -20 $(LOGS)/eco_synth.log; exit 1; }
-	@sed -n 2,4p $(ECO)/reports/synth/results.rpt
-
-# The edit on a copy of the released final database, its wiring in four steps (the cut branches, a
-# scratch design with every other wire held, the router on the changed branches alone, and the splice),
-# the comparison of the held masks with the release, and the extraction and reports of the result.
-ECO_STAGE := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/eco_wires.py \
-  flow/eco_reset_values.py flow/settings/eco_metal.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/floorplan.tcl
-
-$(ECO)/final.stamp: $(BUILD)/8_final.odb FORCE
-	@for file in $(ECO_STAGE); do test -f $$file || { echo "eco: no $$file, so there is no edit to run"; exit 1; }; done
-	$(call stamp,$(BUILD)/8_final.odb $(BUILD)/8_final.def $(ECO_STAGE) $(FLOW_COMMON) $(CONSTRAINTS),"$(TOOL_VERSIONS)")
-
-$(ECO)/final.odb: $(ECO)/final.stamp
-	rm -rf $(ECO_REPORTS)
-	FLOW_BUILD=$(ECO) ECO_START=$(BUILD)/8_final.odb \
-	  $(PNR_TOOL) flow/eco_metal.tcl > $(LOGS)/eco_edit.log 2>&1 || { tail -20 $(LOGS)/eco_edit.log; exit 1; }
-	python3 flow/eco_reset_values.py --netlist $(BUILD)/8_final.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	  --reset-register 'u_core_reset.held_n$$_DFF_PN0_' --registers $(ECO_REPORTS)/registers.txt \
-	  --report $(ECO_REPORTS)/reset_values.rpt
-	python3 flow/eco_wires.py prune --edit $(ECO_REPORTS)/edit.json --input $(ECO_REPORTS)/edit.def \
-	  --output $(ECO)/pruned.def --report $(ECO_REPORTS)/prune.rpt > $(LOGS)/eco_prune.log 2>&1 || { cat $(LOGS)/eco_prune.log; exit 1; }
-	python3 flow/eco_wires.py scratch --edit $(ECO_REPORTS)/edit.json --input $(ECO)/pruned.def --output $(ECO)/scratch.def
-	FLOW_BUILD=$(ECO) ECO_SCRATCH=$(ECO)/scratch.def ECO_SCRATCH_ROUTED=$(ECO)/scratch_routed.def \
-	  $(PNR_TOOL) flow/eco_metal_route.tcl > $(LOGS)/eco_route.log 2>&1 || { tail -20 $(LOGS)/eco_route.log; exit 1; }
-	python3 flow/eco_wires.py splice --edit $(ECO_REPORTS)/edit.json --input $(ECO)/pruned.def \
-	  --routed $(ECO)/scratch_routed.def --output $(ECO)/spliced.def --report $(ECO_REPORTS)/splice.rpt
-	python3 flow/eco_wires.py compare --edit $(ECO_REPORTS)/edit.json --start $(BUILD)/8_final.def \
-	  --result $(ECO)/spliced.def --report $(ECO_REPORTS)/compare.rpt
-	FLOW_BUILD=$(ECO) ECO_SPLICED=$(ECO)/spliced.def \
-	  $(PNR_TOOL) flow/eco_metal_finish.tcl > $(LOGS)/eco_finish.log 2>&1 || { tail -20 $(LOGS)/eco_finish.log; exit 1; }
-	@sed -n '/^spares used/,/^gates left/p' $(ECO_REPORTS)/edit.rpt
-	@cat $(ECO_REPORTS)/summary.rpt
-
-$(ECO)/final.gds: $(ECO)/final.odb flow/stream.py
-	klayout -zz -r flow/stream.py -rd design=$(DESIGN_TOP) -rd def_file=$(ECO)/final.def \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" \
-	  -rd allow_empty='fakeram.*' -rd out=$@ > $(LOGS)/eco_gds.log 2>&1 || { tail -20 $(LOGS)/eco_gds.log; exit 1; }
-
-# the ECO's netlist against the patched RTL, and against release 1.5's synthesis, where it must differ
-equiv_eco: $(ECO)/final.odb $(ECO)/synth.v
-equiv_eco_release: $(ECO)/final.odb $(BUILD)/1_synth.v
-
-# the ECO's routed layout through the route check, for CI
-eco_route: $(ECO)/final.odb
-check_route_eco: $(ECO)/final.odb
-	scripts/check_route $(ECO_REPORTS)/summary.rpt signoff/pending > $(LOGS)/check_route_eco.log 2>&1 || { grep FAIL $(LOGS)/check_route_eco.log; exit 1; }
-	@tail -1 $(LOGS)/check_route_eco.log
-
-# the ECO keeps the grid, so its bump points are the committed ones, comments aside
-check_bumps_eco: $(ECO)/final.odb
-	grep -v '^#' $(ECO_REPORTS)/bumps.toml > $(ECO)/bumps_points.toml
-	grep -v '^#' $(BUMPS) > $(ECO)/bumps_committed.toml
-	scripts/check_bumps $(ECO)/bumps_points.toml $(ECO)/bumps_committed.toml
-
-# hand-off views of the ECO's layout, with the same scripts
-ECO_VIEW_ENV = FLOW_BUILD=$(ECO) VIEW_STAGE=$(ECO)/final VIEWS=$(ECO_VIEWS)
-
-$(ECO_VIEWS)/$(DESIGN_TOP).lef $(ECO_VIEWS)/$(DESIGN_TOP).v &: $(ECO)/final.odb views/abstract.tcl flow/settings/finish.tcl
-	@mkdir -p $(ECO_VIEWS)
-	$(ECO_VIEW_ENV) $(PNR_TOOL) views/abstract.tcl > $(LOGS)/eco_views_abstract.log 2>&1 || { tail -20 $(LOGS)/eco_views_abstract.log; exit 1; }
-
-$(ECO_VIEWS)/$(DESIGN_TOP).spef: $(ECO)/final.odb
-	@mkdir -p $(ECO_VIEWS)
-	cp $(ECO)/final.spef $@
-
-$(ECO_VIEWS)/$(DESIGN_TOP).gds: $(ECO)/final.gds
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
-
-$(ECO_VIEWS)/$(DESIGN_TOP)_%.sdc: $(ECO)/final.odb views/sdc.tcl $(CONSTRAINTS)
-	@mkdir -p $(ECO_VIEWS)
-	$(ECO_VIEW_ENV) VIEW_MODE=$* $(PNR_TOOL) views/sdc.tcl > $(LOGS)/eco_views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/eco_views_sdc_$*.log; exit 1; }
-
-$(ECO_VIEWS)/timing_model.sdc: $(ECO_VIEWS)/$(DESIGN_TOP)_func.sdc
-	grep -v '^set_driving_cell' $< > $@
-
-$(ECO_VIEWS)/$(DESIGN_TOP)_%.lib: $(ECO)/final.odb $(ECO_VIEWS)/timing_model.sdc views/liberty.tcl
-	$(ECO_VIEW_ENV) VIEW_CORNER=$* $(PNR_TOOL) views/liberty.tcl > $(LOGS)/eco_views_liberty_$*.log 2>&1 || { tail -20 $(LOGS)/eco_views_liberty_$*.log; exit 1; }
-
-# the change keeps the abstract, so the ECO's LEF must be release 1.5's, byte for byte
-check_abstract_eco: $(ECO_VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).lef
-	@cmp -s $^ || { echo "FAIL abstract: $< differs from release 1.5's $(VIEWS)/$(DESIGN_TOP).lef"; exit 1; }
-	@echo "pass abstract: $< equals release 1.5's"
-
-# eco/design.json must be design.json with the design files, the bench files and the model taken from
-# the patched copy, so that the two cannot drift apart
-check_eco_design:
-	@python3 -c 'import json, sys; prefix = "$(ECO)/src/"; \
-	  base = json.load(open("$(DESIGN_JSON)")); eco = json.load(open("$(ECO_DESIGN_JSON)")); \
-	  base["files"] = [prefix + name for name in base["files"]]; base["model"] = prefix + base["model"]; \
-	  base["bench"]["files"] = [prefix + name for name in base["bench"]["files"]]; \
-	  keys = sorted(key for key in base.keys() | eco.keys() if base.get(key) != eco.get(key)); \
-	  print("FAIL eco design: $(ECO_DESIGN_JSON) differs from $(DESIGN_JSON) in", ", ".join(keys)) if keys \
-	    else print("pass eco design: $(ECO_DESIGN_JSON) is $(DESIGN_JSON) with the files of the patched copy"); \
-	  sys.exit(1 if keys else 0)'
-
-# The project's own checks on the ECO's final layout, as on the release's: the scan chains are the
-# release's, and the four-state reset runs on the patched synthesis. The spare check counts the spares
-# that the edit connects as used.
-ECO_CHECKS := build/checks_eco
-ECO_CHECK_VARIABLES = CHECKS=$(ECO_CHECKS) FINAL_DEF=$(ECO)/final.def FINAL_NETLIST=$(ECO)/final.v \
-  FINAL_SPEF=$(ECO)/final.spef XPROP_NETLIST=$(ECO)/synth.v
-
-# the patched control-frame bench on the ECO's final netlist, a target of tools/control_frames.mk
-ECO_CONTROL_FRAMES := control_frames_eco_netlist
-
-# Each check runs whatever the others gave, and the target fails at the end if one of them failed.
-eco_checks: $(ECO)/final.odb $(ECO)/synth.v
-	@failed=""; \
-	$(MAKE) gray_bus clock_tree slvt_share layers scan_shift xprop_reset timing_851 $(ECO_CHECK_VARIABLES) || failed="$$failed layout"; \
-	$(MAKE) spare_cells $(ECO_CHECK_VARIABLES) CHECK_SPARES_USED=$$(cat $(ECO_REPORTS)/spares_used.txt) || failed="$$failed spare_cells"; \
-	$(MAKE) window_netlist WINDOW_NETLIST=$(ECO)/final.v WINDOW_BUILD=build/window_tb_eco || failed="$$failed window_netlist"; \
-	$(MAKE) open_write_netlist OPEN_WRITE_NETLIST=$(ECO)/final.v OPEN_WRITE_BUILD=build/open_write_tb_eco || failed="$$failed open_write_netlist"; \
-	$(MAKE) $(ECO_CONTROL_FRAMES) || failed="$$failed $(ECO_CONTROL_FRAMES)"; \
-	test -z "$$failed" || { echo "eco_checks: failed:$$failed"; exit 1; }
-
-# the goal on rerouted nets that the ECO's configuration includes must be the edit's
-check_eco_edit: $(ECO)/final.odb
-	@test -f $(ECO_REPORTS)/edit.toml || { echo "FAIL nets_rerouted: the edit wrote no $(ECO_REPORTS)/edit.toml"; exit 1; }
-	@test -f $(ECO_EDIT_GOAL) || { echo "FAIL nets_rerouted: no $(ECO_EDIT_GOAL), the copy of the edit's $(ECO_REPORTS)/edit.toml"; exit 1; }
-	@cmp -s $(ECO_REPORTS)/edit.toml $(ECO_EDIT_GOAL) || { diff -u $(ECO_EDIT_GOAL) $(ECO_REPORTS)/edit.toml; \
-	  echo "FAIL nets_rerouted: $(ECO_EDIT_GOAL) differs from the edit's"; exit 1; }
-	@echo "pass nets_rerouted: $(ECO_EDIT_GOAL) is the edit's"
-
-# the layout picture of the documents, generated from the final DEF of the metal-only change
-picture: $(ECO)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
+# the layout picture of the documents, generated from the final DEF
+picture: $(BUILD)/8_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_final.def PICTURE=doc/layout.png PICTURE_WIDTH=700 \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# Sign-off: every stage from the checkout to the GDS and views, release 1.4.1 rebuilt from its commit
-# with its abstract compared, the sign-off run of release 1.5, then its metal-only change with its own
-# configuration and its abstract compared with release 1.5's, and the project's own checks on both
-# final layouts. A failed sign-off run is remembered and fails the target once the own checks have run.
+# Sign-off: every stage from the checkout to the GDS and views, release 1.5.1 rebuilt from its commit
+# with its abstract compared, the sign-off run, and the project's own checks on the final layout. A
+# failed sign-off run is remembered and fails the target once the own checks have run.
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
-ECO_SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)_eco
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CPUS ?= 0-13
 SIGNOFF_ARGS ?=
@@ -399,13 +247,11 @@ own_checks: | signoff_run
 endif
 
 signoff: signoff_run $(OWN_CHECKS)
-	$(MAKE) eco_checks
-	@test "$$(cat build/signoff/$(DESIGN_TOP).status)" = 0 || { echo "signoff: the sign-off run of release 1.5 failed"; exit 1; }
-	@test "$$(cat build/signoff/$(DESIGN_TOP)_eco.status)" = 0 || { echo "signoff: the sign-off run of the metal-only change failed"; exit 1; }
+	@test "$$(cat build/signoff/$(DESIGN_TOP).status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
 
 signoff_run:
 	$(MAKE) clean_flow
-	$(MAKE) final views
+	$(MAKE) final views bench_sources
 	$(MAKE) check_bumps
 	$(MAKE) release RELEASE=$(ABSTRACT_RELEASE)
 	$(MAKE) check_abstract
@@ -413,31 +259,26 @@ signoff_run:
 	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  > build/signoff/$(DESIGN_TOP).log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP).status )
 	tail -40 build/signoff/$(DESIGN_TOP).log
-	$(MAKE) check_eco_design eco_sources eco_synth eco eco_views check_bumps_eco check_eco_edit check_abstract_eco
-	( taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
-	  > build/signoff/$(DESIGN_TOP)_eco.log 2>&1; echo $$? > build/signoff/$(DESIGN_TOP)_eco.status )
-	tail -40 build/signoff/$(DESIGN_TOP)_eco.log
 
-# CI, in this order: the function checks, the flow at full size through detailed routing with its
-# gate, the early sign-off of the placed design, the floorplan and spare-cell checks, equivalence of
-# the routed netlist, and the metal-only change on the filled layout with its route check and its goal
-# on rerouted nets
+# CI, in this order: the function checks with the patched bench and the control-frame bench on the
+# RTL, the flow at full size through detailed routing with its gate, the early sign-off of the placed
+# design, the floorplan and spare-cell checks, and equivalence of the routed netlist
 ci:
 	$(MAKE) ci_function
+	$(MAKE) control_frames_rtl
 	$(MAKE) route check_route check_route_test
 	$(MAKE) ci_early
 	$(MAKE) check_floorplan check_floorplan_routed check_floorplan_test check_bumps_test
 	$(MAKE) spare_cells spare_cells_test CHECK_DEF=$(BUILD)/7_eco.def
 	$(MAKE) equiv
-	$(MAKE) check_eco_design eco_route check_route_eco check_eco_edit
 
 CI_JOBS ?= 8
 
-ci_function:
+ci_function: bench_sources
 	@mkdir -p build/signoff
 	$(PINNED) signoff run signoff/ufs_tracer.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff/ci_function
 
-ci_early: $(BUILD)/5_place.odb
+ci_early: $(BUILD)/5_place.odb bench_sources
 	$(PINNED) signoff run signoff/ufs_tracer.toml --early $(BUILD)/5_place.def -j $(CI_JOBS) --out build/signoff/ci_early
 
 # An earlier release, rebuilt from its commit, since the tree no longer holds it: the commit's files by
@@ -485,9 +326,9 @@ release:
 	diff runs/release_$(RELEASE).sha256 $(RELEASE_DIR)/final.sha256
 	@echo "release $(RELEASE): every final DEF, netlist and SPEF equals its sign-off run's"
 
-# This release's abstract must be release 1.4.1's, byte for byte, so that the chip's floorplan, pins
-# and M7 bands stay: the rebuild above gives release 1.4.1's, the views of its metal-only change.
-ABSTRACT_RELEASE := 1.4.1
+# This release's abstract must be release 1.5.1's, byte for byte, so that the chip's floorplan, pins
+# and M7 bands stay: the rebuild above gives release 1.5.1's, the views of its metal-only change.
+ABSTRACT_RELEASE := 1.5.1
 RELEASE_ABSTRACT := build/release/$(ABSTRACT_RELEASE)/src/build/views_eco/$(DESIGN_TOP).lef
 
 check_abstract: $(VIEWS)/$(DESIGN_TOP).lef
@@ -496,7 +337,7 @@ check_abstract: $(VIEWS)/$(DESIGN_TOP).lef
 	@echo "pass abstract: $< equals release $(ABSTRACT_RELEASE)'s"
 
 clean_flow:
-	rm -rf $(BUILD) $(VIEWS) $(ECO) $(ECO_VIEWS)
+	rm -rf $(BUILD) $(VIEWS) $(BENCH)
 
 # the extra bench that reaches the counters' surviving carry mutants (tests/mutants)
 include tools/mutants.mk

@@ -91,16 +91,16 @@
   "bench": {
     "top": "ufs_tracer_tb",
     "files": [
-      "tb/models/ICGx1_ASAP7_75t_L.sv",
-      "tb/models/fakeram7_64x256.sv",
-      "tb/models/fakeram7_256x32.sv",
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram_256x128.sv",
-      "tb/ufs_tb_pkg.sv",
-      "tb/ufs_model.sv",
-      "tb/ufs_lane_port.sv",
-      "tb/ufs_reg_driver.sv",
-      "tb/ufs_tracer_tb.sv"
+      "build/bench/tb/models/ICGx1_ASAP7_75t_L.sv",
+      "build/bench/tb/models/fakeram7_64x256.sv",
+      "build/bench/tb/models/fakeram7_256x32.sv",
+      "build/bench/tb/models/fakeram_256x64.sv",
+      "build/bench/tb/models/fakeram_256x128.sv",
+      "build/bench/tb/ufs_tb_pkg.sv",
+      "build/bench/tb/ufs_model.sv",
+      "build/bench/tb/ufs_lane_port.sv",
+      "build/bench/tb/ufs_reg_driver.sv",
+      "build/bench/tb/ufs_tracer_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -121,7 +121,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/ufs_model.sv",
+  "model": "build/bench/tb/ufs_model.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram7_256x32",

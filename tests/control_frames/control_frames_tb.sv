@@ -140,6 +140,7 @@ module control_frames_tb;
   localparam int REPLAY = 3;
   localparam int CRC_ERROR = 4;
   localparam int CRC_HELD = 5;
+  localparam int GAP = 6;
 
   // where a control frame's CRC pair stands
   localparam int CRC_GOOD = 0;
@@ -297,6 +298,10 @@ module control_frames_tb;
     else
       core_cycles = core_cycles + 1;
   end
+
+  real core_rise_ns = 0.0;
+
+  always @(posedge clk_core) core_rise_ns = $realtime;
 
   initial begin : watchdog
     forever begin
@@ -613,6 +618,57 @@ module control_frames_tb;
       error("bench: a pushed pair never reached its lane port");
   endtask
 
+  // the first edge of a lane at or after a time, and where a time falls in the core period
+  function automatic real lane_edge_after(int lane, real earliest);
+    real period;
+    period = lane_period(lane);
+    return last_rise[lane] + period * $ceil((earliest - last_rise[lane]) / period);
+  endfunction
+
+  function automatic real core_phase(real at);
+    real since;
+    since = at - core_rise_ns;
+    return since - core_period_ns * $floor(since / core_period_ns);
+  endfunction
+
+  function automatic void set_period(int d, real period);
+    if (d == 0) begin
+      u_h0.period_ns = period;
+      u_h1.period_ns = period;
+    end else begin
+      u_d0.period_ns = period;
+      u_d1.period_ns = period;
+    end
+  endfunction
+
+  task automatic lane_edge(int d, bit rising);
+    if (d == 0 && rising)
+      @(posedge rxclk_h0);
+    else if (d == 0)
+      @(negedge rxclk_h0);
+    else if (rising)
+      @(posedge rxclk_d0);
+    else
+      @(negedge rxclk_d0);
+  endtask
+
+  // One lane period of both lanes of d is made longer by shift while they carry fillers, which moves their
+  // edges against the other direction's. The step stays under one lane period, so the lane toggle still
+  // changes within the 16 core cycles that mark a lane stopped.
+  task automatic step_lanes(int d, real shift);
+    real period;
+    period = lane_period(2 * d);
+    lane_edge(d, 1);
+    #0.001;
+    set_period(d, period + shift);
+    lane_edge(d, 0);
+    #0.001;
+    set_period(d, period);
+    lane_edge(d, 1);
+    lane_edge(d, 1);
+    #0.001;
+  endtask
+
   // every lane idle, then time for the last word's effects
   task automatic settle();
     int waited;
@@ -690,6 +746,10 @@ module control_frames_tb;
         expect_header(d, header, gap, sof_tag, what);
       end
       SILENT: expected_count[d][C_ACCEPTED]++;
+      GAP: begin
+        expected_count[d][C_ACCEPTED]++;
+        expected_count[d][C_GAPS]++;
+      end
       HELD: expected_count[d][C_HELD]++;
       REPLAY: expected_count[d][C_REPLAYS]++;
       CRC_ERROR: begin
@@ -774,6 +834,18 @@ module control_frames_tb;
     return add_control(d, afc_code(seen), afc_code(sent), CRC_GOOD);
   endfunction
 
+  // A bit error that turns type 011 into 111 makes an invalid code of the control symbol, a framing error
+  // and no control frame. Its CRC pair is then a data pair outside a frame, dropped without a count.
+  function automatic int afc_framing(int d, bit [4:0] number);
+    bit [15:0] crc;
+    int        tag;
+    crc = control_crc(afc_code(number));
+    tag = put(d, {1'b0, 3'b111, number, SYM_ESC});
+    void'(put(d, data_pair(crc[15:8], crc[7:0])));
+    expected_count[d][C_FRAMING]++;
+    return tag;
+  endfunction
+
   // bursts of one direction, pushed whole
   task automatic send_afc(int d, bit [4:0] number, int crc_kind = CRC_GOOD);
     begin_burst(d);
@@ -791,6 +863,26 @@ module control_frames_tb;
     settle();
   endtask
 
+  // a reset of one lane while its direction is aligned, which aborts the direction
+  task automatic reset_lane(int d, int lane);
+    case (2 * d + lane)
+      0: rst_h0_n = 0;
+      1: rst_h1_n = 0;
+      2: rst_d0_n = 0;
+      default: rst_d1_n = 0;
+    endcase
+    #(LANE_RESET_NS);
+    case (2 * d + lane)
+      0: rst_h0_n = 1;
+      1: rst_h1_n = 1;
+      2: rst_d0_n = 1;
+      default: rst_d1_n = 1;
+    endcase
+    in_burst[d] = 0;
+    expected_count[d][lane ? C_LANE1 : C_LANE0]++;
+    #100.0;
+  endtask
+
   // a frame with a good CRC, released with its header, then one with a bad CRC that starts a hold for
   // number
   task automatic start_hold(int h, bit [4:0] number);
@@ -802,11 +894,12 @@ module control_frames_tb;
     settle();
   endtask
 
-  // after a hold was left on an AFC, last being the last frame sent: the first frame accepted ends the
-  // message in progress, and the second is released with the gap flag
+  // after a hold was left on an AFC or a clear, last being the last frame sent: the first frame accepted
+  // ends the message in progress, and the second is released with the gap flag
   task automatic after_afc(int h, bit [4:0] last);
     begin_burst(h);
-    void'(add_frame(h, last + 1, 1, 0, SILENT));
+    // a hold left other than by the replay expects N again, so the first frame is a sequence gap
+    void'(add_frame(h, last + 1, 1, 0, GAP));
     void'(add_frame(h, last + 2, 1, 0, HEADER, 1));
     end_burst(h);
     push(h);
@@ -1098,22 +1191,24 @@ module control_frames_tb;
     $display("%s: %s", part, (part_errors == 0) ? "pass" : $sformatf("fail, %0d errors", part_errors));
   endtask
 
-  // a bad AFC during a hold must not end it: one with its CRC pair hit, one with its code byte hit
+  // a bad AFC during a hold, one with its CRC pair hit and one with its code byte hit, is not taken as an
+  // acknowledgement
   task automatic case_bad_afc_hold(int h);
     int a;
     a = 1 - h;
     start_hold(h, 5);
     send_afc(a, 5, CRC_BAD);
-    send_frames(h, 6, 1, HELD);
+    // the dropped AFC's clear ends the hold, to normal for 5 with gap pending
+    send_frames(h, 6, 1, GAP);
     begin_burst(a);
     void'(add_control(a, afc_code(5), afc_code(4), CRC_GOOD));
     end_burst(a);
     push(a);
     settle();
-    send_frames(h, 7, 1, HELD);
+    send_frames(h, 7, 1, HEADER, 1, 1);
 
-    // the replay ends the hold
-    send_frames(h, 5, 3, HEADER);
+    // in normal for 8 the replays are 3 to 1 behind
+    send_frames(h, 5, 3, REPLAY);
   endtask
 
   // a good AFC(N) and a bad one that reads as N + 16 in one word, in both orders; the good one ends the hold
@@ -1168,7 +1263,8 @@ module control_frames_tb;
     end_burst(a);
     push(a);
     settle();
-    send_frames(h, 6, 1, HELD);
+    // the dropped AFC's clear ends the hold, to normal for 5 with gap pending
+    send_frames(h, 6, 1, GAP);
 
     // good, the CRC pair alone in a word sent after the quiet cycles
     begin_burst(a);
@@ -1180,7 +1276,9 @@ module control_frames_tb;
     end_burst(a);
     push(a);
     settle();
-    after_afc(h, 6);
+    // the hold ended on the clear, so the good AFC changes nothing and frame 7 carries the gap flag
+    send_frames(h, 7, 1, HEADER, 1, 1);
+    send_frames(h, 8, 1, HEADER);
 
     // NACs: alone in a partial word that the quiet cycles send, and at position 3 of a full word before an
     // idle run, with the CRC pair sent at the burst end
@@ -1192,8 +1290,8 @@ module control_frames_tb;
     push(a);
   endtask
 
-  // control frames cut short, each followed by a good AFC that ends a hold; the cut one acknowledges
-  // N - 1, so that only the good one can end the hold
+  // control frames cut short, each followed by a good AFC(N); the cut one acknowledges N - 1, and where no
+  // good AFC follows it in its word, its clear ends the hold first
   task automatic case_cut_short(int h);
     int a;
     a = 1 - h;
@@ -1276,8 +1374,8 @@ module control_frames_tb;
     after_afc(h, 25);
   endtask
 
-  // a bad NAC alone, with its CRC pair or its parameter hit; one that clears the last AFC seen, so that a
-  // hold then waits for the replay; and the kept AFC without it, which ends the hold at once
+  // a bad NAC alone, with its CRC pair or its parameter hit; one that clears the last AFC seen and marks it
+  // lost, so that a hold then ends at once; and the kept AFC without it, which ends the hold at once too
   task automatic case_bad_nac(int h);
     int a;
     a = 1 - h;
@@ -1292,10 +1390,11 @@ module control_frames_tb;
     send_afc(a, 5);
     send_nac(a, CRC_BAD);
     send_frames(h, 5, 1, CRC_ERROR, 0, 0, 5);
-    send_frames(h, 6, 1, HELD);
-    send_frames(h, 5, 2, HEADER);
+    // the hold begins while the last AFC is marked lost, so it ends at once, to normal for 5
+    send_frames(h, 6, 1, GAP);
+    send_frames(h, 5, 2, REPLAY);
 
-    send_frames(h, 7, 1, HEADER);
+    send_frames(h, 7, 1, HEADER, 1, 1);
     send_afc(a, 8);
     send_frames(h, 8, 1, CRC_ERROR, 0, 0, 8);
     after_afc(h, 8);
@@ -1351,7 +1450,8 @@ module control_frames_tb;
 
   // the event later in link order decides whether the other direction keeps the AFC as the last one
   // seen: a bad control frame after a good AFC in one word clears it, a bad one before it does not, and a
-  // framing error or a lane reset after it clears it; a hold that begins on a cleared AFC waits
+  // framing error or a lane reset after it clears it; a hold that begins on a cleared AFC, which is marked
+  // lost, ends at once
   task automatic case_kept_afc(int h);
     int a;
     a = 1 - h;
@@ -1364,8 +1464,9 @@ module control_frames_tb;
     push(a);
     settle();
     send_frames(h, 5, 1, CRC_ERROR, 0, 0, 5);
-    send_frames(h, 6, 1, HELD);
-    send_frames(h, 5, 2, HEADER);
+    // the hold begins while the last AFC is marked lost, so it ends at once, to normal for 5
+    send_frames(h, 6, 1, GAP);
+    send_frames(h, 5, 2, REPLAY);
 
     begin_burst(a);
     void'(afc(a, 18, CRC_BAD));
@@ -1385,8 +1486,9 @@ module control_frames_tb;
     push(a);
     settle();
     send_frames(h, 10, 1, CRC_ERROR, 0, 0, 10);
-    send_frames(h, 11, 1, HELD);
-    send_frames(h, 10, 2, HEADER);
+    // the hold begins while the last AFC is marked lost, so it ends at once, to normal for 10
+    send_frames(h, 11, 1, GAP);
+    send_frames(h, 10, 2, REPLAY);
 
     // a reset of lane 0 while the direction is aligned
     begin_burst(a);
@@ -1407,8 +1509,9 @@ module control_frames_tb;
     expected_count[a][C_LANE0]++;
     #100.0;
     send_frames(h, 12, 1, CRC_ERROR, 0, 0, 12);
-    send_frames(h, 13, 1, HELD);
-    send_frames(h, 12, 2, HEADER);
+    // the hold begins while the last AFC is marked lost, so it ends at once, to normal for 12
+    send_frames(h, 13, 1, GAP);
+    send_frames(h, 12, 2, REPLAY);
   endtask
 
   // review row R33: the last good AFC acknowledges 14, AFC(30) is bad at the tap only, and frame 31 is bad
@@ -1427,15 +1530,169 @@ module control_frames_tb;
     push(a);
     settle();
     send_frames(h, 31, 1, CRC_ERROR, 0, 0, 31);
-    send_frames(h, 0, 2, HELD);
+    // the dropped AFC(30) marks the last AFC lost, so the hold for 31 ends at once, to normal for 31
+    begin_burst(h);
+    void'(add_frame(h, 0, 1, 0, GAP));
+    void'(add_frame(h, 1, 1, 0, HEADER, 1));
+    end_burst(h);
+    push(h);
+    settle();
     send_nac(a);
     begin_burst(h);
-    void'(add_frame(h, 31, 1, 0, HEADER));
-    void'(add_frame(h, 0, 1, 0, HEADER));
-    void'(add_frame(h, 1, 1, 0, HEADER));
+    void'(add_frame(h, 31, 1, 0, REPLAY));
+    void'(add_frame(h, 0, 1, 0, REPLAY));
+    void'(add_frame(h, 1, 1, 0, REPLAY));
     void'(add_frame(h, 2, 1, 0, HEADER));
     end_burst(h);
     push(h);
+  endtask
+
+  // review row R37: frame 5 is bad at the tap only, and AFC(5) is lost at the tap, to an error in its control
+  // symbol that decodes as a framing error (variant 0) or to a lane reset that flushes it (variant 1); the
+  // next AFC(21) lies outside 5 to 20, and frame 37 is number 5 again
+  task automatic case_lost_afc(int h, int variant);
+    int a;
+    a = 1 - h;
+    start_hold(h, 5);
+    begin_burst(a);
+    if (variant == 0) begin
+      void'(afc_framing(a, 5));
+      end_burst(a);
+      push(a);
+      settle();
+    end else begin
+      void'(afc(a, 5, CRC_NONE));
+      idle(a, FLUSH_WORDS);
+      push(a);
+      settle();
+      reset_lane(a, 0);
+    end
+
+    // the clear ends the hold, to normal for 5 with gap pending
+    send_frames(h, 6, 1, GAP);
+    send_frames(h, 7, 1, HEADER, 1, 1);
+    expect_now(16'h0100 + 16'(64 * h + 4 * C_GAPS), 1, {dir_name[h], " sequence gaps after the clear"});
+    send_frames(h, 8, 14, HEADER);
+    send_afc(a, 21);
+
+    // frames 22 to 37, numbered 22 to 31 and 0 to 5, each in sequence
+    send_frames(h, 22, 16, HEADER);
+    expect_now(16'h0100 + 16'(64 * h + 4 * C_HELD), 0, {dir_name[h], " frames dropped in hold up to frame 37"});
+    send_afc(a, 5);
+    send_frames(h, 5'(38), 2, HEADER);
+  endtask
+
+  // Review row R38: a clear from a dropped AFC whose CRC pair reaches its lane port a whole number of core
+  // periods from that of a frame of the held direction, both completing a full word with no skew. The two
+  // words then take the same steps of the interface's latency at the same phase of the core clock, so they
+  // are that many core cycles apart. The clear acts in the fifth core cycle after its word and the verdict
+  // reads the hold state in the fourth, so -2 is a cycle before the verdict.
+  localparam int CLEAR_BEFORE = -2;
+  localparam int CLEAR_WITH = -1;
+  localparam int CLEAR_AFTER = 0;
+
+  function automatic int clear_word(int a);
+    int tag;
+    begin_burst(a);
+    void'(nac(a));
+    tag = afc(a, 5, CRC_BAD);
+    end_burst(a);
+    return tag;
+  endfunction
+
+  // The frame's CRC pair is taken at an edge whose capture falls clear of the core edges, and the clear's
+  // lanes are stepped so that one of their edges falls the given number of core periods from it.
+  task automatic timed_clear(int h, int frame_tag, int clear_tag, int cycles);
+    int  a;
+    real frame_period;
+    real clear_period;
+    real frame_at;
+    real clear_at;
+    real shift;
+    real phase;
+    real taken_at;
+    a = 1 - h;
+    frame_period = lane_period(2 * h);
+    clear_period = lane_period(2 * a);
+    frame_at = lane_edge_after(2 * h, $realtime + 24.0 * frame_period);
+    phase = core_phase(frame_at + frame_period);
+    while (phase < core_period_ns / 8.0 || phase > core_period_ns * 7.0 / 8.0) begin
+      frame_at = frame_at + frame_period;
+      phase = core_phase(frame_at + frame_period);
+    end
+    clear_at = frame_at + cycles * core_period_ns;
+    shift = clear_at - (lane_edge_after(2 * a, clear_at) - clear_period);
+    if (shift > clear_period - 0.001)
+      shift = 0.0;
+    step_lanes(a, shift);
+    fork
+      push_at(h, frame_tag, frame_at - 0.01, taken_at);
+      push_at(a, clear_tag, clear_at - 0.01, taken_at);
+    join
+    wait_tag(frame_tag);
+    wait_tag(clear_tag);
+    if (tag_time[frame_tag] - frame_at > 0.005 || frame_at - tag_time[frame_tag] > 0.005 ||
+        tag_time[clear_tag] - clear_at > 0.005 || clear_at - tag_time[clear_tag] > 0.005)
+      error($sformatf("bench: the CRC pairs reached their lane ports at %0.3f and %0.3f ns, planned %0.3f and %0.3f",
+                      tag_time[frame_tag], tag_time[clear_tag], frame_at, clear_at));
+    $display("%s: CRC pairs at the lane ports at %0.3f and %0.3f ns, the clear's %0d core periods after the frame's",
+             part, tag_time[frame_tag], tag_time[clear_tag], cycles);
+  endtask
+
+  // the verdict on bad frame 5 begins the hold; the clear must end it, to normal for 5 with gap pending
+  task automatic case_clear_at_hold(int h, int cycles);
+    int a;
+    int frame_tag;
+    int clear_tag;
+    a = 1 - h;
+    begin_burst(h);
+    void'(add_frame(h, 4, 1, 0, HEADER));
+    frame_tag = add_frame(h, 5, 0, 0, CRC_ERROR, 0, 5);
+    end_burst(h);
+    clear_tag = clear_word(a);
+    timed_clear(h, frame_tag, clear_tag, cycles);
+    settle();
+
+    // in normal for 5, frame 4 is behind and frame 6 is a sequence gap
+    send_frames(h, 4, 1, REPLAY);
+    after_afc(h, 5);
+  endtask
+
+  // a clear in the cycle in which the replay of 5 is accepted changes nothing; one a cycle earlier ends the
+  // hold first, so the replay then only ends the message and frame 6 carries the gap flag
+  task automatic case_clear_at_replay(int h, int cycles);
+    int a;
+    int frame_tag;
+    int clear_tag;
+    a = 1 - h;
+    start_hold(h, 5);
+    begin_burst(h);
+    frame_tag = add_frame(h, 5, 1, 0, (cycles == CLEAR_WITH) ? HEADER : SILENT);
+    end_burst(h);
+    clear_tag = clear_word(a);
+    timed_clear(h, frame_tag, clear_tag, cycles);
+    settle();
+    send_frames(h, 6, 1, HEADER, 1, cycles != CLEAR_WITH);
+  endtask
+
+  // The loss bound: AFC(20) acknowledges the whole window of the hold for 5, so the new frames 21 to 36 read
+  // as 16 to 1 behind 5 and are dropped as replays until number 5 comes round with frame 37.
+  task automatic case_window_loss(int h);
+    int        a;
+    bit [31:0] lost;
+    a = 1 - h;
+    start_hold(h, 5);
+    send_frames(h, 6, 15, HELD);
+    send_afc(a, 20);
+    send_frames(h, 21, 16, REPLAY);
+    read_register(16'h0100 + 16'(64 * h + 4 * C_REPLAYS), lost);
+    $display("%s: %0d frames lost after the hold, at most 16", part, lost);
+    if (lost > 16)
+      error($sformatf("%0d frames lost after the hold, more than 16", lost));
+
+    // frame 37 ends the message in progress, and frame 38 is the next header, with the gap flag
+    send_frames(h, 5, 1, SILENT);
+    send_frames(h, 6, 1, HEADER, 1, 1);
   endtask
 
   // Replay model S1: the last AFC acknowledges 14, frames 15 to 30 fill the window without a further AFC,
@@ -1549,7 +1806,8 @@ module control_frames_tb;
     push(a);
     wait_tag(afc_tag);
     begin_burst(h);
-    frame_tag = add_frame(h, 6, 1, 0, SILENT);
+    // the AFC ends the hold, to normal for 5, so frame 6 is a sequence gap
+    frame_tag = add_frame(h, 6, 1, 0, GAP);
     end_burst(h);
     push_at(h, frame_tag, tag_time[afc_tag] + bound + 0.01, taken_at);
     wait_tag(frame_tag);
@@ -1570,7 +1828,8 @@ module control_frames_tb;
     push(a);
     wait_tag(afc_tag);
     begin_burst(h);
-    frame_tag = add_frame(h, 10, 1, 0, SILENT);
+    // the AFC ends the hold, to normal for 9, so frame 10 is a sequence gap
+    frame_tag = add_frame(h, 10, 1, 0, GAP);
     end_burst(h);
     push_at(h, frame_tag, tag_time[afc_tag] + bound + 0.01, taken_at);
     wait_tag(frame_tag);
@@ -1740,6 +1999,36 @@ module control_frames_tb;
             case_dropped_afc_hold(h, variant);
             end_part();
           end
+        end
+      end
+      "framing_afc_hold", "aborted_afc_hold": begin
+        for (int h = 0; h < 2; h++) begin
+          begin_part(test_name, h);
+          case_lost_afc(h, test_name == "aborted_afc_hold");
+          end_part();
+        end
+      end
+      "clear_at_verdict": begin
+        int    offsets [5] = '{CLEAR_BEFORE, CLEAR_WITH, CLEAR_AFTER, CLEAR_WITH, CLEAR_BEFORE};
+        string steps [5] = '{"a cycle before the verdict that begins the hold", "in the cycle of that verdict",
+                             "a cycle after that verdict", "in the cycle in which the replay is accepted",
+                             "a cycle before the replay is accepted"};
+        for (int step = 0; step < 5; step++) begin
+          for (int h = 0; h < 2; h++) begin
+            begin_part($sformatf("clear_at_verdict, clear %s", steps[step]), h);
+            if (step < 3)
+              case_clear_at_hold(h, offsets[step]);
+            else
+              case_clear_at_replay(h, offsets[step]);
+            end_part();
+          end
+        end
+      end
+      "window_loss": begin
+        for (int h = 0; h < 2; h++) begin
+          begin_part("window_loss", h);
+          case_window_loss(h);
+          end_part();
         end
       end
       "model_s1": begin
