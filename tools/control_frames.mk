@@ -1,6 +1,5 @@
-# the control-frame bench of tests/control_frames: on the RTL, on release 1.4.1's RTL, where every case
-# of the control-frame change must fail, and on a final netlist; the replay model's cases on the RTL; and
-# release 1.5.1's bench, patched in the ECO's copy, on that copy's RTL, on its netlist and on release 1.5's RTL
+# the control-frame bench of tests/control_frames: on the RTL, on a final netlist, and on the RTL of
+# earlier releases, where the cases of each later change must fail; and the replay model's cases on the RTL
 
 CONTROL_FRAMES_VERILATE ?= poppy verilate
 CONTROL_FRAMES_POPPY ?= poppy
@@ -12,18 +11,32 @@ CONTROL_FRAMES_BUILD ?= build/control_frames_tb
 CONTROL_FRAMES_NETLIST ?= $(or $(BUILD),build/flow)/8_final.v
 CONTROL_FRAMES_PERIOD ?= 0.769
 
-# release 1.4.1 is release 1.4's commit with the patch that the commit holds
-CONTROL_FRAMES_PREVIOUS_COMMIT ?= c7a89bd
-CONTROL_FRAMES_PREVIOUS_PATCH := eco/rtl.patch
-
-# the E2 cases check the window that the interface derives, which release 1.4.1 may already meet
+# The change cases of release 1.5 and the window cases of E2, which release 1.4.1 may already meet, the
+# hold cases of release 1.5.1, the replay model's counterexamples S1 to S3, and the deskew cases.
 CONTROL_FRAMES_CHANGE_CASES := bad_afc_hold afc_pair_wrap crc_next_word cut_short bad_nac two_in_word kept_afc \
   dropped_afc_hold
 CONTROL_FRAMES_WINDOW_CASES := e2_afc_first e2_frame_first
-CONTROL_FRAMES_CASES ?= $(CONTROL_FRAMES_CHANGE_CASES) $(CONTROL_FRAMES_WINDOW_CASES)
-
-# the replay model's counterexamples S1 to S3, which the rules of release 1.5 fail; outside control_frames_check
+CONTROL_FRAMES_HOLD_CASES := framing_afc_hold aborted_afc_hold clear_at_verdict window_loss
 CONTROL_FRAMES_MODEL_CASES := model_s1 model_s2 model_s3
+CONTROL_FRAMES_DESKEW_CASES := mk0_ends_burst missed_marker_train
+CONTROL_FRAMES_CASES ?= $(CONTROL_FRAMES_CHANGE_CASES) $(CONTROL_FRAMES_WINDOW_CASES) $(CONTROL_FRAMES_HOLD_CASES) \
+  $(CONTROL_FRAMES_MODEL_CASES) $(CONTROL_FRAMES_DESKEW_CASES)
+
+# Earlier releases and the cases that each must fail: release 1.4.1 those of release 1.5's change,
+# release 1.5 every case of release 1.5.1 (a hold left other than by the replay now goes to normal for
+# N, so each case counts a sequence gap that release 1.5 does not), and release 1.5.1 the deskew cases.
+# A metal-only release is its commit's rtl/ with the patch that the commit holds.
+CONTROL_FRAMES_RELEASES := 1.4.1 1.5 1.5.1
+CONTROL_FRAMES_COMMIT_1.4.1 := c7a89bd
+CONTROL_FRAMES_PATCH_1.4.1 := eco/rtl.patch
+CONTROL_FRAMES_FAILING_1.4.1 := $(CONTROL_FRAMES_CHANGE_CASES)
+CONTROL_FRAMES_COMMIT_1.5 := 1164086
+CONTROL_FRAMES_PATCH_1.5 :=
+CONTROL_FRAMES_FAILING_1.5 := $(CONTROL_FRAMES_CHANGE_CASES) $(CONTROL_FRAMES_WINDOW_CASES) \
+  $(CONTROL_FRAMES_HOLD_CASES) $(CONTROL_FRAMES_MODEL_CASES)
+CONTROL_FRAMES_COMMIT_1.5.1 := a35a6c0
+CONTROL_FRAMES_PATCH_1.5.1 := eco/rtl.patch
+CONTROL_FRAMES_FAILING_1.5.1 := $(CONTROL_FRAMES_DESKEW_CASES)
 
 CONTROL_FRAMES_DESIGN_FILES := $(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -89,17 +102,33 @@ $(CONTROL_FRAMES_BUILD)/rtl/obj/bench: $(CONTROL_FRAMES_DESIGN_FILES) $(CONTROL_
   $(CONTROL_FRAMES_BENCH) design.json
 	$(call control_frames_verilate,$(CONTROL_FRAMES_BUILD)/rtl,$(CONTROL_FRAMES_DESIGN_FILES))
 
-# release 1.4.1's RTL: the commit's rtl/ and file list with the commit's patch, made anew on every run
-$(CONTROL_FRAMES_BUILD)/previous/obj/bench: FORCE_CONTROL_FRAMES
-	rm -rf $(CONTROL_FRAMES_BUILD)/previous
-	mkdir -p $(CONTROL_FRAMES_BUILD)/previous/source
-	git archive $(CONTROL_FRAMES_PREVIOUS_COMMIT) rtl design.json $(CONTROL_FRAMES_PREVIOUS_PATCH) \
-	  | tar -x -C $(CONTROL_FRAMES_BUILD)/previous/source
-	patch -p1 -d $(CONTROL_FRAMES_BUILD)/previous/source --no-backup-if-mismatch \
-	  < $(CONTROL_FRAMES_BUILD)/previous/source/$(CONTROL_FRAMES_PREVIOUS_PATCH) \
-	  > $(CONTROL_FRAMES_BUILD)/previous/patch.log
-	$(call control_frames_verilate,$(CONTROL_FRAMES_BUILD)/previous,$$($(CONTROL_FRAMES_FILES_OF) \
-	  $(CONTROL_FRAMES_BUILD)/previous/source))
+# $(call control_frames_release,RELEASE): that release's RTL, made anew on every run, each case that it
+# must fail run there and required to fail with an ERROR line, and the others reported only
+define control_frames_release
+$(CONTROL_FRAMES_BUILD)/release_$(1)/obj/bench: FORCE_CONTROL_FRAMES
+	rm -rf $(CONTROL_FRAMES_BUILD)/release_$(1)
+	mkdir -p $(CONTROL_FRAMES_BUILD)/release_$(1)/source
+	git archive $(CONTROL_FRAMES_COMMIT_$(1)) rtl design.json $(CONTROL_FRAMES_PATCH_$(1)) \
+	  | tar -x -C $(CONTROL_FRAMES_BUILD)/release_$(1)/source
+	$(if $(CONTROL_FRAMES_PATCH_$(1)),patch -p1 -d $(CONTROL_FRAMES_BUILD)/release_$(1)/source --no-backup-if-mismatch \
+	  < $(CONTROL_FRAMES_BUILD)/release_$(1)/source/$(CONTROL_FRAMES_PATCH_$(1)) \
+	  > $(CONTROL_FRAMES_BUILD)/release_$(1)/patch.log)
+	$$(call control_frames_verilate,$(CONTROL_FRAMES_BUILD)/release_$(1),$$$$($(CONTROL_FRAMES_FILES_OF) \
+	  $(CONTROL_FRAMES_BUILD)/release_$(1)/source))
+
+.PHONY: control_frames_release_$(1)
+control_frames_release_$(1): $(CONTROL_FRAMES_BUILD)/release_$(1)/obj/bench
+	$$(call control_frames_cases,$(CONTROL_FRAMES_BUILD)/release_$(1),$$< +verilator+seed+1,$(CONTROL_FRAMES_FAILING_$(1)))
+	$$(call control_frames_summary,$(CONTROL_FRAMES_BUILD)/release_$(1),release $(1),$(CONTROL_FRAMES_FAILING_$(1)))
+	@for name in $(CONTROL_FRAMES_FAILING_$(1)); do \
+	  log=$(CONTROL_FRAMES_BUILD)/release_$(1)/$$$$name.log; \
+	  grep -q '^BENCH FAIL' $$$$log && grep -q ' ERROR ' $$$$log \
+	    || { echo "release $(1): $$$$name does not fail"; failed=1; }; \
+	done; \
+	test -z "$$$$failed" && echo "release $(1): every case of the later changes fails, as it must"
+endef
+
+$(foreach release,$(CONTROL_FRAMES_RELEASES),$(eval $(call control_frames_release,$(release))))
 
 # the kit's cell models in four states, with the project's own models, as scripts/checks.mk builds them
 $(CONTROL_FRAMES_BUILD)/models/cells.f: scripts/cell_models.py $(wildcard tb/models/*.sv)
@@ -114,16 +143,11 @@ control_frames_rtl: $(CONTROL_FRAMES_BUILD)/rtl/obj/bench
 	$(call control_frames_summary,$(CONTROL_FRAMES_BUILD)/rtl,rtl)
 	@$(call control_frames_all_pass,$(CONTROL_FRAMES_BUILD)/rtl,rtl)
 
-# each case of the change must fail with an ERROR line; the window cases are reported only
-control_frames_previous: $(CONTROL_FRAMES_BUILD)/previous/obj/bench
-	$(call control_frames_cases,$(CONTROL_FRAMES_BUILD)/previous,$< +verilator+seed+1)
-	$(call control_frames_summary,$(CONTROL_FRAMES_BUILD)/previous,release 1.4.1)
-	@for name in $(CONTROL_FRAMES_CHANGE_CASES); do \
-	  log=$(CONTROL_FRAMES_BUILD)/previous/$$name.log; \
-	  grep -q '^BENCH FAIL' $$log && grep -q ' ERROR ' $$log \
-	    || { echo "release 1.4.1: $$name does not fail"; failed=1; }; \
-	done; \
-	test -z "$$failed" && echo "release 1.4.1: every case of the change fails, as it must"
+# each release in turn, every one run before the target fails
+control_frames_previous:
+	@failed=""; for release in $(CONTROL_FRAMES_RELEASES); do \
+	  $(MAKE) -s control_frames_release_$$release || failed="$$failed $$release"; \
+	done; test -z "$$failed" || { echo "control_frames_previous: a case passes on release$$failed"; exit 1; }
 
 # four states from X, the cells' functions without specify blocks
 control_frames_netlist: $(CONTROL_FRAMES_BUILD)/models/cells.f $(CONTROL_FRAMES_TB) $(CONTROL_FRAMES_BENCH)
@@ -145,62 +169,3 @@ control_frames_model: $(CONTROL_FRAMES_BUILD)/rtl/obj/bench
 	$(call control_frames_cases,$(CONTROL_FRAMES_BUILD)/model,$< +verilator+seed+1,$(CONTROL_FRAMES_MODEL_CASES))
 	$(call control_frames_summary,$(CONTROL_FRAMES_BUILD)/model,model,$(CONTROL_FRAMES_MODEL_CASES))
 	@$(call control_frames_all_pass,$(CONTROL_FRAMES_BUILD)/model,model,$(CONTROL_FRAMES_MODEL_CASES))
-
-# Release 1.5.1: the bench with every patch of eco/ applied, in the copy of rtl/, tb/ and tests/ that the
-# Makefile's $(ECO)/src.applied makes. It runs on the copy's RTL, on the ECO's netlist and on release 1.5's
-# RTL, which is the checkout's frozen rtl/. Every case must fail on release 1.5: a hold left other than by
-# the replay now goes to normal for N, so each case counts a sequence gap that release 1.5 does not.
-CONTROL_FRAMES_ECO ?= $(or $(ECO),build/eco)
-CONTROL_FRAMES_ECO_SOURCE := $(CONTROL_FRAMES_ECO)/src
-CONTROL_FRAMES_ECO_NETLIST ?= $(CONTROL_FRAMES_ECO)/final.v
-CONTROL_FRAMES_ECO_BUILD := $(CONTROL_FRAMES_BUILD)/eco
-CONTROL_FRAMES_ECO_NEW_CASES := framing_afc_hold aborted_afc_hold clear_at_verdict window_loss
-CONTROL_FRAMES_ECO_CASES ?= $(CONTROL_FRAMES_CHANGE_CASES) $(CONTROL_FRAMES_WINDOW_CASES) \
-  $(CONTROL_FRAMES_ECO_NEW_CASES) $(CONTROL_FRAMES_MODEL_CASES)
-CONTROL_FRAMES_ECO_DESIGN_FILES := $(addprefix $(CONTROL_FRAMES_ECO_SOURCE)/,$(CONTROL_FRAMES_DESIGN_FILES))
-CONTROL_FRAMES_ECO_BENCH_FILES := $(addprefix $(CONTROL_FRAMES_ECO_SOURCE)/,$(CONTROL_FRAMES_TB) \
-  $(CONTROL_FRAMES_BENCH))
-
-$(CONTROL_FRAMES_ECO_BUILD)/rtl/obj/bench: $(CONTROL_FRAMES_ECO)/src.applied
-	$(call control_frames_verilate,$(CONTROL_FRAMES_ECO_BUILD)/rtl,$(CONTROL_FRAMES_ECO_DESIGN_FILES), \
-	  $(CONTROL_FRAMES_ECO_SOURCE))
-
-# release 1.5's RTL and file list, the checkout's own
-$(CONTROL_FRAMES_ECO_BUILD)/previous/obj/bench: $(CONTROL_FRAMES_ECO)/src.applied $(CONTROL_FRAMES_DESIGN_FILES) \
-  design.json
-	$(call control_frames_verilate,$(CONTROL_FRAMES_ECO_BUILD)/previous,$(CONTROL_FRAMES_DESIGN_FILES), \
-	  $(CONTROL_FRAMES_ECO_SOURCE))
-
-.PHONY: control_frames_eco_rtl control_frames_eco_netlist control_frames_eco_previous control_frames_eco_check
-
-control_frames_eco_rtl: $(CONTROL_FRAMES_ECO_BUILD)/rtl/obj/bench
-	$(call control_frames_cases,$(CONTROL_FRAMES_ECO_BUILD)/rtl,$< +verilator+seed+1,$(CONTROL_FRAMES_ECO_CASES))
-	$(call control_frames_summary,$(CONTROL_FRAMES_ECO_BUILD)/rtl,release 1.5.1,$(CONTROL_FRAMES_ECO_CASES))
-	@$(call control_frames_all_pass,$(CONTROL_FRAMES_ECO_BUILD)/rtl,release 1.5.1,$(CONTROL_FRAMES_ECO_CASES))
-
-# four states from X, as control_frames_netlist runs the released netlist
-control_frames_eco_netlist: $(CONTROL_FRAMES_BUILD)/models/cells.f $(CONTROL_FRAMES_ECO)/src.applied
-	@test -f $(CONTROL_FRAMES_ECO_NETLIST) \
-	  || { echo "control_frames_eco_netlist: no netlist $(CONTROL_FRAMES_ECO_NETLIST)"; exit 1; }
-	@mkdir -p $(CONTROL_FRAMES_ECO_BUILD)/netlist
-	@{ cat $(CONTROL_FRAMES_BUILD)/models/cells.f; printf '%s\n' $(CONTROL_FRAMES_ECO_NETLIST) \
-	  $(CONTROL_FRAMES_ECO_BENCH_FILES); } > $(CONTROL_FRAMES_ECO_BUILD)/netlist/files.f
-	@echo "control_frames_eco_netlist: $(CONTROL_FRAMES_ECO_NETLIST)"
-	$(call control_frames_cases,$(CONTROL_FRAMES_ECO_BUILD)/netlist,$(CONTROL_FRAMES_POPPY) sim -nospecify \
-	  --threads $(CONTROL_FRAMES_THREADS) --build-threads $(CONTROL_FRAMES_THREADS) --seed 1 \
-	  --cache $(CONTROL_FRAMES_ECO_BUILD)/netlist/cache -f $(CONTROL_FRAMES_ECO_BUILD)/netlist/files.f \
-	  --top control_frames_tb,$(CONTROL_FRAMES_ECO_CASES))
-	$(call control_frames_summary,$(CONTROL_FRAMES_ECO_BUILD)/netlist,release 1.5.1 netlist,$(CONTROL_FRAMES_ECO_CASES))
-	@$(call control_frames_all_pass,$(CONTROL_FRAMES_ECO_BUILD)/netlist,release 1.5.1 netlist,$(CONTROL_FRAMES_ECO_CASES))
-
-control_frames_eco_previous: $(CONTROL_FRAMES_ECO_BUILD)/previous/obj/bench
-	$(call control_frames_cases,$(CONTROL_FRAMES_ECO_BUILD)/previous,$< +verilator+seed+1,$(CONTROL_FRAMES_ECO_CASES))
-	$(call control_frames_summary,$(CONTROL_FRAMES_ECO_BUILD)/previous,release 1.5,$(CONTROL_FRAMES_ECO_CASES))
-	@for name in $(CONTROL_FRAMES_ECO_CASES); do \
-	  log=$(CONTROL_FRAMES_ECO_BUILD)/previous/$$name.log; \
-	  grep -q '^BENCH FAIL' $$log && grep -q ' ERROR ' $$log \
-	    || { echo "release 1.5: $$name does not fail"; failed=1; }; \
-	done; \
-	test -z "$$failed" && echo "release 1.5: every case of release 1.5.1 fails, as it must"
-
-control_frames_eco_check: control_frames_eco_rtl control_frames_eco_netlist control_frames_eco_previous

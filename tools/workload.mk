@@ -13,9 +13,10 @@ WORKLOAD_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open
 WORKLOAD_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
   --top-module ufs_tracer_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
-  --output-split-cfuncs 1000 -Itb/models -Itb -Irtl
+  --output-split-cfuncs 1000 -I$(BENCH)/tb/models -I$(BENCH)/tb -Irtl
 
-$(WORKLOAD_BUILD)/obj/bench: $(DESIGN_FILES) $(WORKLOAD_BENCH)
+# the bench files are the patched copy that bench_sources makes
+$(WORKLOAD_BUILD)/obj/bench: $(DESIGN_FILES) $(BENCH)/tb.applied
 	rm -rf $(WORKLOAD_BUILD)
 	mkdir -p $(WORKLOAD_BUILD)
 	$(WORKLOAD_PINNED) $(WORKLOAD_VERILATE) $(WORKLOAD_FLAGS) --Mdir $(WORKLOAD_BUILD)/obj $(DESIGN_FILES) $(WORKLOAD_BENCH) \
