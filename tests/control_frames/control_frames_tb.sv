@@ -159,6 +159,7 @@ module control_frames_tb;
   localparam int C_HEADERS = 8;
   localparam int C_LANE0 = 10;
   localparam int C_LANE1 = 11;
+  localparam int C_RESYNC = 14;
 
   localparam bit [15:0] GLOBAL_BASE = 16'h0200;
   localparam int        GLOBALS = 11;
@@ -412,7 +413,9 @@ module control_frames_tb;
     masked = record;
     masked[87:56] = '0;
     if (masked !== prediction) begin
-      error($sformatf("%s record of %s differs\n  expected %064h\n  actual   %064h", dir_name[d], entry.what,
+      error($sformatf("%s record of %s differs%s\n  expected %064h\n  actual   %064h", dir_name[d], entry.what,
+                      (entry.kind != 2 && record[3:0] === 4'd2) ?
+                        $sformatf(", a CRC-error record with expected number %0d came", record[100:96]) : "",
                       prediction, masked));
       return;
     end
@@ -486,17 +489,59 @@ module control_frames_tb;
     pending[d] = 0;
   endfunction
 
-  // EOB on both lanes; the pairs still pending go as a partial word
-  function automatic void end_burst(int d);
+  // EOB on both lanes, or a filler on lost_lane where its EOB was hit; the pairs still pending go as a
+  // partial word
+  function automatic void end_burst(int d, int lost_lane = -1);
     while (cursor[d] % 2 != 0)
       place(d, idle_pair(), -1);
-    place(d, {1'b0, 8'h00, SYM_EOB}, -1);
-    place(d, {1'b0, 8'h00, SYM_EOB}, -1);
+    place(d, (lost_lane == 0) ? idle_pair() : {1'b0, 8'h00, SYM_EOB}, -1);
+    place(d, (lost_lane == 1) ? idle_pair() : {1'b0, 8'h00, SYM_EOB}, -1);
     fill_to(d, 4);
     if (pending[d] > 0)
       expected_count[d][C_WORDS]++;
     pending[d] = 0;
     in_burst[d] = 0;
+  endfunction
+
+  // no EOB: the next burst's MK0 in the next pair slot of lane 0 ends the burst
+  function automatic void next_burst(int d);
+    while (cursor[d] % 2 != 0)
+      place(d, idle_pair(), -1);
+    if (pending[d] > 0)
+      expected_count[d][C_WORDS]++;
+    in_burst[d] = 0;
+    place(d, {1'b0, 8'h00, SYM_MK0}, -1);
+    place(d, {1'b0, 8'h00, SYM_MK0}, -1);
+    in_burst[d] = 1;
+    parity[d] = 0;
+    pending[d] = 0;
+  endfunction
+
+  // A burst whose MK0 on lost_lane was received as a filler, with one NAC frame and EOB on both lanes.
+  // The merge never aligns on it, so it counts nothing. Returns the tag of the NAC's control pair.
+  function automatic int lost_marker_burst(int d, int lost_lane);
+    bit [15:0] crc;
+    int        tag;
+    if (in_burst[d])
+      error("bench: a burst inside a burst");
+    crc = control_crc(nac_code());
+    fill_to(d, 4);
+    place(d, (lost_lane == 0) ? idle_pair() : {1'b0, 8'h00, SYM_MK0}, -1);
+    place(d, (lost_lane == 1) ? idle_pair() : {1'b0, 8'h00, SYM_MK0}, -1);
+    tag = next_tag;
+    next_tag++;
+    place(d, {1'b0, nac_code(), SYM_ESC}, tag);
+    place(d, data_pair(crc[15:8], crc[7:0]), -1);
+    place(d, {1'b0, 8'h00, SYM_EOB}, -1);
+    place(d, {1'b0, 8'h00, SYM_EOB}, -1);
+    fill_to(d, 4);
+    return tag;
+  endfunction
+
+  function automatic void idle_lanes(int d, int lane_words);
+    fill_to(d, 4);
+    for (int i = 0; i < 4 * lane_words; i++)
+      place(d, idle_pair(), -1);
   endfunction
 
   // fillers in the same slots of both lanes; the pending pairs are flushed as a partial word
@@ -1695,6 +1740,105 @@ module control_frames_tb;
     send_frames(h, 6, 1, HEADER, 1, 1);
   endtask
 
+  // The d2h lanes run half a lane period apart (set at power-on for this case), so a push just after the
+  // late lane's falling edge, with one lane word of skew, puts that lane 1.5 lane periods (6 symbols)
+  // behind the other.
+  task automatic push_half_late(int d);
+    if (late_lane[d] == 0)
+      lane_edge(d, 0);
+    else if (d == 0)
+      @(negedge rxclk_h1);
+    else
+      @(negedge rxclk_d1);
+    #0.01;
+    push(d);
+  endtask
+
+  // two pairs of one frame that stand in the same word of their lanes, one on each lane
+  function automatic void check_half_skew(int d, int late_tag, int early_tag);
+    real apart;
+    real planned;
+    apart = tag_time[late_tag] - tag_time[early_tag];
+    planned = 1.5 * lane_period(2 * d + late_lane[d]);
+    if (apart - planned > 0.005 || planned - apart > 0.005)
+      error($sformatf("bench: the late lane is %0.3f ns behind, planned %0.3f ns", apart, planned));
+    $display("%s: late lane %0.3f ns behind", part, apart);
+  endfunction
+
+  // The late lane's last pairs of a burst are still in flight when the early lane's next MK0 reaches the
+  // FIFO behind two data pairs. That MK0 must wait, as an EOB does, until the late lane shows a marker, so
+  // the last word of every frame is formed. Frame 5 ends the first burst, and frames 6 and 7 follow in the
+  // next one. Variant 0 has that burst's MK0 in the next pair slot and no EOB, variant 1 an EOB received as
+  // a filler on the early lane and the next burst in the next lane word. Frame 4 comes first in a burst of
+  // its own, so that the decoder is in normal for 5.
+  task automatic case_mk0_ends_burst(int variant);
+    int d;
+    int crc_tag;
+    d = 1;
+    set_skew(d, 1, 1);
+    begin_burst(d);
+    void'(add_frame(d, 4, 1, 0, HEADER));
+    end_burst(d);
+    push_half_late(d);
+    settle();
+
+    begin_burst(d);
+    crc_tag = add_frame(d, 5, 1, 0, HEADER);
+    if (variant == 0) begin
+      next_burst(d);
+    end else begin
+      end_burst(d, 0);
+      begin_burst(d);
+    end
+    void'(add_frame(d, 6, 1, 0, HEADER));
+    void'(add_frame(d, 7, 1, 0, HEADER));
+    end_burst(d);
+    push_half_late(d);
+    settle();
+    check_half_skew(d, crc_tag, crc_tag - 1);
+  endtask
+
+  // A burst whose MK0 on h1 is received as a filler, then 5 lane words of fillers and a train of 12
+  // bursts, with spacing lane words of fillers after each EOB. The missed burst's MK0 on h0 comes 31 core
+  // cycles before the train's first at 0.769 ns. That is more than the 26 cycles by which two markers may
+  // differ, so it is dropped and a resynchronization is counted, and well inside the 44 cycles that a
+  // marker alone may wait. Its abort begins a hold for 5, which frame 5 ends as the replay, but only by
+  // ending the message, so frame 6 carries the gap flag.
+  task automatic case_missed_marker_train(int spacing);
+    int h;
+    int nac_tag;
+    int crc_tag;
+    int first_tag;
+    longint apart;
+    h = 0;
+    send_frames(h, 4, 1, HEADER);
+
+    nac_tag = lost_marker_burst(h, 1);
+    idle_lanes(h, 5);
+    expected_count[h][C_RESYNC]++;
+    for (int k = 0; k < 12; k++) begin
+      begin_burst(h);
+      crc_tag = add_frame(h, 5'(5 + k), 1, 0, (k == 0) ? SILENT : HEADER, k == 1);
+      if (k == 0)
+        first_tag = crc_tag - 19;
+      end_burst(h);
+      idle_lanes(h, spacing);
+    end
+    push(h);
+
+    // the resynchronization comes before frame 5 is decoded
+    wait_tag(first_tag + 19);
+    expect_now(16'h0100 + 16'(4 * C_RESYNC), 1, "h2d resynchronizations at frame 5's CRC pair");
+    settle();
+
+    // the NAC's control pair shares the lane word of the missed MK0, the SOF that of the train's first
+    apart = tag_cycle[first_tag] - tag_cycle[nac_tag];
+    $display("%s: the train's first MK0 %0d core cycles after the missed one", part, apart);
+    if (apart <= 26 || apart > 35)
+      error($sformatf("bench: the train's first MK0 comes %0d core cycles after the missed one, planned 27 to 35",
+                      apart));
+  endtask
+
   // Replay model S1: the last AFC acknowledges 14, frames 15 to 30 fill the window without a further AFC,
   // and the timer's replay of 15 is bad at the tap alone. AFC(14) reads as acknowledging 31 + 15, so the
   // hold for 31 must not end on it.
@@ -1938,6 +2082,8 @@ module control_frames_tb;
     end else begin
       set_lanes(LANE_FAST_NS, LANE_SLOW_NS, 0.13, 1.37);
     end
+    if (test_name == "mk0_ends_burst")
+      u_d1.phase_ns = u_d0.phase_ns + LANE_SLOW_NS / 2.0;
     $display("test %s, core period %0.3f ns, lanes %0.4f and %0.4f ns", test_name, core_period_ns, u_h0.period_ns,
              u_d0.period_ns);
     power_on();
@@ -2028,6 +2174,25 @@ module control_frames_tb;
         for (int h = 0; h < 2; h++) begin
           begin_part("window_loss", h);
           case_window_loss(h);
+          end_part();
+        end
+      end
+      "mk0_ends_burst": begin
+        for (int variant = 0; variant < 2; variant++) begin
+          begin_part("mk0_ends_burst", 1);
+          if (variant == 0)
+            part = "mk0_ends_burst, d2h, MK0 in the next pair slot";
+          else
+            part = "mk0_ends_burst, d2h, early lane's EOB lost";
+          case_mk0_ends_burst(variant);
+          end_part();
+        end
+      end
+      "missed_marker_train": begin
+        for (int spacing = 0; spacing <= 8; spacing += 8) begin
+          begin_part("missed_marker_train", 0);
+          part = $sformatf("missed_marker_train, h2d, %0d idle lane words between bursts", spacing);
+          case_missed_marker_train(spacing);
           end_part();
         end
       end
