@@ -162,7 +162,9 @@ second step is later.
      - the first ``clk_reg`` edge at which ``reg_req`` is high, once ``reg_ack`` is low and at least two
        ``clk_reg`` edges after the core released the previous access
    * - the core performs the access and acknowledges it
-     - the fourth core edge after the edge that took the request
+     - the fourth core edge after the edge that took the request; for a ``LUN_QUEUE`` read, the eighth
+       or ninth as the next issue slot falls, two more for each issue slot taken first by the clear of
+       a reused tag's old LUN queue slot, at most six in a row, so the 21st at the latest
    * - ``reg_ack`` rises, with ``reg_rdata`` valid for a read
      - the fourth ``clk_reg`` edge after the core's acknowledge
    * - the core releases the access
@@ -179,7 +181,8 @@ Registers
 =========
 
 Every register is 32 bits wide. Reads of unmapped addresses return 0, and writes to them and to
-read-only registers are ignored. Every access is acknowledged.
+read-only registers are ignored. Bits that the map does not define read as 0, and writes to them are
+ignored. Every access is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +206,8 @@ read-only registers are ignored. Every access is acknowledged.
      - ``STATUS``
      - read
      - 0
-     - bits 15:8 windows in use, bits 24:16 records held in the trace buffer
+     - bits 15:8 windows in use, bits 24:16 every record not yet taken at the trace port, at most 256
+       in all
    * - 0010h
      - ``CONTROL``
      - read, write
@@ -261,7 +265,8 @@ cycle, from a queue of 8, and a run of more than 16 control frames at one word a
 
 A framing error is counted at most once in a core cycle. After one, the frame decoder drops data pairs
 and ``EOF`` symbols without a count up to the next ``SOF`` or control symbol, so a run of data pairs
-outside a frame counts once, while an invalid K code counts in every cycle that holds one. A write into
+outside a frame counts once, while an invalid K code or a K flag on a second symbol counts in every
+cycle that holds one. A write into
 a full elastic buffer is lost, and the overflow counter counts once for each run of lost writes, when
 the next entry is written.
 

@@ -113,7 +113,9 @@ with the 16-bit core time that it samples from its own Gray copy of the timestam
 binary. An entry holds both symbol pairs with a valid bit each, the stamp, and a flag that marks
 an overflow before it. The buffer has 8 entries with 4-bit Gray write and read pointers, each bit
 synchronized by a two-flop ``sync_cell``. A write into a full buffer is lost, and the next entry
-that is written carries the overflow flag, which the core counts.
+that is written carries the overflow flag, which the core counts. After an overflow the direction
+realigns at a later burst marker. The rest of that burst and the next one can be lost, with their
+overflows and a resynchronization counted.
 
 The core side reads one entry per core cycle while the buffer is not empty and the lane FIFO in
 ``deskew_merge`` has room. The core also synchronizes a lane-clock toggle (bit 1 of a 2-bit Gray
@@ -275,8 +277,8 @@ only its byte count continues. The verdict follows these rules.
      - good CRC
      - accept, expect sequence + 1, go to normal
    * - adopt
-     - bad CRC
-     - CRC-error record with expected number 0, count, stay in adopt
+     - bad CRC, or a framing error
+     - CRC-error record (bad CRC only) with expected number 0, count, stay in adopt
    * - normal
      - good CRC, sequence as expected
      - accept, expect sequence + 1
@@ -300,11 +302,11 @@ only its byte count continues. The verdict follows these rules.
      - drop and count as held; a bad CRC also gives a CRC-error record and counts as a CRC error
    * - hold
      - a good ``AFC`` of the other direction acknowledging N to N + 15, or such an ``AFC`` still the
-       last one seen when hold begins
+       last one seen when hold begins; after an abort, only an ``AFC`` in a later cycle
      - go to normal for N, set gap pending, wait for an end of message
    * - hold
      - a clear from the other direction, in the hold or in the cycle in which it begins, or a last
-       ``AFC`` marked lost when hold begins
+       ``AFC`` marked lost when hold begins; after an abort, only a clear in a later cycle
      - go to normal for N, set gap pending, wait for an end of message
 
 A CRC error is thus recovered by the replay when the link's receiver also saw it, and by the
@@ -314,8 +316,9 @@ sequence gap) and a frame 1 to 16 behind N is dropped as a replay. No replay of 
 then be accepted, whether the ``AFC`` that ended the hold was 17 frames older than N and read as
 acknowledging N + 15, or the link's transmitter replays older frames after it. A hold whose
 acknowledgement was lost at the tap ends on the clear that the loss gave, so no later frame numbered N
-is taken for the replay without a gap flag. An abort begins a hold that always waits for the replay
-or a fresh ``AFC``, since it already sets gap pending. The replay model checks these rules (review
+is taken for the replay without a gap flag. A hold begun by an abort ends on the replay, on a later
+``AFC`` acknowledging N to N + 15, or on a later clear. The last ``AFC`` seen, a lost mark, and an
+``AFC`` or clear in the abort's own cycle do not end it. The replay model checks these rules (review
 rows R36 to R38).
 
 The rules cost frames only where the tap missed the acknowledgement's meaning. After an ``AFC`` that
@@ -330,6 +333,7 @@ to the parser, together with the stamp of the merged word that holds its ``SOF``
 the message are counted as data and release nothing. A frame with EOM set ends the message. After a
 core reset the first accepted frame starts a message. After a sequence gap, an abort or the end of a
 hold other than by the replay, no header is taken until an accepted frame with EOM set has ended the message in
+progress. The frame that shows a sequence gap releases no header, and its EOM ends the message in
 progress. Gap pending stays set until a header is released, and that header carries it as its gap
 flag. A message's first frame with fewer than 34 payload bytes is counted as malformed and releases
 nothing. A bad frame gives a CRC-error record with the stamp of its ``SOF`` and the expected sequence
@@ -340,8 +344,9 @@ inside a data frame, a control symbol inside a data frame, ``EOF`` outside a dat
 no payload)
 abort the frame in progress and are counted, at most once in a core cycle. After a framing error, a
 reset or an abort, the decoder drops data pairs and ``EOF`` symbols without a count up to the next
-``SOF`` or control symbol, so a run of data pairs outside a frame counts as one framing error. A
-``SOF`` inside a frame also starts a new frame. An abort from the merge in adopt keeps adopt, and also
+``SOF`` or control symbol, so a run of data pairs outside a frame counts as one framing error. A K
+flag on a second symbol is counted as a framing error also in the drop state, as an invalid K code
+is. A ``SOF`` inside a frame also starts a new frame. An abort from the merge in adopt keeps adopt, and also
 sets gap pending and waits for an end of message.
 
 UPIU parser
@@ -537,11 +542,13 @@ record. Header bytes keep their order, so big-endian header fields stay big-endi
      - header bytes 12 to 31, byte 12 in bits 103:96, unless replaced below
 
 For DATA IN, DATA OUT, RTT and RESPONSE in their own direction, bits 255:160 (header bytes 20 to 31,
-reserved in those UPIUs) are replaced, and are zero when the tag is not open. In the other direction
-they keep the header bytes. Flags 89 to 93 and 95 are zero on uncorrelated records, and flag 94 is set on
+reserved in those UPIUs) are replaced, and are zero when the tag is not open, the index and
+slot fields included. In the other direction they keep the header bytes. Flags 88 to 93 and 95 are zero on
+uncorrelated records, and flag 94 is set on
 every record whose header carries the gap flag. Flag 92 is set only on a
 COMMAND. A DATA segment on a tag that is not open has flag 89 set. The cycle counts are differences
-of record timestamps, modulo 2^32 unless stated as saturating.
+of record timestamps, modulo 2^32 unless stated as saturating. A saturating field caps the
+difference modulo 2^32 at FFFFh.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +606,8 @@ Records pass the filters of the register bank, then go into the trace buffer. A 
 filter or by ``CONTROL`` bit 0 is counted as filtered. A record that finds
 the buffer full is dropped and counted. The trace buffer holds 256 records, each across both
 ``fakeram_256x128`` macros, and sends them out through a two-entry skid buffer and the output
-registers of the east port.
+registers of the east port. The block holds at most 256 records in all, those waiting at the port
+included, and ``STATUS`` bits 24:16 count every record not yet taken.
 
 Latency and throughput
 ======================
