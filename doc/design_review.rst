@@ -154,9 +154,11 @@ Second round of cases
      - One missed burst marker left the two lanes paired one burst apart, so every frame failed its
        CRC while bursts stayed short.
      - medium
-     - A marker whose partner has not arrived within 40 core cycles of its stamp is dropped, and both
-       lanes search again.
-     - ``lane_events``
+     - Two head markers are partners only when their stamps differ by 26 core cycles or less, and
+       otherwise the older is dropped as a resynchronization. A marker alone is dropped 44 core cycles
+       after its stamp. A missed marker costs only its own burst when the next burst's ``MK0`` comes
+       more than 28 core cycles and one lane cycle after it (row R43).
+     - ``lane_events``; ``tests/control_frames``: ``missed_marker_train``
 
 Review of the specification
 ===========================
@@ -896,3 +898,51 @@ signals (see the specification's section Release 1.5.1).
      - ``runs/bench151.rst``; ``window_loss`` measures 16 frames lost; ``make
        model-replay-alternative``
 
+Release 1.6: deskew mends
+=========================
+
+Rows R42 and R43 are the project's own. Each is a single marker error at the tap that cost frames
+received correctly, and R43 is the case of row S5 that its fix of release 1.0 did not cover. Both
+are mended in the deskew stage of both directions in a base-layer build, release 1.6 (the
+specification's sections Deskew and merge and Release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R42
+     - ``d2h`` with ``d1`` 6 symbols behind ``d0``. A burst's 40-byte frame ends in the pair slot
+       before the next burst's ``MK0``, with no ``EOB``. When ``d0`` holds p16, p18 and the new
+       ``MK0``, p17 and p19 are still on their way on ``d1``. The ``MK0`` ends the burst at once, p16
+       goes out alone and p17 to p19 are dropped in search, so the frame loses its ``EOF`` and CRC,
+       the next burst's ``SOF`` is a framing error and begins a hold, and the next two frames are
+       dropped as held. A burst whose ``EOB`` is corrupted on the early lane only does the same.
+     - high
+     - An ``MK0`` in the aligned state ends the burst only once the other lane shows a marker among
+       its first three entries or holds three pairs, the wait that an ``EOB`` on one lane has.
+     - ``tests/control_frames``: ``mk0_ends_burst``
+   * - R43
+     - ``h2d`` without skew. A burst's ``MK0`` on ``h1`` is lost at the tap, and a train of short
+       bursts follows, its first ``MK0`` 31 to 35 core cycles after the lost one. The waiting marker
+       on ``h0`` is within the 44-cycle wait when the train's first marker reaches ``h1``'s head and
+       pairs with it, the mixed burst ends at its end markers, and each next ``MK0`` again finds the
+       other lane's within the wait. Every frame of the train fails its CRC and no resynchronization
+       is counted.
+     - high
+     - Head markers are partners only when their stamps differ by 26 core cycles or less, and
+       otherwise the older is dropped as a resynchronization. The specification gives the closest
+       burst spacing after a missed marker that costs only its own burst.
+     - ``tests/control_frames``: ``missed_marker_train``, also with 8 idle lane cycles between the
+       train's bursts
+   * - R44
+     - The lock holds release 1.5's bench in ``tb/``, so the change of its reference model for the
+       hold rules of release 1.5.1 cannot be folded into ``tb/`` with the RTL change (row R40).
+     - low
+     - The bench change stays a patch, ``tests/locked_bench/tb.patch``, applied to a copy that is the
+       design's bench, until the lock holds the patched bench.
+     - ``make bench_sources``; the sign-off bench runs on the copy

@@ -9,6 +9,45 @@ controller on its east edge, and is set up over a register port on its north edg
 as its layout, abstract, netlist, parasitics, constraints of both modes, a timing model for each
 corner and its pin order.
 
+Release 1.6
+===========
+
+Release 1.6 is a base-layer build of release 1.5.1's function with two mends in the deskew stage
+(the specification's sections Deskew and merge and Release 1.6). The chip takes it in place of
+release 1.5.1 with the same floorplan: the outline, pins, pin order, M7 bands, bump points and LEF
+abstract are unchanged, and every mask is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.6
+   * - LEF abstract, pin order, M7 bands, bump points (``signoff/bumps.toml``)
+     - unchanged, the LEF byte for byte equal to release 1.5.1's
+   * - netlist, SPEF, GDS
+     - new
+   * - SDC of both modes
+     - new from the new netlist; the constraints themselves are unchanged
+   * - timing models (SS, TT, FF)
+     - new
+
+What the trace shows after a marker error at the tap changes:
+
+- A burst ended by the next burst's ``MK0`` without an ``EOB``, or with its ``EOB`` lost on one lane,
+  keeps its last pairs under lane-to-lane skew, so its last frame gives its record and no framing
+  error or hold follows.
+- The marker wait pairs two head markers only when their arrival stamps differ by 26 core cycles or
+  less, and drops the older one as a resynchronization otherwise. A marker alone at its head is
+  dropped 44 core cycles after its stamp, as before. A missed marker costs only its own burst when
+  the next burst's ``MK0`` on that lane reaches its port more than 28 core cycles and one lane cycle
+  after the other lane's marker (25.0 ns at 769 ps, 27.3 ns at 851 ps). Before, a train of short
+  bursts after a missed marker could stay paired one burst apart, every frame failing its CRC.
+- A burst's alignment takes one core cycle more, which moves no bound of the interface.
+- Timing, power and drop: see the README's table of release 1.6.
+
+Release 1.5.1's metal-only ECO is retired from the build. ``make release RELEASE=1.5.1`` rebuilds it
+from its commit with its own scripts.
+
 Release 1.5.1
 =============
 

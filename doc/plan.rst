@@ -127,23 +127,28 @@ Deskew and merge
 Each direction's ``deskew_merge`` holds a FIFO of 16 symbol pairs (32 symbols) per lane. It absorbs
 up to 16 symbols (8 pairs, about 18 core cycles) of lane-to-lane skew.
 
-* In search, each lane drops pairs until ``MK0`` is at its head. When both heads are ``MK0``, both
-  are removed and the direction is aligned.
+* In search, each lane drops pairs until ``MK0`` is at its head. When both heads are ``MK0``, their
+  arrival stamps are compared in the next core cycle. Two markers whose stamps differ by 26 core
+  cycles or less are partners: both are removed and the direction is aligned. Otherwise the older
+  marker is dropped, a resynchronization is counted, and the other stays at its head.
 * While one lane holds ``MK0`` at its head and the other has none, the merge waits. If the core
   time passes the waiting marker's stamp by more than 44 cycles, the waiting marker is dropped, a
-  resynchronization is counted, and both lanes stay in search. This keeps a missed marker from
-  pairing two bursts. The stamp is taken at the lane port, and a pair reaches the head of its FIFO
-  about 14.4 core cycles later at line rate, so 16 symbols of skew read as up to 35.5 cycles here.
-  The limit of 44 keeps 8.5 cycles (6.5 ns) for the +/-300 ppm drift and the synchronizers. Release
-  1.2 had 40 cycles at 851 ps, the same wait in time.
+  resynchronization is counted, and both lanes stay in search. The stamp is taken at the lane port,
+  and a pair reaches the head of its FIFO about 14.4 core cycles later at line rate, so 16 symbols of
+  skew read as up to 35.5 cycles here. The limit of 44 keeps 8.5 cycles (6.5 ns) for the +/-300 ppm
+  drift and the synchronizers. Release 1.2 had 40 cycles at 851 ps, the same wait in time.
 * Aligned, a word is formed whenever both lanes hold at least two pairs ahead of any marker. Its pair positions 0 to 3
   take the next lane, the other lane, the next lane and the other lane, which restores UniPro's lane
   order. The next lane is lane 0 at the start of a burst, and lane 1 after a partial word with an odd
   number of pairs.
 * ``EOB`` at both heads ends the burst. The pairs still held are sent as a partial word, the
   markers are removed and both lanes return to search. ``EOB`` on one lane while the other holds
-  three pairs or more also ends the burst, since only a lost entry leads there. ``MK0`` at either head in the aligned state
-  has the same effect before the new burst is aligned.
+  three pairs or more also ends the burst, since only a lost entry leads there.
+* ``MK0`` among a lane's first three entries in the aligned state, behind at most two pairs, ends
+  the burst in the same way once the other lane also shows ``MK0`` or ``EOB`` among its first three
+  entries, or holds three pairs. The ``MK0`` stays for the search. Until then words are formed as
+  before, so that under skew the late lane's last pairs still reach the burst's words. A burst whose
+  ``EOB`` was corrupted on the line shows this case, with no least gap before the next ``MK0``.
 * Aligned with pairs pending but too few for a word, if no pair arrives on either lane for 32 core
   cycles, the pending pairs that are in order are sent as a partial word and the burst continues
   with the lane that is next.
@@ -151,6 +156,17 @@ up to 16 symbols (8 pairs, about 18 core cycles) of lane-to-lane skew.
 * A lane reset in any state, or a lane that stops while its direction is aligned, empties both FIFOs,
   returns the direction to search, aborts the frame in progress in the frame decoder and is counted as
   a lane event. A resynchronization also aborts the frame decoder, since a burst may have been lost. A lane that sends only fillers keeps its clock and its alignment.
+
+Partner markers reach their ports at most 16 symbols apart (4 lane cycles, 17.9 core cycles at
+769 ps with the slowest lane clock). Each lane samples the core time on its own lane clock, which
+adds less than one lane cycle and two core cycles between the two lanes' stamps, so partners' stamps
+differ by at most 24.3 cycles, and the limit of 26 keeps 1.7 cycles. A missed marker therefore costs
+only its own burst when the next burst's ``MK0`` on that lane reaches its port more than 28 core
+cycles and one lane cycle after the other lane's marker of the missed burst: 25.0 ns at 769 ps and
+27.3 ns at 851 ps, or 38.7 ns and 41.0 ns between burst starts on the line when 16 symbols of skew
+bring the lane that missed forward. A burst that starts closer than that can be paired with the
+waiting marker and is lost as well, and bursts that keep following as closely can stay paired one
+burst apart, until a burst starts further than that after the one before it.
 
 The merge tells the frame decoder of every burst end (``EOB`` as above, or ``MK0`` in the aligned state)
 with a flag that comes with the burst's last word, or alone when no pair was pending, and of every
@@ -1577,10 +1593,10 @@ entered only after a core reset. Release 1.5 went to adopt instead, which traced
 time after a stale or early ``AFC`` (S1, S2 of the replay model), and a hold whose acknowledgement
 was lost at the tap took a new frame for the replay without a gap flag (S3, review row R37).
 
-The function change is a patch in ``eco/`` against release 1.5's RTL, which stays in ``rtl/`` so that
-``make`` still rebuilds release 1.5's database. It adds one register to each decoder, the lost mark,
-and widens the condition that ends a hold. The locked bench's change and the control-frame bench's
-change are patches in ``eco/`` as well, applied to the same copy.
+In release 1.5.1's commit the function change is a patch in ``eco/`` against release 1.5's RTL,
+with the locked bench's change and the control-frame bench's change beside it, applied to one copy.
+It adds one register to each decoder, the lost mark, and widens the condition that ends a hold.
+Release 1.6 holds the change in ``rtl/`` (section Release 1.6).
 
 Replay model
 ------------
@@ -1600,7 +1616,8 @@ difference that the released netlist holds only merged into the hold's end), a 5
 ``AFC``'s number and a 5-bit select in front of the expected-number register, about 30 spares more
 per decoder than the rule taken, 12 of them XOR or XNOR gates, of which the clusters within 25 um of
 the two decoders hold 16. It was not mapped onto the spares, and the loss that it avoids is bounded,
-flagged and counted, so it stays a candidate for the next base-layer build (review row R41).
+flagged and counted, so it stays a candidate. Release 1.6, a base-layer build, mends only the
+deskew stage and does not take it (review row R41).
 
 Netlist edit
 ------------
@@ -1660,6 +1677,30 @@ and of no more rerouted nets than the edit changed. Equivalence proves the patch
 synthesis and that synthesis against the ECO's final netlist, and a proof of the ECO's final netlist
 against release 1.5's synthesis must fail. The project's own checks run on the ECO's layout, the
 control-frame bench with its patch among them.
+
+Release 1.6
+===========
+
+Release 1.6 is a base-layer build of release 1.5.1's function with two mends in the deskew and merge
+stage of both directions, as the section Deskew and merge states them: an ``MK0`` in the aligned
+state ends a burst only under the wait that an ``EOB`` on one lane has, and two head markers are
+partners only when their stamps differ by 26 core cycles or less. The pairing needs a 16-bit
+subtraction and comparison in each direction, an estimated 50 gates with 16 XOR or XNOR gates among
+them, where a spare cluster holds one XOR2 and one XNOR2, so the release is a new layout rather than
+a metal-only change. The outline, pins, pin
+order, M7 bands and bump points are release 1.5.1's, and every target of release 1.5.1 stands,
+``clk_core`` at 769 ps and the timing at 851 ps among them.
+
+Release 1.5.1's RTL patch is folded into ``rtl/``, and its control-frame bench patch into
+``tests/control_frames``. ``tb/`` stays release 1.5's locked bench, so its change for the hold rules
+stays a patch (``tests/locked_bench/tb.patch``) that ``make bench_sources`` applies to a copy, and
+the design's bench and reference model are that copy. The metal-only scripts of ``flow/eco_*``, the
+patches in ``eco/`` and the configuration ``signoff/ufs_tracer_eco.toml`` run at release 1.5.1's
+commit (``make release RELEASE=1.5.1``) and no longer in the build.
+
+A marker pairing takes one core cycle more than before, for the stamp comparison. It delays only the
+first word of a burst, so the shortest and longest latencies of the interface's section
+Acknowledgement against a frame end, and the window derived there, are unchanged.
 
 
 Verification

@@ -41,6 +41,11 @@ module deskew_merge (
   // about 34 ns at 769 ps.
   localparam int MARKER_WAIT = 44;
 
+  // Two head markers pair only when their port stamps are at most this far apart: 16 symbols of skew
+  // (17.9 cycles at the slowest lane clock) and each lane's sampling of the stamp (one lane cycle and
+  // two core cycles), about 24.3 cycles, rounded up.
+  localparam int MARKER_SPREAD = 26;
+
   // slot: {eob, mk0, stamp, second symbol, first symbol}
   localparam int SLOT_BITS = 36;
   localparam int MK0_BIT = 34;
@@ -183,6 +188,7 @@ module deskew_merge (
   logic [2:0] eob_at [2];
   logic [1:0] eob_seen;
   logic [1:0] mk0_seen;
+  logic [1:0] marker_seen;
   logic [1:0] drop_count [2];
 
   always_comb begin
@@ -203,6 +209,7 @@ module deskew_merge (
       mk0_seen[l] = head_mk0[l]
                   | (data_one[l] & occupied[l][1] & queue[l][1][MK0_BIT])
                   | (data_two[l] & occupied[l][2] & queue[l][2][MK0_BIT]);
+      marker_seen[l] = eob_seen[l] | mk0_seen[l];
 
       if (held_at[l][0] && held_at[l][1] && held_at[l][2]) begin
         drop_count[l] = 2'd3;
@@ -231,14 +238,19 @@ module deskew_merge (
   logic       send;
   logic       aligned_next;
 
-  // an end of burst on one lane also counts when the other lane holds three data pairs, which only a lost
-  // entry can cause, so that the merge never waits for an end of burst that is not in view
+  // An end of burst on one lane also counts when the other lane holds three data pairs, which only a lost
+  // entry can cause, so that the merge never waits for an end of burst that is not in view. A new burst's
+  // marker ends the burst under the same wait, so that the late lane's last pairs still form words.
   assign full_word = data_two[0] & data_two[1];
   assign burst_end = ~full_word
                    & (eob_seen[0] | eob_seen[1])
                    & (eob_seen[0] | data_three[0])
                    & (eob_seen[1] | data_three[1]);
-  assign new_marker = ~full_word & ~burst_end & (mk0_seen[0] | mk0_seen[1]);
+  assign new_marker = ~full_word
+                    & ~burst_end
+                    & (mk0_seen[0] | mk0_seen[1])
+                    & (marker_seen[0] | data_three[0])
+                    & (marker_seen[1] | data_three[1]);
   assign quiet_flush = ~full_word & ~burst_end & ~new_marker & quiet_cycles[5];
 
   // pending pairs in order: the next lane may lead the other by one
@@ -260,8 +272,18 @@ module deskew_merge (
     end
   end
 
-  assign align = head_mk0[0] & head_mk0[1];
-  assign resync = timed_out & ~{2{align}};
+  // Head markers are paired by their stamps, compared a cycle after both reach the heads, and a pair
+  // too far apart drops the older marker. The wait's time-out applies only to a marker that is alone.
+  logic       markers_met;
+  logic       markers_near;
+  logic [1:0] marker_older;
+  logic [1:0] marker_kept;
+  logic [1:0] marker_alone;
+
+  assign markers_met = head_mk0[0] & head_mk0[1] & marker_kept[0] & marker_kept[1];
+  assign marker_alone = ~{head_mk0[0], head_mk0[1]};
+  assign align = markers_met & markers_near;
+  assign resync = (timed_out & marker_alone) | ({2{markers_met & ~markers_near}} & marker_older);
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -357,8 +379,8 @@ module deskew_merge (
   // marker wait timeout, judged two cycles late so that the stamp subtraction has a cycle of its own
   logic [15:0] waited [2];
   logic [1:0]  waited_long;
-  logic [1:0]  marker_kept;
   logic [1:0]  marker_kept_twice;
+  logic [15:0] marker_gap;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -382,6 +404,16 @@ module deskew_merge (
   end
 
   assign timed_out = marker_kept_twice & waited_long;
+
+  // the earlier stamp is the older marker
+  assign marker_gap = queue[0][0][33:18] - queue[1][0][33:18];
+
+  always_ff @(posedge clk) begin
+    if (!aligned && head_mk0[0] && head_mk0[1]) begin
+      markers_near <= (marker_gap <= 16'(MARKER_SPREAD)) | (marker_gap >= 16'(-MARKER_SPREAD));
+      marker_older <= {~marker_gap[15], marker_gap[15]};
+    end
+  end
 
   // quiet lanes
   always_ff @(posedge clk) begin
