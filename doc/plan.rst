@@ -1699,8 +1699,9 @@ patches in ``eco/`` and the configuration ``signoff/ufs_tracer_eco.toml`` run at
 commit (``make release RELEASE=1.5.1``) and no longer in the build.
 
 A marker pairing takes one core cycle more than before, for the stamp comparison. It delays only the
-first word of a burst, so the shortest and longest latencies of the interface's section
-Acknowledgement against a frame end, and the window derived there, are unchanged.
+first words of a burst, until the merge, which takes a word a cycle, has caught up with the lanes, so
+the shortest and longest latencies of the interface's section Acknowledgement against a frame end,
+and the window derived there, are unchanged.
 
 
 Verification

@@ -1180,5 +1180,81 @@ flow are in this folder.
      - -
      - -
      - ``release_1.5.1.sha256``
+   * - ``flow16a``
+     - 32
+     - release 1.6's RTL (release 1.5.1's function folded, the deskew mends) through release 1.5's
+       flow, unchanged, to GDS and views, eight threads, 16 minutes
+     - +16.8
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 15,943
+     - ``deskew16.rst``
+   * - ``bench16a``
+     - 32
+     - ``signoff run --only bench`` on release 1.6's RTL with the locked bench and its patch: 20 of 20
+       items passed, 84 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``deskew16.rst``
+   * - ``equiv16a``
+     - 32
+     - ``make equiv`` on ``flow16a``: both proofs equivalent
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``equiv.rst``
+   * - ``ctl16``
+     - 32
+     - the control-frame bench on releases 1.4.1, 1.5 and 1.5.1 from their commits (each fails the
+       cases of its later changes, 1.5.1 both deskew cases) and on ``flow16a``'s final netlist (21 of
+       21 pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``deskew16.rst``
+   * - ``ci16``
+     - 32
+     - ``.ci/run`` in a fresh clone of b9decb5 with an empty environment, seven CPUs beside the record
+       run: passed in 1,648 s
+     - +16.8
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 15,943
+     - this table
+   * - ``record16``
+     - 32
+     - ``signoff run --record`` on ``flow16a``'s layout: SIGNOFF PASS, 28 passed, figures renewed in
+       ``signoff.csv``, 61 minutes
+     - +4.8 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (no deck marker)
+     - 15,943
+     - ``deskew16.rst``
+   * - ``checks16a``
+     - 32
+     - the own checks but the mutant benches on ``flow16a``'s layout: every one passed
+     - +86.0 at 851 ps
+     - 0
+     - +14.1 at 851 ps
+     - -
+     - -
+     - -
+     - ``deskew16.rst``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -98,3 +98,12 @@ exactly the ten registers that the edit rewires:
 The target fails when a point differs outside the two frame decoders, as a report with an added
 correlator register showed.
 
+
+Release 1.6
+-----------
+
+Run ``equiv16a`` proved the routed netlist of ``flow16a`` equal to release 1.6's RTL (``make equiv``,
+three threads): the RTL against its synthesis and that synthesis against the routed netlist, both
+equivalent with registers free, in under two minutes together. CI's run ``ci16`` gave the same two
+verdicts on its own flow. The metal-only proofs of release 1.5.1 (``equiv_eco``,
+``equiv_eco_release``) run only at its commit.
