@@ -531,7 +531,8 @@ module counter_tb;
 
     // frames 0 and 1 are accepted, 1 again is a replay, 2 is a short first frame, 7 is a sequence gap,
     // 8 with a bad crc starts a hold, 9 is held and 8 again ends it; an invalid K code is a framing error.
-    // Headers come from 0, 1 and the replayed 8, since 7 ends the message that the gap left open.
+    // Headers come from 0, 1 and the replayed 8, since 7 ends the message that the gap left open. Where
+    // the other direction has marked the last AFC lost, the hold ends at once (see traffic_count).
     append_frame(pairs, 5'd0, 34, 0);
     append_frame(pairs, 5'd1, 34, 0);
     append_frame(pairs, 5'd1, 34, 0);
@@ -592,9 +593,23 @@ module counter_tb;
       return GLOBAL_BLOCK + 16'(4 * (index - 32));
   endfunction
 
-  // counts of the traffic of both directions; a merged word count depends on the flush, so only its
-  // presence is checked (-1)
+  // Counts of the traffic of both directions; a merged word count depends on the flush, so only its
+  // presence is checked (-1). The d2h traffic goes first, and its dropped AFC and framing error mark
+  // the h2d decoder's last AFC lost, so the h2d hold for 8 ends at once: 9 is accepted as a sequence
+  // gap and releases no header, and 8 again is a replay.
   function automatic longint traffic_count(int index);
+    if (index < 16) begin
+      case (index)
+        0: return -1;
+        1: return 5;
+        3: return 2;
+        4: return 0;
+        5: return 2;
+        8: return 2;
+        9: return 0;
+        default: return 1;
+      endcase
+    end
     if (index < 32) begin
       case (index % 16)
         0: return -1;
@@ -605,7 +620,7 @@ module counter_tb;
       endcase
     end
     case (index)
-      32: return 8;
+      32: return 7;
       41: return 1;
       42: return 1;
       default: return 0;
