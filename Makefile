@@ -286,8 +286,8 @@ ci_early: $(BUILD)/5_place.odb bench_sources
 # and SPEF, compared with those that the release's sign-off run gave. Release 1.0 is the released
 # layout alone; release 1.1.1 is that layout and the functional ECO on it; releases 1.2 and 1.3 are
 # the gated layout alone, release 1.4 that layout with its spare cells, release 1.4.1 release 1.4's
-# layout and its metal-only change, release 1.5 the respin's layout, and release 1.5.1 release 1.5's
-# layout and its metal-only change. The hand-off views are built too.
+# layout and its metal-only change, release 1.5 the respin's layout, release 1.5.1 release 1.5's
+# layout and its metal-only change, and release 1.6 its own layout. The hand-off views are built too.
 RELEASE ?= 1.2
 RELEASE_COMMIT_1.0 := 088aba9
 RELEASE_TARGETS_1.0 := final views
@@ -313,6 +313,9 @@ RELEASE_FILES_1.5 := $(RELEASE_FILES_1.0)
 RELEASE_COMMIT_1.5.1 := a35a6c0
 RELEASE_TARGETS_1.5.1 := final views eco_sources eco_synth eco eco_views
 RELEASE_FILES_1.5.1 := $(RELEASE_FILES_1.4.1)
+RELEASE_COMMIT_1.6 := 47f812f
+RELEASE_TARGETS_1.6 := final views
+RELEASE_FILES_1.6 := $(RELEASE_FILES_1.0)
 RELEASE_DIR := build/release/$(RELEASE)
 
 release:

@@ -1256,5 +1256,84 @@ flow are in this folder.
      - -
      - -
      - ``deskew16.rst``
+   * - ``mut16``
+     - 32
+     - ``make mutants_check`` with ``record16``'s mutants: ``clears`` fails on the RTL, h2d reading 2
+       replays, 0 held, 2 gaps, 2 headers and 7 records against the bench's 1, 1, 1, 3 and 8, the
+       counts of release 1.5's hold rules
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``deskew16.rst``
+   * - ``mut16b``, ``mut16c``
+     - 32
+     - the counter bench with the h2d counts of release 1.5.1's rules: all five tests pass on the RTL;
+       mutants 5 (``overflows_h0``) and 97 (``clears``) of ``record16`` fail it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``deskew16.rst``
+   * - ``win16``, ``workload16``
+     - 32
+     - ``make window_mutants`` with ``record16``'s mutants (mutant 10 fails the window bench) and
+       ``make workload_851`` (workload and peak pass at 0.851 ns, 100% and 0.9973)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
+   * - ``model16``
+     - 32
+     - ``make model``, seven CPUs: the task, pipeline and replay models pass (2,544,763 states of the
+       pipeline in 98 s), the models unchanged since release 1.5.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model document
+   * - ``ci16b``
+     - 32
+     - ``.ci/run`` in a fresh clone of 47f812f with an empty environment, seven CPUs, beside the
+       release run: passed in 1,896 s
+     - +16.8
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 15,943
+     - this table
+   * - ``release16``
+     - 32
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 47f812f: release 1.5.1 rebuilt equal
+       and its abstract equal, SIGNOFF PASS with ``--release`` (29 passed, goals 6 of 6, record 17 of
+       17), every own check passed, status 0 in 7,861 s
+     - +4.8 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (no deck marker)
+     - 15,943
+     - ``release16.rst``, ``release_1.6.sha256``
+   * - ``rebuild16``
+     - 32
+     - ``make release RELEASE=1.6`` from commit 47f812f, eight threads: every final DEF, netlist and
+       SPEF equal to ``release16``'s, in 750 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1.6.sha256``
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -152,3 +152,27 @@ flow read it at +16.8 ps. The Gray bus's worst spread comes from bit 0 of ``u_la
 pointer: its launching flop, an x1 set-clear flop, drives 17 loads of the pointer's logic beside the
 inverter to the synchronizer, and that slow edge gives the 198.9 ps against 108 to 156 ps on the
 other bits. Both pass and stay listed as thin margins.
+
+The counter bench
+-----------------
+
+The own check ``mutants_check`` was left out of ``checks16a`` until ``record16``'s mutants were
+written, and its first run (``mut16``) failed ``clears`` on the RTL:
+
+.. code-block:: text
+
+   ERROR counter 010ch reads 2 after the traffic, expected 1
+   ERROR counter 0110h reads 0 after the traffic, expected 1
+   ERROR counter 0114h reads 2 after the traffic, expected 1
+   ERROR counter 0120h reads 2 after the traffic, expected 3
+   ERROR counter 0200h reads 7 after the traffic, expected 8
+
+Every difference is in ``h2d`` and follows from release 1.5.1's hold rules, not from the deskew
+mends. The test sends its traffic on ``d2h`` first, and that burst's dropped ``AFC`` and framing
+error mark the last ``AFC`` that ``h2d`` keeps lost. The ``h2d`` hold for 8 then ends at once, 9 is
+accepted as a sequence gap and releases no header, and 8 again is a replay. Release 1.5.1's own
+checks ran the counter bench on release 1.5's RTL alone, since its ECO checks had no counter bench,
+so these counts had not met the changed rule before. The bench's ``h2d`` counts now follow the
+specification's Frame decoder section, and nothing else in it changed. The five tests pass on the RTL
+(``mut16b``), and ``record16``'s surviving mutants 5 and 97 fail it (``mut16c``), mutant 10 the window
+bench (``win16``).

@@ -27,64 +27,72 @@ that `make bench_sources` applies to a copy, which is the design's bench. The ou
 order, M7 bands, bump points and LEF abstract are release 1.5.1's, and every mask is new. The
 metal-only scripts (`flow/eco_*`, `eco/`, `signoff/ufs_tracer_eco.toml`) are no longer in the build
 or CI; they run at release 1.5.1's commit a35a6c0, which `make release RELEASE=1.5.1` rebuilds.
-Releases 1.0, 1.1.1, 1.2, 1.3, 1.4, 1.4.1, 1.5 and 1.5.1 are rebuilt from their commits by `make
-release`.
+Releases 1.0, 1.1.1, 1.2, 1.3, 1.4, 1.4.1, 1.5, 1.5.1 and 1.6 are rebuilt from their commits by
+`make release`.
 
-Run `record16`, `signoff run --record` on the layout of run `flow16a` (the flow of release 1.5,
-unchanged, on commit b9decb5), gave SIGNOFF PASS (28 passed) and wrote `runs/signoff.csv`; every own
-check passed on the same layout (runs `checks16a`, `ctl16`). The release run with `--release` is
-recorded below. The table gives each target against the figure of the final layout. The chip team's
-reference is `doc/integration.rst`, whose first section lists what changes for the chip, and
-`tools/README.rst` names the tools and which step each runs.
+The release run `release16`, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+47f812f with an empty environment, built release 1.6 to GDS and its views, rebuilt release 1.5.1 from
+its commit and found this release's abstract equal to its ECO's, and gave SIGNOFF PASS with
+`--release` (29 passed, goals 6 of 6, record 17 of 17). Every own check passed in the same run, so
+`make signoff` ended with status 0 (131 minutes). Release 1.6 is signed off. A run with `--record` of
+its own (`record16`) wrote `runs/signoff.csv` beforehand on the same layout, and `runs/deskew16.rst`
+records the two faults, their runs and release 1.5.1 against 1.6. The table gives each target against the
+figure of the final layout in the release run. The commits after 47f812f change this file, the run
+records and the Makefile's release table. The chip team's reference is `doc/integration.rst`, whose
+first section lists what changes for the chip, and `tools/README.rst` names the tools and which step
+each runs.
 
 | target | specification's limit | measured on release 1.6 | run |
 |---|---|---|---|
-| `clk_core` period, `func` | at most 0.769 ns by the goal (1.3 GHz) | 0.769 ns in the constraints and every bench run | `record16` |
-| setup slack, `func` and `shift`, SS, TT, FF with 5% OCV | 0 or more | +4.8 ps (`func`, SS, from `trace_ready` into `u_trace_buffer.trace_data[74]`; release 1.5.1: +11.9 ps), +119.3 ps (`shift`, SS), TNS 0 | `record16` |
-| hold slack, both modes, every corner | 0 or more, and 10 ps by the goal | +12.0 ps (FF), +20.8 ps (TT), +32.0 ps (SS) | `record16` |
-| setup and hold at the chip's 1.175 GHz (851 ps), both modes, SS and FF | 0 or more | setup +86.0 ps (SS), hold +14.1 ps (FF) | own check `timing_851` in `checks16a` |
-| sign-off power in the bench's workload at 0.769 ns, SRAMs at 2 mW | at most 60 mW by the goal | 50.54 mW (release 1.5.1: 49.90 mW) | `record16` |
-| `clk_core` insertion delay and skew | 380 ps, 60 ps | 323.3 ps, 38.0 ps (own check at SS, over every register, the spare flops and the 16 SRAM clock pins); sign-off: mean latency 280.1 ps | own check `clock_tree` in `checks16a` |
-| lane clock insertion delay and skew | 380 ps, 60 ps | 83.7 to 85.8 ps, at most 4.9 ps | own check `clock_tree` in `checks16a` |
+| `clk_core` period, `func` | at most 0.769 ns by the goal (1.3 GHz) | 0.769 ns in the constraints and every bench run | `release16` |
+| setup slack, `func` and `shift`, SS, TT, FF with 5% OCV | 0 or more | +4.8 ps (`func`, SS, from `trace_ready` into `u_trace_buffer.trace_data[74]`; release 1.5.1: +11.9 ps), +119.3 ps (`shift`, SS), TNS 0 | `release16` |
+| hold slack, both modes, every corner | 0 or more, and 10 ps by the goal | +12.0 ps (FF), +20.8 ps (TT), +32.0 ps (SS) | `release16` |
+| setup and hold at the chip's 1.175 GHz (851 ps), both modes, SS and FF | 0 or more | setup +86.0 ps (SS), hold +14.1 ps (FF) | own check `timing_851` in `release16` |
+| sign-off power in the bench's workload at 0.769 ns, SRAMs at 2 mW | at most 60 mW by the goal | 50.54 mW (release 1.5.1: 49.90 mW) | `release16` |
+| `clk_core` insertion delay and skew | 380 ps, 60 ps | 323.3 ps, 38.0 ps (own check at SS, over every register, the spare flops and the 16 SRAM clock pins); sign-off: mean latency 280.1 ps | own check `clock_tree` in `release16` |
+| lane clock insertion delay and skew | 380 ps, 60 ps | 83.7 to 85.8 ps, at most 4.9 ps | own check `clock_tree` in `release16` |
 | clock transition at the clock gates and SRAM clock pins, SS | the libraries' limits (320 ps, 227 ps) | 63.7 ps, 33.6 ps | own check `clock_tree`; sign-off `electrical` |
-| Gray buses: launch to first synchronizer, bit-to-bit spread, SS and FF | 600 ps, 100 ps | 198.9 ps and 98.5 ps at SS (`u_lane_h1` read pointer), 107.4 ps and 52.8 ps at FF | own check `gray_bus` in `checks16a` |
-| static IR drop per rail, SRAMs at 2 mW | 3% | 1.06% on the worst rail (VSS), at 50.54 mW | `record16` |
-| SLVT share of cells | 25% | 2.9% | own check `slvt_share` in `checks16a` |
-| spare cells: clusters, rules and reach | the specification's sections Release 1.4 and 1.4.1 | 124 clusters, 2,196 spares, none used, every kind within reach | own check `spare_cells` in `checks16a` |
-| deskew marker rules (rows R42, R43) | the specification's section Deskew and merge | `tests/control_frames`: `mk0_ends_burst` and `missed_marker_train` fail on release 1.5.1's RTL and pass on the RTL and the final netlist, with the bench's other 19 cases | `ctl16`, `ci16` |
-| equivalence of the final netlist with the RTL | proved | proved in two steps (`make equiv`) | `equiv16a`, `ci16` |
-| die area, outline of the RTL freeze | 40,900 um2 | 40,894 um2 (247.48 x 165.24 um), abstract compared with release 1.5.1's in the release run | `record16` |
-| placed cells | about 80,000 | 73,695 synthesized, 101,279 placed and routed | `record16` |
-| header to record without contention | 9 core cycles | assertion in the correlator holds in every bench run | `record16` |
-| line rate with +/-300 ppm and 16 symbols of skew, no elastic-buffer overflow | 100% of offered UPIUs traced and matched | 100% at 0.769 ns | bench `workload` in `record16` |
-| merged words per core cycle, peak | 0.99 | 0.9973 at 0.769 ns | bench `peak` in `record16` |
-| mutants caught, all and in control logic | 85%, 70% | 90% (27 of 30), 95% (19 of 20), with the patched bench | `record16` |
-| coverage, lines and branches | 90% | 99.9%, 99.6% | `record16` |
-| router and deck DRC | none beyond a stock block's | router 0, deck 0 beyond the stock rules, LVS clean | `record16` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (`--record`); with `--release` in the release run | `record16` |
+| Gray buses: launch to first synchronizer, bit-to-bit spread, SS and FF | 600 ps, 100 ps | 198.9 ps and 98.5 ps at SS (`u_lane_h1` read pointer), 107.4 ps and 52.8 ps at FF | own check `gray_bus` in `release16` |
+| static IR drop per rail, SRAMs at 2 mW | 3% | 1.06% on the worst rail (VSS), at 50.54 mW | `release16` |
+| SLVT share of cells | 25% | 2.9% | own check `slvt_share` in `release16` |
+| spare cells: clusters, rules and reach | the specification's sections Release 1.4 and 1.4.1 | 124 clusters, 2,196 spares, none used, every kind within reach | own check `spare_cells` in `release16` |
+| deskew marker rules (rows R42, R43) | the specification's section Deskew and merge | `tests/control_frames`: `mk0_ends_burst` and `missed_marker_train` fail on release 1.5.1's RTL and pass on the RTL and the final netlist, with the bench's other 19 cases | `ctl16`, `ci16b`, own check `control_frames_check` in `release16` |
+| equivalence of the final netlist with the RTL | proved | proved in two steps (`make equiv`) | sign-off `equiv` in `release16`, `make equiv` in `equiv16a` and `ci16b` |
+| die area, outline of the RTL freeze | 40,900 um2 | 40,894 um2 (247.48 x 165.24 um), abstract equal to release 1.5.1's | `release16` |
+| placed cells | about 80,000 | 73,695 synthesized, 101,279 placed and routed | `release16` |
+| header to record without contention | 9 core cycles | assertion in the correlator holds in every bench run | `release16` |
+| line rate with +/-300 ppm and 16 symbols of skew, no elastic-buffer overflow | 100% of offered UPIUs traced and matched | 100% at 0.769 ns | bench `workload` in `release16` |
+| merged words per core cycle, peak | 0.99 | 0.9973 at 0.769 ns | bench `peak` in `release16` |
+| mutants caught, all and in control logic | 85%, 70% | 90% (27 of 30), 95% (19 of 20), with the patched bench | `release16` |
+| coverage, lines and branches | 90% | 99.9%, 99.6% | `release16` |
+| router and deck DRC | none beyond a stock block's | router 0, deck 0 beyond the stock rules, LVS clean | `release16` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release` | `release16` |
 
 Figures come from the runs in `runs/README.rst`. The SRAM views are typical only, so paths that touch
 them, power and drop are estimates, as sign-off notes. Sign-off's power adds the specification's 2 mW
 for each SRAM to the SRAM views' own power. The design is a single level, so flat timing across a
 hierarchy does not apply.
 
-What is closed and what stays open at release 1.6, with figures from runs `record16`, `checks16a`,
-`ctl16` and `ci16` on commit b9decb5:
+What is closed and what stays open at release 1.6, with figures from run `release16` on commit
+47f812f:
 
 | item | state | reason or record |
 |---|---|---|
-| every sign-off check, both modes, SS, TT and FF, with the goals | closed | `record16`: SIGNOFF PASS, goals 6 of 6 |
+| every sign-off check, both modes, SS, TT and FF, with the goals and the release bars | closed | `release16`: SIGNOFF PASS with `--release`, goals 6 of 6, record 17 of 17 |
 | a burst ended by the next burst's `MK0` under skew (row R42) | closed | `mk0_ends_burst` fails on release 1.5.1's RTL and passes on release 1.6's RTL and final netlist (`runs/deskew16.rst`) |
 | a missed marker ahead of a train of bursts (rows R43, S5) | closed for bursts more than 28 core cycles and one lane cycle apart | `missed_marker_train`; closer bursts can be lost with the missed one, as the specification's Deskew and merge section states |
-| release 1.5.1's hold rules, the replay model and its counterexamples S1 to S3, rows R36 to R39 | closed | `make model`; the control-frame bench's hold and model cases pass on the RTL and the final netlist and fail on release 1.5 (`ctl16`) |
+| release 1.5.1's hold rules, the replay model and its counterexamples S1 to S3, rows R36 to R39 | closed | `make model` (run `model16`); the control-frame bench's hold and model cases pass on the RTL and the final netlist and fail on release 1.5 (`ctl16`) |
 | the fresh-`AFC` alternative (row R41) | open | passes the replay model's properties at every size tried; release 1.6 mends only the deskew stage and does not take it |
 | the locked bench and the hold rules (rows R40, R44) | open | `tb/` stays release 1.5's locked bench, so its change is a patch applied to a copy (`make bench_sources`); `signoff` compares `tb/` with the lock |
 | the patched bench's reach of the clear and lost-mark rules | open, covered by the extra bench | the locked bench's scenarios send no clear during a hold; the control-frame bench's cases fail on copies of the RTL without the clear term or the lost mark (`runs/bench151.rst`) |
-| own checks: Gray buses, clock trees, SLVT share, layers, spare cells, scan shift, four-state reset, timing at 851 ps, the window-table, open-task write and control-frame benches | closed | `checks16a`, `ctl16` on `flow16a`'s layout |
-| surviving mutants of the draw | three caught by extra benches, one cannot be seen | 5 and 97 (register bank counters, `tests/mutants`), 10 (RTT history write bit, `tests/window`), 36 (the trace buffer's written event, which no port can see) |
+| own checks: Gray buses, clock trees, SLVT share, layers, spare cells, scan shift, four-state reset, timing at 851 ps, the window-table, counter, open-task write and control-frame benches | closed | `release16` |
+| the counter bench's `clears` counts under release 1.5.1's hold rules | closed | it failed on the RTL that holds the rules (`mut16`), because release 1.5.1's own checks ran it only on release 1.5's RTL; its `h2d` counts now follow the specification's Frame decoder section and it passes (`mut16b`) |
+| surviving mutants of the draw | three caught by extra benches, one cannot be seen | 5 and 97 (register bank counters, `tests/mutants`, run `mut16c`), 10 (RTT history write bit, `tests/window`, run `win16`), 36 (the trace buffer's written event, which no port can see) |
 | thin margins: setup +4.8 ps at SS on the `trace_ready` port path (its 425 ps input budget and the hold buffers that the zero minimum delay needs), hold +12.0 ps at FF against the 10 ps goal, Gray-bus spread 98.5 ps at SS on `u_lane_h1`'s read pointer against 100 ps | open | `record16`, `checks16a` |
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
-| CI, `.ci/run` in a fresh clone with an empty environment | closed | run `ci16` on b9decb5, 1,648 s on seven CPUs beside the record run |
+| CI, `.ci/run` in a fresh clone with an empty environment, the RTL with the patched bench and the final netlist's equivalence | closed | run `ci16` on b9decb5, 1,648 s on seven CPUs beside the record run; run `ci16b` on 47f812f, 1,896 s beside the release run |
+| releases 1.0 to 1.6 rebuilt from their commits | closed | `make release`: release 1.5.1 inside `release16`, release 1.6 in run `rebuild16` |
+| abstract, pins, M7 bands and bump points of release 1.3 | closed | `make check_abstract` against release 1.5.1 and `make check_bumps` in `release16` |
 
 ## Layout of the repository
 
@@ -129,7 +137,7 @@ and stops if this release's abstract differs from it, runs the sign-off command
 check, the window-table, open-task write and control-frame benches on the final netlist, the
 control-frame bench on releases 1.4.1, 1.5 and 1.5.1, and the timing at 851 ps among them. `make
 release RELEASE=1.0`, `RELEASE=1.1.1`, `RELEASE=1.2`, `RELEASE=1.3`, `RELEASE=1.4`, `RELEASE=1.4.1`,
-`RELEASE=1.5` or `RELEASE=1.5.1` rebuilds a release in `build/release/` from its commit and compares
+`RELEASE=1.5`, `RELEASE=1.5.1` or `RELEASE=1.6` rebuilds a release in `build/release/` from its commit and compares
 its final DEF, netlist and SPEF with its sign-off run's by SHA-256. `make mutants_check` runs the
 extra counter bench on the RTL and on the mutants of the last sign-off run, `make mutant26_full` the
 full 4,194,304 overflows of mutant 26, and `make window_mutants` the window-table bench. `make
