@@ -1335,5 +1335,16 @@ flow are in this folder.
      - -
      - -
      - ``release_1.6.sha256``
+   * - ``ci16c``
+     - 32
+     - ``.ci/run`` in a fresh clone of 5a28f91 with an empty environment and the default eight CPUs,
+       alone on the machine: passed in 1,973 s
+     - +16.8
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 15,943
+     - this table
 
 The proofs of equivalence between the RTL and the routed netlist are recorded in ``equiv.rst``.

@@ -90,7 +90,7 @@ What is closed and what stays open at release 1.6, with figures from run `releas
 | surviving mutants of the draw | three caught by extra benches, one cannot be seen | 5 and 97 (register bank counters, `tests/mutants`, run `mut16c`), 10 (RTT history write bit, `tests/window`, run `win16`), 36 (the trace buffer's written event, which no port can see) |
 | thin margins: setup +4.8 ps at SS on the `trace_ready` port path (its 425 ps input budget and the hold buffers that the zero minimum delay needs), hold +12.0 ps at FF against the 10 ps goal, Gray-bus spread 98.5 ps at SS on `u_lane_h1`'s read pointer against 100 ps | open | `record16`, `checks16a` |
 | SRAM timing, power and drop | estimate | the kit's SRAM views are typical only |
-| CI, `.ci/run` in a fresh clone with an empty environment, the RTL with the patched bench and the final netlist's equivalence | closed | run `ci16` on b9decb5, 1,648 s on seven CPUs beside the record run; run `ci16b` on 47f812f, 1,896 s beside the release run |
+| CI, `.ci/run` in a fresh clone with an empty environment, the RTL with the patched bench and the final netlist's equivalence | closed | run `ci16` on b9decb5, 1,648 s on seven CPUs beside the record run; run `ci16b` on 47f812f, 1,896 s beside the release run; run `ci16c` on 5a28f91, the last commit before these records, 1,973 s on the default eight CPUs |
 | releases 1.0 to 1.6 rebuilt from their commits | closed | `make release`: release 1.5.1 inside `release16`, release 1.6 in run `rebuild16` |
 | abstract, pins, M7 bands and bump points of release 1.3 | closed | `make check_abstract` against release 1.5.1 and `make check_bumps` in `release16` |
 
